@@ -1,0 +1,43 @@
+{
+  "top": "uoq",
+  "files": [
+    "rtl/uoq_clock_gate.sv",
+    "rtl/uoq_sync.sv",
+    "rtl/uoq_reset_sync.sv",
+    "rtl/uoq_sram.sv",
+    "rtl/uoq_regs.sv",
+    "rtl/uoq_reg_port.sv",
+    "rtl/uoq_lsd.sv",
+    "rtl/uoq_input.sv",
+    "rtl/uoq_write_align.sv",
+    "rtl/uoq_bank.sv",
+    "rtl/uoq_ring_ctrl.sv",
+    "rtl/uoq_entry_state.sv",
+    "rtl/uoq_read_ctrl.sv",
+    "rtl/uoq_read_xbar.sv",
+    "rtl/uoq_bundle.sv",
+    "rtl/uoq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "uoq_tb",
+    "files": ["tb/uoq_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/uoq_model.sv",
+  "macros": ["fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/uoq_func.sdc"]},
+  "goal": {"figure": "bench_replay_ops_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
