@@ -228,9 +228,9 @@ want of room once ``dec_ready`` is high.
 Latency and throughput
 ----------------------
 
-An op that transfers at the edge of cycle c into a queue that holds nothing
-of its thread is in the bundle from the edge of cycle c+3, so allocation can
-take it at the edge of cycle c+4. This is a latency of 4 cycles.
+An op that transfers at the edge of cycle c into an empty queue is in the
+bundle from the edge of cycle c+3, so allocation can take it at the edge of
+cycle c+4. This is a latency of 4 cycles.
 
 With no stall, a thread that is decoded at eight ops a cycle is delivered at
 eight ops a cycle, and a replaying thread at eight ops a cycle after one lost
@@ -244,11 +244,11 @@ it is served.
 Loop stream detection
 ---------------------
 
-Each thread has ``LOOP_CANDIDATES`` candidates (8 in this design). A
-candidate holds a branch target, the number of ops of the thread since its
-last branch to that target, a captured body length, an iteration count, a
-flag that records a ``no_replay`` op since its last branch, and an age for
-least-recently-used replacement.
+Each thread has ``LOOP_CANDIDATES`` candidates. A candidate holds a branch
+target, the number of ops of the thread since its last branch to that target,
+a captured body length, an iteration count, a flag that records a
+``no_replay`` op since its last branch, and an age for least-recently-used
+replacement.
 
 A branch is a valid op with ``backward_taken`` set, and its target is payload
 bits 47:0. The distance of a branch is the number of ops of the thread from
@@ -492,7 +492,10 @@ sides of the port and leaves the queue and the registers as they are.
 write whose request was raised before the reset and not yet acknowledged is
 performed at most once, and whether it is performed is not defined. The first
 access after the reset ends, including one raised in the first ``cfg_clk``
-cycle after it, is performed exactly once.
+cycle after it, is performed exactly once. The requester is reset with the
+port, so it must hold ``reg_req`` low while ``cfg_rst_n`` is low, and the
+reset must last at least one ``cfg_clk`` period. A request that is still high
+when the reset ends is taken as a new access.
 
 Where requests meet
 -------------------
