@@ -37,7 +37,7 @@
   "model": "tb/uoq_model.sv",
   "macros": ["fakeregfile_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/uoq_func.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/uoq_func.sdc"]},
   "goal": {"figure": "bench_replay_ops_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

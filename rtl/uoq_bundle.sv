@@ -1,0 +1,122 @@
+module uoq_bundle (
+  input  logic              clock,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              stall,
+  input  logic              stall_registered,
+  input  logic [1:0]        flush,
+  input  logic [7:0]        lane_valid,
+  input  logic [7:0][134:0] lane_payload,
+  input  logic [7:0]        lane_first,
+  input  logic [7:0]        lane_last,
+  input  logic [7:0]        lane_backward_taken,
+  input  logic [7:0]        lane_replayed,
+  input  logic [7:0][2:0]   lane_error,
+  input  logic [7:0][7:0]   lane_entry,
+  input  logic              x_thread,
+  output logic [1199:0]     alloc_slot,
+  output logic              bundle_thread,
+  output logic [3:0]        bundle_stream_count,
+  output logic [23:0]       parity_error_set
+);
+
+  logic [7:0]        valid;
+  logic [7:0][134:0] payload;
+  logic [7:0]        first;
+  logic [7:0]        last;
+  logic [7:0]        backward_taken;
+  logic [7:0]        replayed;
+  logic [7:0]        parity_error;
+  logic [7:0]        thread;
+  logic [7:0][7:0]   entry;
+
+  // valid and thread on the free clock: a flush or reset clears them during a stall
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      valid <= '0;
+      bundle_thread <= 1'b0;
+    end else if (stall) begin
+      valid <= valid & {8{!flush[bundle_thread]}};
+    end else begin
+      valid <= lane_valid & {8{!flush[x_thread]}};
+      bundle_thread <= x_thread;
+    end
+  end
+
+  // payload, one clock gate per slot, held by the stall
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic         gated_clock;
+    logic [148:0] held;
+
+    uoq_clock_gate u_gate (
+      .clock(clock),
+      .enable(!stall & lane_valid[s]),
+      .test_enable(scan_en),
+      .gated_clock(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      held <= {lane_entry[s], x_thread, |lane_error[s], lane_replayed[s], lane_backward_taken[s], lane_last[s], lane_first[s], lane_payload[s]};
+    end
+
+    assign payload[s] = held[134:0];
+    assign first[s] = held[135];
+    assign last[s] = held[136];
+    assign backward_taken[s] = held[137];
+    assign replayed[s] = held[138];
+    assign parity_error[s] = held[139];
+    assign thread[s] = held[140];
+    assign entry[s] = held[148:141];
+
+    // each slot drives its thread field from its own flop beside its pins
+    assign alloc_slot[150 * s +: 150] = {entry[s], thread[s], parity_error[s], replayed[s], backward_taken[s], last[s], first[s], valid[s], payload[s]};
+  end
+
+  // decoded ops of the bundle, freed once allocation has taken them
+  always_comb begin
+    bundle_stream_count = '0;
+    for (int s = 0; s < 8; s++) begin
+      bundle_stream_count = bundle_stream_count + 4'(valid[s] & !replayed[s]);
+    end
+  end
+
+  // Parity status of the ops that enter the bundle, by macro. It is kept
+  // with the payload and reported once, in the cycle after the load, so
+  // that the bundle flops drive only their pins.
+  logic [23:0] status;
+  logic [23:0] held_status;
+  logic        status_clock;
+
+  always_comb begin
+    status = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < 3; w++) begin
+        if (lane_valid[s] & lane_error[s][w]) begin
+          status[3 * lane_entry[s][2:0] + w] = 1'b1;
+        end
+      end
+    end
+    status = status & {24{!flush[x_thread]}};
+  end
+
+  uoq_clock_gate u_status_gate (
+    .clock(clock),
+    .enable(!stall),
+    .test_enable(scan_en),
+    .gated_clock(status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    held_status <= status;
+  end
+
+  assign parity_error_set = held_status & {24{!stall_registered}};
+
+  for (genvar s = 0; s < 8; s++) begin : g_checks
+    if (s > 0) begin : g_contiguous
+      assert property (@(posedge clock) disable iff (reset !== 1'b0) valid[s] |-> valid[s - 1]);
+    end
+    assert property (@(posedge clock) disable iff (reset !== 1'b0) valid[s] |-> (thread[s] == bundle_thread));
+  end
+
+endmodule
