@@ -1,0 +1,223 @@
+Azogues-UOQ design review
+=========================
+
+The plan of the block was reviewed before any design work by reviewers who
+had no part in it and were given only the statement of work and the plan.
+They worked concrete cases through it step by step, covering area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the hazards of the design itself. They
+recomputed its budgets and reported only faults that they could show with a
+failing case. The plan was then fixed. DR19 to DR21 were found in a second
+reading of the fixed plan and were settled in the same way. No requirement
+was eased.
+
+Each finding names the bench run or flow run that covers it. Whether each
+run has passed is recorded with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - An op decoded with ``first`` set and ``last`` clear reaches the bundle
+       with no stored flags, because the SRAM word holds only the 135
+       payload bits and three parity bits.
+     - serious
+     - The ``first``, ``last`` and ``backward_taken`` flags of each entry are
+       kept in flops beside its valid bit (768 flops), and the head buffer
+       entries hold them too (141 bits).
+     - Bench runs test=workload and test=bodies, with every op checked
+       field by field against the reference model
+   * - DR2
+     - With allocation stalled and 24 free entries, a ready computed from the
+       room after the current write stays high for two more cycles. Four
+       groups (32 ops) are accepted for 24 entries, and the last write
+       overwrites the 8 oldest unread ops.
+     - serious
+     - ``dec_ready`` counts the ring, the input register and the group
+       transferring at the coming edge.
+     - Bench run test=stalls
+   * - DR3
+     - With the valid bits of the input register loaded only on a transfer,
+       a group followed by a pause of the decoders is written again in each
+       idle cycle, and the LSD counts its branch again.
+     - serious
+     - The slot valid bits run on the free clock and are cleared in each
+       cycle without a transfer. Only the payload is gated.
+     - Bench run test=bubbles
+   * - DR4
+     - A body of 3 ops puts branches to the same target in slots 2 and 5 of
+       one group. Both were compared with the candidate as stored, both
+       armed it, and the candidate was armed again in each cycle, so bodies
+       of 1 to 4 ops never locked.
+     - serious
+     - Branches of a group are judged in slot order, each later branch
+       against the previous branch to its target in the group. One
+       candidate at most is allocated in a group, and the first branch that
+       reaches the threshold locks.
+     - Bench run test=bodies
+   * - DR5
+     - The group that transferred at the lock edge was written but not read
+       until the redirect. It could lock a second copy and collided with the
+       head buffer fill, and the fill of entries never written since reset
+       raised parity status.
+     - minor
+     - From the lock edge to the redirect, ops of the thread are dropped and
+       its LSD compares ignored. The fill reads only the banks of the head,
+       and parity is checked only on lanes that deliver a valid op.
+     - Bench runs test=bubbles and test=parity
+   * - DR6
+     - Under strict round robin, with thread 0 replaying and thread 1
+       decoding one op a cycle, allocation gets (8 + 2) / 2 = 5 ops a cycle.
+     - minor
+     - A thread that can fill eight slots is preferred, and a thread with
+       fewer ops waits at most two cycles.
+     - Bench run test=smt
+   * - DR7
+     - The stall gated all bundle and read-stage flops. A redirect of thread
+       0 during a 6-cycle stall cleared the ring but left thread 0 ops valid
+       in the bundle and the replay position live, so flushed ops reached
+       allocation. A reset during a stall left the bundle valid bits unknown.
+     - serious
+     - The stall gates only the payload. The valid, thread and read-stage
+       control flops run on the free clock with a hold multiplexer and are
+       cleared by a flush of their thread and by reset.
+     - Bench runs test=redirects and test=core_reset
+   * - DR8
+     - The stall held the SRAM read enables low and relied on the macro
+       keeping its output, but the macro model drives the output unknown
+       when not read, so each stalled cycle delivered unknown payloads.
+     - serious
+     - During a stall each bank reads its last row again. Entries are freed
+       one cycle after allocation takes them.
+     - Bench run test=stalls, with an SRAM model that drives unknown data
+       when not read
+   * - DR9
+     - A core reset alone during a register access cleared the core side of
+       the handshake. The acknowledge already in the synchronizer still
+       rose, the access was performed again (an injection write applied
+       twice), and a second acknowledge arrived with no request pending.
+     - serious
+     - The core side of the handshake is reset by the cfg reset,
+       synchronized into ``core_clk``. A core reset only holds the access
+       until it ends, and no request is taken while the cfg side is in
+       reset.
+     - Bench runs test=core_reset and test=cfg_reset
+   * - DR10
+     - With synchronous reset, ``dec_ready`` loaded at the edge where the
+       internal reset asserts stayed high for one more cycle, so a group
+       was accepted and then lost. At release it was low in the first cycle
+       out of reset.
+     - serious
+     - ``dec_ready`` is forced low one cycle ahead of the internal reset and
+       is high in the first cycle after it ends (taken from the second
+       synchronizer stage since DR21).
+     - Bench run test=core_reset
+   * - DR11
+     - A lock decided in the cycle in which a redirect of the same thread
+       is registered raised ``dec_power_down`` after the redirect. The front
+       end waits for a redirect to restart, so it would hang.
+     - minor
+     - No lock is decided for a thread with a registered redirect, and
+       ``dec_power_down`` is masked by the registered redirect.
+     - Bench run test=redirects
+   * - DR12
+     - In SMT mode, thread 0 writing a group at entry 124 put entries 0 to 3
+       of its share into row 16, which belongs to thread 1, because the next
+       row was computed as the row plus 1.
+     - minor
+     - All row sums wrap inside the share of the thread (15 to 0, 31 to
+       16).
+     - Bench runs test=smt and test=bodies
+   * - DR13
+     - An SMT mode change reached by draining kept candidate positions from
+       the old numbering, so a lock could cover stale entries.
+     - minor
+     - A mode change empties all candidates.
+     - Bench run test=smt
+   * - DR14
+     - The crossbars, head buffers and LSD targets need about 2,850
+       horizontal wires at the middle of the die. A band of macros across
+       the die leaves about 2,740 tracks in a cut through a bank column,
+       which the crossbars alone fill to 92 to 104%.
+     - serious
+     - The SRAMs stand in two columns of six at each of the west and east
+       edges with their pins facing the centre, which keeps M2, M4 and M6
+       over the full height for the crossbars.
+     - First global route, congestion map and overflow
+   * - DR15
+     - A later SRAM clock was meant to cover the 50 ps input hold of the
+       macros, but it raises the hold requirement. At FF a flop-driven
+       address misses by about 15 ps with no offset and by about 65 ps with
+       a 50 ps offset. An earlier clock would break the port-skew window on
+       the stall path.
+     - serious
+     - SRAM clock pins are hung on the register tree at the mean arrival,
+       with delay cells on the row and enable nets of each bank before they
+       fan out to three macros. The data pins are behind the depth of the
+       aligner.
+     - Routed run, hold at FF, with the delay cells counted in the instance
+       total
+   * - DR16
+     - Sign-off adds the specification's 1.0 mW to the Liberty power of each
+       macro, which is 1.345 pJ a transition on each clock pin. That gives
+       about 5.4 mW a macro and 130 mW for the 24, not 24 mW, so a grid that
+       just meets 2.5% at 1.0 mW a macro fails.
+     - serious
+     - The grid over each macro is sized for about 8 mA.
+     - Sign-off power and ir
+   * - DR17
+     - ``reg_rdata`` left a ``core_clk`` register and the request fields were
+       captured in the core domain, while the port budgets are 5 ns on
+       ``cfg_clk``. Sign-off would time a 1.25 ns path between the domains
+       against a 5 ns output delay.
+     - serious
+     - All ``reg_*`` ports are timed against ``cfg_clk`` alone. The request
+       fields are captured in ``cfg_clk`` flops, and the read data is loaded
+       into a ``cfg_clk`` register by the synchronized acknowledge (about 80
+       flops in the cfg domain).
+     - Sign-off timing and crossings
+   * - DR18
+     - Eight bank columns of 6.08 um with gaps of 16 um need 176.6 um
+       against an outline of about 176 um, before halos.
+     - minor
+     - Superseded by DR14. The channel widths are derived from the outline.
+     - Floorplan check
+   * - DR19
+     - The captured length was a difference of ring positions, which wraps
+       with the share. In SMT mode a loop body of 129 to 192 ops (257 to 320
+       in single-thread mode) gives a difference of 1 to 64, passes the
+       length limit, and locks and replays a short run of entries that is
+       not the loop.
+     - serious
+     - Each candidate counts the ops of its thread since its last branch
+       exactly, saturating above 64, and the captured length is that count.
+     - Bench run test=long_loops
+   * - DR20
+     - A flush during a stall cleared valid bits only when the bundle held
+       the flushed thread, and then reloaded the whole read stage. With the
+       bundle holding thread 1 and stage X holding thread 0, a redirect of
+       thread 0 let its flushed ops in stage X reach allocation after the
+       stall. With the threads the other way round, the ops of thread 1
+       waiting in stage X were lost.
+     - serious
+     - A flush during a stall clears only the valid bits of the flushed
+       thread, in the bundle and in stage X, and resets the pointers of that
+       thread. All state of the other thread stays held.
+     - Bench run test=redirects
+   * - DR21
+     - ``dec_ready`` was forced low from the first stage of the core reset
+       synchronizer. That flop samples the asynchronous reset and can be
+       metastable, and it fed logic other than the second stage, so a
+       metastable value could reach ``dec_ready`` at the port.
+     - serious
+     - The synchronizer has three stages. ``dec_ready`` is forced low from
+       the second and the internal reset comes from the third, which keeps
+       the one-cycle lead.
+     - Bench run test=core_reset, and the crossings check of sign-off timing
+       and crossings
