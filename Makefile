@@ -1,0 +1,64 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+TOP := uoq
+BUILD := build
+
+include flow/platform/platform.mk
+
+# sources
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+endif
+SDC_FUNC := constraints/uoq_func.sdc
+SDC_SHIFT := constraints/uoq_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+export SDC_FUNC SDC_SHIFT
+
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+export SYNTH_NETLIST
+
+# A stage depends on the digest of its inputs, which is rewritten only when
+# their content changes, so a new time stamp alone reruns nothing.
+# $(call digest,FILE,INPUTS,TEXT)
+define digest
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: all platform synth eqcheck test FORCE
+
+all: platform synth
+
+# reduced-stack platform
+platform: $(PLATFORM_STAMP)
+
+KIT_INPUTS := $(addprefix $(KIT_DIR)/,lef/asap7_tech_1x_201209.lef setRC.tcl openRoad/make_tracks.tcl \
+    rcx_patterns.rules KLayout/asap7.lyt KLayout/asap7.lyp drc/asap7.lydrc config.mk)
+
+$(BUILD)/platform/inputs.sha256: FORCE
+	$(call digest,$@,flow/platform/make_platform.tcl flow/platform/platform.mk $(KIT_INPUTS),$(KIT_DIR))
+
+$(PLATFORM_STAMP): $(BUILD)/platform/inputs.sha256
+	tclsh flow/platform/make_platform.tcl $(KIT_DIR) $(PLATFORM_DIR)
+	touch $@
+
+# synthesis and equivalence
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(EQ_DIR)/pass
+
+# layout stages
+
+test:
+	@echo "make test: no test is defined"
+	@exit 1
