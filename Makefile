@@ -58,6 +58,7 @@ synth: $(SYNTH_NETLIST)
 eqcheck: $(EQ_DIR)/pass
 
 # layout stages
+include flow/layout.mk
 
 test:
 	@echo "make test: no test is defined"

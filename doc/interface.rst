@@ -219,11 +219,13 @@ thread starts at the first entry of its share. After a flush the next entry
 of the thread is not specified. A replayed op carries the entry of the locked
 copy that it was read from.
 
-``dec_ready[t]`` is a register. It is high when the thread's share has room
-for eight more ops beyond all ops of the thread that are held in the block or
-transfer at the coming edge, and the thread is not locked, no mode change is
-pending, and the core logic is not in reset. A transfer is never refused for
-want of room once ``dec_ready`` is high.
+``dec_ready[t]`` is a register. It is high only when the thread's share has
+room for eight more ops beyond all ops of the thread that are held in the
+block or transfer at the coming edge, the thread is not locked, no mode
+change is pending, and the core logic is not in reset. Entries freed at the
+coming edge are not counted, so ``dec_ready`` may rise a cycle or two after
+room appears. A transfer is never refused for want of room once
+``dec_ready`` is high.
 
 Latency and throughput
 ----------------------
@@ -337,9 +339,10 @@ Parity
 
 Each entry is stored as three 46-bit words, word w holding payload bits
 45w+44 to 45w and an even parity bit over them (the XOR of the 45 bits).
-When ``PARITY_CHECK`` is set, every op that the bundle delivers has each of
-its three words checked. On a mismatch the slot's ``parity_error`` is set and
-the status bit of that macro (index 3b+w for bank b and word w) is set.
+When ``PARITY_CHECK`` is set, every op that is loaded into the bundle has
+each of its three words checked. On a mismatch the slot's ``parity_error`` is set and
+the status bit of that macro (index 3b+w for bank b and word w) is set at the
+next edge, even if the op is later flushed from a stalled bundle.
 Entries that never held an op since reset are never checked.
 
 ``PARITY_INJECT`` inverts the parity bit of the next write of an op into the
@@ -474,7 +477,9 @@ Resets
 ------
 
 Each reset input is asynchronous and is synchronized in its own clock domain
-by three flops. All flops are reset synchronously.
+by three flops. Control flops are reset synchronously. Payload, entry flags,
+head buffers, candidate fields and the register port's request fields hold no
+reset, since nothing reads them before a valid bit that is reset.
 
 A core reset alone (``core_rst_n`` low) resets the queue, the candidates and
 the registers to their reset values. ``dec_ready`` is low from one cycle

@@ -25,8 +25,9 @@ the block does not refuse it for lack of room after that. The ops of a
 thread are written into consecutive entries of its share of the ring and
 are read out in the same order. In each cycle the read side picks one
 thread and loads up to eight of its ops into the bundle, which allocation
-takes at each edge where ``alloc_stall`` is low. The block sustains eight
-ops a cycle, both when streaming decoded ops and when replaying a loop.
+takes at each edge where ``alloc_stall`` is low. One thread is delivered at
+eight ops a cycle, both when it streams decoded ops and when it replays a
+loop. How two threads share the read side is described in Thread choice.
 
 In single-thread mode thread 0 owns the whole ring. In SMT mode each thread
 owns half of it, and the two threads share the write and read paths cycle by
@@ -35,7 +36,7 @@ cycle.
 When the LSD sees the same backward taken branch close the same body often
 enough, it locks the thread. The decoders of that thread are told to power
 down, further decoded ops of the thread are dropped, and the read side
-delivers the locked body again and again, eight ops a cycle, until the
+delivers the locked body again and again in bundles of eight ops until the
 thread is redirected. A redirect flushes all ops of its thread and ends the
 lock. The registers that control the LSD, the SMT mode and parity checking
 are reached through a request and acknowledge port on ``cfg_clk``.
@@ -55,10 +56,11 @@ loaded into the bundle at E3. Allocation can take it at E4.
      - Work
    * - I
      - E0
-     - Input register loads the transferred group
+     - Input register loads the transferred group, its write entry and the
+       aligner selects
    * - W
      - E1
-     - LSD compare and candidate update, write aligner, parity generation,
+     - LSD compare and candidate update, parity generation, write aligner,
        SRAM write, entry state update, ``dec_ready`` and lock decision
    * - R
      - E2
@@ -92,16 +94,20 @@ kept in flops in ``uoq_entry_state``.
    * - Bit
      - Meaning
    * - valid
-     - The entry holds an op that has not been freed
+     - The entry holds an op that has not been freed. Set by the write of
+       a kept op and cleared by its free
    * - lock
-     - The entry belongs to a locked loop body
+     - The entry belongs to a locked loop body. Set two edges after the
+       lock edge
    * - body boundary
-     - The entry holds the last op of a locked body, where replay returns
-       to the body start
+     - The entry holds the last op of a locked body, after which replay
+       returns to the body start. Set at the lock edge by the write of the
+       locking branch
    * - first, last, backward_taken
-     - Flags of the op as decoded
+     - Flags of the op as decoded, written with every op
 
-Six bits for each of 256 entries give 1,536 flops.
+Six bits for each of 256 entries give 1,536 flops. A flush clears the
+valid, lock and body-boundary bits of the share of its thread.
 
 The share of a thread decides where its pointers wrap.
 
@@ -135,9 +141,10 @@ Because the entries of a share run through the banks in order, any eight
 consecutive entries of a thread lie in eight different banks and in at most
 two rows.
 
-``uoq_ring_ctrl`` keeps a write pointer, a read pointer and a free count for
-each thread. The free count counts entries of the share that hold no op of
-the thread, and it is the basis of ``dec_ready``.
+``uoq_ring_ctrl`` keeps three values for each thread: the write pointer, the
+free pointer (the oldest entry not yet freed) and the occupancy count of
+entries written and not yet freed. The occupancy count is the basis of
+``dec_ready``. The read pointer is kept by the read control.
 
 Write path
 ----------
@@ -147,42 +154,68 @@ Input register
 
 The input register holds eight slots of 140 bits and the thread of the group.
 It lies along the north edge next to the decode pins. The payload and flags
-of each slot are loaded only on a transfer, through one clock gate per slot.
-The slot valid bits run on the free clock. They are set by a transfer and
-cleared in all other cycles, so a group is written once however long the
-decoders pause.
+of each slot (139 flops) are loaded only on a transfer, through one clock
+gate per slot. The slot valid bits run on the free clock. They are set by a
+transfer and cleared in all other cycles, so a group is written once however
+long the decoders pause.
+
+The gate of slot 0 also loads the thread of the group, its write entry and
+the one-hot selects of the aligner (bank b takes slot s). These are decoded
+in the transfer cycle from the write pointer of the offering thread, so that
+the rotation in stage W starts from flops. A group of a locked thread, or of
+a thread whose redirect is registered, is not written, because its valid
+bits are masked on their way to the aligner and the LSD.
 
 Aligner and write rows
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Let w be the write pointer of the thread of the group. The aligner rotates
-slot s to bank (w + s) mod 8, which is a rotation by w bits 2 to 0. A bank at
-or above w mod 8 writes row w div 8, and a bank below it writes the next row
-of the share. The write enable of a bank is the valid bit of the slot that
-the rotation brings to it. The write pointer then advances by the number of
-valid slots, wrapping inside the share.
+Let w be the write entry that was loaded with the group. The aligner rotates
+slot s to bank (w + s) mod 8, which is a rotation by w bits 2 to 0, through
+the registered one-hot selects. A bank at or above w mod 8 writes row w div
+8, and a bank below it writes the next row of the share. The write enable of
+a bank is the valid bit of the slot that the rotation brings to it. The
+write pointer advances by the number of slots written, wrapping inside the
+share. This count includes the ops after a locking branch, which are written
+into the SRAM but leave their entries invalid (see Lock).
 
 Parity
 ~~~~~~
 
-Parity is generated after the aligner, one even parity bit over each 45-bit
-word. When ``PARITY_INJECT`` is armed and the next write of an op reaches
-the chosen macro, the parity bit of that word is inverted and the register
-disarms. Its fields are described in the Azogues-UOQ interface,
+Parity is generated for each slot before the rotation, one even parity bit
+over each 45-bit word, and the aligner then rotates the words with their
+parity. Injection is applied after the rotation. While ``PARITY_INJECT`` is
+armed, the parity bit of the chosen macro is inverted in every write into
+that macro. The register disarms at the edge at which an op that is kept is
+written there. An op after a locking branch, which is written but dropped,
+also gets the inverted bit but leaves the injection armed for the next op.
+The fields of the register are described in the Azogues-UOQ interface,
 section Registers.
 
 Entry state and ready
 ~~~~~~~~~~~~~~~~~~~~~
 
-At E1 the written entries get their valid bit and their first, last and
-backward_taken flags. ``dec_ready[t]`` is a register. It is loaded high when
-the share of thread t has room for eight more ops beyond the ops of t held in
-the ring, those in the input register and those transferring at the coming
-edge. The last term is the valid count of the decode bus, which
-arrives 560 ps into the cycle. The register is also held low while t is
-locked or a lock of t is being taken, while an SMT mode change is pending,
-and while the core reset is in progress (see Clocks and resets). In
-single-thread mode ``dec_ready[1]`` is low.
+At E1 the written entries get their first, last and backward_taken flags,
+and the entries of kept ops get their valid bit. The occupancy count of the
+thread grows by the number of slots written.
+
+``dec_ready[t]`` is a register. It is loaded high when the share of thread t
+has room for eight more ops beyond the occupancy count of t, the ops of t in
+the input register and the ops of t that transfer at the coming edge. The
+first two terms are known early in the cycle. The decode bus arrives 560 ps
+into the cycle, so its valid bits only select the result. When the room left
+after the eight ops and the first two terms is below 8, ``dec_ready[t]`` is
+loaded high only if the slot whose index equals that room is not offered by a
+transfer of t.
+
+An op counts in the occupancy until the edge after allocation takes it (see
+Bundle), so ``dec_ready`` does not count the frees at the coming edge. It can
+rise a cycle or two later than the exact room would allow, but once it is
+high it never refuses a transfer.
+
+The register is also held low while t is locked or a lock of t is being
+taken, while an SMT mode change is pending, and while the core reset is in
+progress (see Clocks and resets). In single-thread mode ``dec_ready[1]`` is
+low.
 
 Read path
 ---------
@@ -191,61 +224,101 @@ Thread choice
 ~~~~~~~~~~~~~
 
 In stage R the read control picks one thread for the next bundle. A thread
-that can fill all eight slots is preferred over one that cannot, and two
-such threads alternate. A thread with ops that cannot fill eight slots is
-served after at most two cycles of waiting. This keeps a replaying thread at
-eight ops a cycle beside a slowly decoding one, where strict alternation
-would give only five (Azogues-UOQ design review, DR6).
+has ops when the entry at its read pointer is ready or its head buffer waits
+for a fill. It can fill a bundle when all eight entries of its window are
+ready or the window reaches the end of a locked body. When both threads have
+ops, the choice is made in this order:
+
+#. a thread that has waited two cycles,
+#. a thread that can fill a bundle, over one that cannot,
+#. the thread that was not chosen last.
+
+A thread with ops is therefore served after at most two cycles of waiting.
+The choice uses the ready bits by bank, before they are rotated into lane
+order, so that it does not wait for the rotation.
+
+The read side delivers eight ops a cycle to a single thread that is decoded at
+that rate or replays, and to two threads that can each fill bundles, which
+then alternate. A thread that cannot fill bundles takes read cycles from the
+other. With thread 0 replaying and thread 1 decoded at one op a cycle, thread
+1 is served in every third cycle with the three ops that arrived meanwhile.
+Thread 0 then gets two bundles of 8 ops in three cycles, which is 16 / 3 =
+5.33 ops a cycle, and allocation receives (16 + 3) / 3 = 6.33 ops a cycle in
+all. Strict alternation would give thread 0 only 4 ops a cycle and allocation
+5 (Azogues-UOQ design review, DR6).
 
 Rows and crossbar
 ~~~~~~~~~~~~~~~~~
 
-The next eight entries of the chosen thread lie in eight different banks, and
-the read control gives each bank its row, with the same share wrap as on the
-write side. The crossbar selects are registered at E2 together with the lane
-valid bits and the thread. These registers are the state of stage X. The read
+The window of a thread is the eight entries from its read pointer. They lie in
+eight different banks, and the read control gives each bank its row, with the
+same share wrap as on the write side. An entry of a streaming thread is ready
+when its valid bit is set. Once the thread replays, an entry is ready when its
+lock bit is set, because the entries of the body were freed on their first
+pass. The run of ready entries that starts at the read pointer becomes the
+lanes of the bundle. When one of them holds the body-boundary bit, the lanes
+after it are taken from the head buffer (see Replay crossbar).
+
+Stage X is controlled by registers loaded at E2: the rotation (bits 2 to 0
+of the read pointer, or of the body start for a fill), the number of lanes
+taken from the banks, the number of valid lanes, the thread, the replay flag
+and the fill flag. Each bank also registers the row that it reads. The read
 enable of each bank is held asserted, so each macro delivers a defined word
 after each edge and only the read row needs to be steered.
 
 In stage X the crossbar rotates the eight bank outputs, or takes head-buffer
 entries during replay, into the eight slots in program order. Each bank
 checks the parity of its three words, and a slot's ``parity_error`` is set
-when a checked word of its op mismatches. Checks are made only on lanes that
+when a checked word of its op mismatches. Checks count only on lanes that
 deliver a valid op and only while ``PARITY_CHECK`` is set, because entries
 that were never written since reset hold unknown data. Lanes taken from the
-head buffer use the mismatch results stored with the entry. A mismatch also
-sets bit 3b+w of ``PARITY_STATUS`` for bank b and word w.
+head buffer use the mismatch results stored with the entry.
+
+The mismatches of the ops that enter the bundle are collected by macro in a
+24-bit register, which is loaded with the bundle and reported in the next
+cycle. Bit 3b+w of ``PARITY_STATUS`` (bank b, word w) is therefore set at the
+edge after an op with a mismatch enters the bundle, whether or not
+allocation takes the op later, and a held bundle is not reported again. This
+keeps the bundle flops driving only their pins.
 
 Bundle
 ~~~~~~
 
 The bundle register holds eight slots of 150 bits and lies along the south
 edge, with the flops of each slot next to the pins of that slot. The payload
-group of each slot (payload, flags, ``replayed``, ``parity_error`` and the
-entry index, about 148 flops) is clocked through one clock gate per slot. The
-slot valid bits, the bundle thread and the stage X control flops run on the
+group of each slot (payload, flags, ``replayed``, ``parity_error``, thread and
+entry index, 149 flops) is clocked through one clock gate per slot, which
+loads only a valid lane. Each slot drives its thread field from its own flop.
+The slot valid bits, the bundle thread and the stage X registers run on the
 free clock with a hold multiplexer, so that a flush or a reset can clear them
 while the payload is held.
 
-Entries are freed one cycle after allocation takes them, from the
-registered inverse of ``alloc_stall``. An entry that a stall may read again
-is therefore never overwritten. A free that arrives after its thread has
-been flushed is ignored, because the flush has already returned the whole
+The ops of a bundle that allocation takes at an edge are freed at the next
+edge. At each edge the ring control registers ``alloc_stall`` and the number
+of ops in the bundle that are valid and not replayed. At the next edge it
+frees that many entries from the free pointer of the bundle's thread, unless
+the registered stall is high. Replayed ops are never freed. An entry that a
+stall may read again is therefore never overwritten. A free of a flushed
+thread that is due at the flush edge, or that comes from a bundle taken at
+that edge, is dropped, because the flush has already returned the whole
 share.
 
 Allocation stall
 ~~~~~~~~~~~~~~~~
 
 ``alloc_stall`` arrives 810 ps into the cycle and must hold the bundle at
-the next edge. It reaches only three kinds of load, about 110 in all:
+the next edge. It reaches only these loads, about 100 in all:
 
-* the eight payload clock gates of the bundle,
-* the hold multiplexers of about 60 control flops (bundle valid and thread
-  bits, stage X selects and lane valid bits, read pointers and replay
-  position),
-* a multiplexer on the five read-row bits of each of the eight banks.
+* the eight payload clock gates of the bundle and the gate of its parity
+  status register,
+* the hold multiplexers of 48 control flops (the bundle valid and thread
+  bits, the stage X registers, and the read pointers, fill, replay, waiting
+  and last-thread state of the read control),
+* a multiplexer on the five read-row bits of each of the eight banks,
+* one flop that registers the stall for the frees and the parity status.
 
-Each bank keeps the row it read at the last edge in a five-bit register.
+Because the read enables are held asserted, the stall steers only the read
+rows. Each bank keeps the row it read at the last edge in a five-bit register.
 While the stall is high, the bank reads that row again, so stage X recomputes
 the same next bundle from the same entries and streaming resumes with no
 bubble and no skid register. The macro output cannot be assumed to hold
@@ -276,8 +349,8 @@ planned configuration and 4 to 12 allowed.
      - Branch target, payload bits 47 to 0 of the branch
    * - ops since
      - 7
-     - Ops of the thread since the last branch to the target, 0 to 64, and
-       65 for more than 64
+     - Ops of the thread since the last branch to the target, saturating
+       at 127
    * - length
      - 7
      - Captured body length, 1 to 64
@@ -289,14 +362,14 @@ planned configuration and 4 to 12 allowed.
      - A ``no_replay`` op has passed since the last branch to the target
 
 The order of use for least-recently-used replacement is kept as one bit for
-each pair of candidates, 28 bits a thread at eight candidates. This gives
-2 x (8 x 69 + 28) = 1,160 flops for both threads.
+each pair of candidates, 28 bits a thread at eight candidates. At eight
+candidates this gives 2 x (8 x 69 + 28) = 1,160 flops for both threads.
 
 Distance rule
 ~~~~~~~~~~~~~
 
 Each candidate counts the ops of the thread since its last branch exactly, and
-the count saturates above 64. The length that a candidate captures is this
+the count saturates at 127. The length that a candidate captures is this
 count and never a difference of ring positions. A ring position difference
 wraps with the share, so a body of 129 to 192 ops in SMT, or 257 to 320 in
 single-thread mode, would look like a body of 1 to 64 ops and lock the
@@ -324,14 +397,19 @@ the eight slots in stage W.
   ``no_replay`` slots between the two branches.
 * At most one candidate is newly allocated in a group, for the first branch
   whose target is in no candidate. The slot-to-slot target comparisons
-  serve the later branches to that target.
+  serve the later branches to that target. The candidate replaced is the
+  least recently used one as it stands at that branch, so earlier branches
+  of the group count as uses, and later branches of the group to the
+  replaced target count as misses.
 * After the group, the count of ops since the last branch restarts from the
   ops that follow the last branch to the target in the group, or grows by
   the valid count of the group if the group has no branch to that target.
 
 The first branch whose iteration count reaches ``LSD_THRESHOLD`` decides a
-lock, provided that the LSD enable of the thread is set, the thread has no
-registered redirect and no SMT mode change is pending.
+lock, provided that the LSD enable of the thread is set, the thread is not
+locked, it has no registered redirect and no SMT mode change is pending. The
+lock carries the slot of that branch and its distance, which becomes the
+body length L.
 
 Lock
 ~~~~
@@ -339,29 +417,51 @@ Lock
 The lock is taken at E1 of the locking group, the edge at which the locking
 branch is written. If the branch is written at entry p and the length is L,
 the body is entries p-L+1 to p, wrapped in the share, which is the most
-recent copy. The body start is not stored in the candidate, since it
-follows from p and L. Because L is at most 64 and the share holds at least
-128 entries, the whole copy is still in the ring. At the lock edge:
+recent copy. At the lock edge the ring control registers the write entry of
+the group, the slot of the branch and L, and it derives p and the body start
+from these flops. The candidate therefore does not store the body start.
+Because L is at most 64 and the share holds at least 128 entries, the whole
+copy is still in the SRAM. At the lock edge:
 
-* the lock bits of the body's entries and the body-boundary bit of entry p
-  are set,
+* the write of the locking branch sets the body-boundary bit of entry p,
 * the lock flop of the thread is set, which raises ``dec_power_down[t]``,
 * ``dec_ready[t]`` is loaded low,
 * the ops of the locking group after the locking branch, and every op of
   the thread that transfers at that edge or later, are dropped,
-* later branches of the thread no longer train the candidates.
+* branches of the thread in later groups no longer train the candidates.
 
-Locked entries are freed only by a redirect. The lock status and the locked
-length are visible in ``STATUS``.
+The lock bits of the body are set two edges after the lock edge, from the
+body start and end registered at the edge in between. Only replay windows
+read them. The first replay window is chosen after the fill and after the
+window that reaches the body end, in the third cycle after the lock edge at
+the earliest. The lock bits are set at the start of that cycle, so they are
+always in place when they are read.
+
+The ops after the locking branch are written into the SRAM, but their
+entries stay invalid and are never read. The write pointer and the occupancy
+count still include them until the flush resets both. Their branches still
+update the candidates, which is never seen, because the redirect that ends
+the lock empties the candidates of the thread.
+
+The entries of the body are freed like any others when allocation takes
+them on the stream's pass, before or after the lock edge. The thread writes
+nothing until its flush, so their contents stay in the SRAM, and the lock
+bits keep the body for replay. The lock ends only with a redirect of the
+thread. The lock status and the locked length are visible in ``STATUS``.
 
 Replay
 ------
 
-After the lock the read side goes on through the locked copy as a normal
-stream with ``replayed`` low. At the end of the body it returns to the body
-start and delivers the body again and again with ``replayed`` high, crossing
-the wraparound of the ring where the body does. A replayed op carries the
-entry index of the locked copy.
+After the lock the read side goes on through the ring as a normal stream
+with ``replayed`` low, delivering the ops of the thread that are held ahead
+of the body and then the body itself. The window that reaches the
+body-boundary bit takes its lanes up to the boundary from the banks and the
+rest from the head buffer with ``replayed`` high, so the end of the stream
+and the first ops of the replay share one bundle. From then on the thread
+replays, and the body is delivered again and again with ``replayed`` high,
+crossing the wraparound of the ring where the body does. A replayed op
+carries the entry index of the locked copy. Only the fill costs a bundle, so
+exactly one bundle is lost per lock.
 
 Head buffer
 ~~~~~~~~~~~
@@ -375,25 +475,37 @@ mismatch results of its read, which is 141 bits, or 1,128 flops a thread.
 Storing the mismatch results keeps an injected parity error visible on
 every replay.
 
-The head buffer is filled by one dedicated read of only the banks that hold
-the head of the body. The fill is chosen in stage R in the first cycle after
-the lock edge, ahead of the stream of the thread, and the head buffer is
-loaded at the second edge after the lock edge. The next stream read of the
-thread reaches stage X only after that edge, so the head buffer is ready
-before any window can cross the end of the body. The fill costs the thread
-one bundle once per lock.
+The head buffer is loaded by a fill, a read of the eight entries from the
+body start that delivers no op to the bundle. All eight lanes are stored, or
+only the first L when L is below 8, each entry through its own clock gate.
+From the cycle after the lock edge the thread asks for the fill in place of
+its stream reads, and the thread choice treats it as a thread with ops that
+cannot fill a bundle. The head buffer is loaded at the edge that ends the
+fill's stage X. The next stream read of the thread is chosen in the cycle
+after the fill at the earliest and reaches stage X only after that edge, so
+the head buffer is ready before any window can reach the end of the body.
+A flush clears the fill state of the thread but not the contents of its
+head buffer, which the next fill overwrites.
 
 Replay crossbar
 ~~~~~~~~~~~~~~~
 
-Let r be the replay position, the body position of the first op of the next
-bundle. Slot j takes body position q = r + j. Positions below L come from the
-SRAM lane of entry start + q, wrapped in the share. Positions at or above L
-come from the head buffer, entry (q - L) mod L when L is below 8 and entry
-q - L otherwise. Both are below 8 because r is below L, so each replayed
-bundle holds eight ops for any length from 1 to 64. The selects are computed in
-stage R from r and L, and the next position is r + (8 mod L), less L when
-that reaches L. The step 8 mod L is computed once at the lock.
+Let n be the number of lanes that stage X takes from the banks. Lane i below
+n takes the rotated bank output. A lane at or above n is valid only in a
+window that holds the body boundary, and it takes head-buffer entry
+(i - n) mod L. Its entry index is the body start plus that position, wrapped
+in the share. The head buffer holds body positions 0 to 7, or all L of them,
+so the entry is always present. A window that holds the boundary therefore
+has eight valid lanes. So does a replay window that does not reach the
+boundary, because all eight of its entries hold lock bits. Each replayed
+bundle holds eight ops for any length from 1 to 64.
+
+The next read pointer follows from the boundary bit in the window. With the
+boundary in lane j, the 7 - j lanes after it take body positions 0 to 6 - j
+(mod L), so the next pointer is the body start plus (7 - j) mod L, wrapped
+in the share. A window without the boundary advances the pointer by its
+number of ready lanes. The modulo by L is only taken of a number below 8,
+and it matters only when L is below 8.
 
 Redirect and flush
 ------------------
@@ -402,16 +514,17 @@ The redirect register near the west pins captures a redirect of thread t at
 the edge that ends the cycle in which it is presented (edge c). At edge c+1
 the block flushes thread t:
 
-* the valid bits of t in the input register are cleared, so a group of t that
-  transferred at edge c is not written, while a group of t that transfers
-  at edge c+1 is kept,
+* a group of t in the input register is not written, so a group of t that
+  transferred at edge c is lost, while a group of t that transfers at edge
+  c+1 is kept,
 * the valid, lock and body-boundary bits of the share of t are cleared,
-* the valid bits of t in stage X and in the bundle are cleared,
-* the write pointer, read pointer, replay position and free count of t
-  return to their reset values, with the pointers at the first entry of the
-  share,
-* the lock and head buffer of t are cleared and all candidates of t are
-  emptied.
+* the valid lanes and the fill of t in stage X and the valid bits of t in
+  the bundle are cleared,
+* the write, free and read pointers of t return to the first entry of its
+  share, and its occupancy count and its fill, replay and waiting state
+  return to their reset values,
+* the lock flop of t is cleared, a lock of t whose lock bits are still to be
+  set is abandoned, and all candidates of t are emptied.
 
 ``dec_power_down[t]`` is the lock flop of t masked by the registered
 redirect of t. It is low from the cycle after edge c, and a lock that would
@@ -423,8 +536,8 @@ restart. In single-thread mode a redirect of thread 1 is ignored.
 Flush during a stall
 ~~~~~~~~~~~~~~~~~~~~
 
-A flush during a stall clears only the valid bits of the flushed thread, in
-both the bundle and stage X, and resets the pointers of that thread. All
+A flush during a stall clears only the ops of the flushed thread, in both
+the bundle and stage X, and resets the pointers of that thread. All
 state of the other thread stays held. The bundle and stage X each hold ops of
 one thread, which gives four arrangements for a flush of thread t, with u
 the other thread.
@@ -457,12 +570,15 @@ SMT mode change
 
 A write of ``SMT_MODE`` that differs from the mode in effect makes a change
 pending, and both ``dec_ready`` bits are held low. The change takes effect at
-the first edge at which neither thread holds an op anywhere in the block
-(input register, ring, stage X or bundle) and neither thread is locked. At
-that edge all candidates are emptied, and the pointers and free count of each
-thread are set for the new shares. A locked thread therefore needs a redirect
-before the change can take effect. Writing the mode in effect while a change
-is pending cancels it.
+the first edge at which the occupancy counts of both threads are zero, the
+input register is empty, neither thread is locked and both ``dec_ready``
+bits are low. An op counts in the occupancy from its write until the edge
+after allocation takes it, so this covers the ring, stage X and the bundle.
+At that edge all candidates are emptied, the pointers of each thread restart
+at the first entry of its new share, and its occupancy count and read state
+are cleared. A locked thread therefore needs a redirect before the change
+can take effect. Writing the mode in effect while a change is pending
+cancels it.
 
 Register port and crossings
 ---------------------------
@@ -493,10 +609,11 @@ An access runs as follows:
    ``reg_ack`` falls when the requester drops ``reg_req``. The next request
    is taken only after the synchronized acknowledge is low again.
 
-The cfg side holds about 80 ``cfg_clk`` flops in all. A request that the
-requester drops before ``reg_ack`` rises, as it does on its own reset, is
-retired without ``reg_ack``, so that a later request cannot take that
-acknowledge for its own.
+The cfg side holds 69 ``cfg_clk`` flops after synthesis, which removes the
+captured write-data bits above 23 because no register uses them. A request
+that the requester drops before ``reg_ack`` rises, as it does on its own
+reset, is retired without ``reg_ack``, so that a later request cannot take
+that acknowledge for its own.
 
 The core side of the handshake is reset by the cfg reset, synchronized into
 ``core_clk``, and not by the core reset, so that an access is performed once
@@ -521,7 +638,7 @@ reset is taken when it ends.
      - ``cfg_clk`` flop
      - ``core_clk``
      - Two-flop synchronizer
-   * - ``reg_we``, ``reg_addr``, ``reg_wdata`` (37 bits)
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk`` flops
      - ``core_clk`` logic
      - Stable while the request is pending, qualified by the synchronized
@@ -567,20 +684,27 @@ Clocks and resets
    * - ``core_clk``
      - 1.25 ns
      - 10 ns
-     - About 7,600 flops, 24 SRAM macros (both clock pins), the clock gates
+     - 7,654 flops, 24 SRAM macros (both clock pins), 33 clock gates
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
-     - About 80 flops of the register port
+     - 69 flops of the register port
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns.
 
 Both resets are active low and asynchronous at the ports. Each is
 synchronized in the domain of its clock by three flops, which sample the
-reset input as data, and the other flops of that domain are reset
+reset input as data, and the control flops of that domain are reset
 synchronously from the last stage. The exceptions are ``dec_ready``,
 described below, and the core side of the register port (see Register port
-and crossings). The clocks must run while a reset is asserted.
+and crossings). Flops that only hold data have no reset, because none of
+them is used before it is loaded. These are the payload and flag registers
+of the input register and the bundle, the write entry and aligner selects
+of the group, the entry flags, the head buffers, the candidate fields other
+than valid and order of use, the lock bounds, the parity status register of
+the bundle, the registered stall and thread of the frees, the read rows of
+the banks, the request fields and read data of the register port, and the
+synchronizer stages. The clocks must run while a reset is asserted.
 
 The core reset synchronizer has three stages. ``dec_ready`` is forced low
 from the second stage and the internal reset comes from the third. This
@@ -622,15 +746,21 @@ Clock gating
 
 Clock gates are instantiated in the RTL through ``uoq_clock_gate``, which
 wraps the integrated clock gate of the kit. The test enable of each gate is
-``scan_en``, so all gated flops shift in scan mode. The gates are:
+``scan_en``, so all gated flops shift in scan mode. The design has 33 gates:
 
-* one gate per input slot, enabled by a transfer of a valid slot,
-* one gate per bundle slot, enabled when the bundle is not held,
-* one gate per head-buffer entry, enabled by the fill,
-* the target registers of the candidates, loaded only when a candidate is
-  allocated,
-* the configuration registers, and the request and read-data registers of
-  the register port.
+* one per input slot (8), enabled by the transfer of a valid slot, of which
+  the gate of slot 0 also clocks the thread, write entry and aligner selects
+  of the group,
+* one per bundle slot (8), enabled when the bundle is not held and the lane
+  holds a valid op,
+* one for the parity status register of the bundle, enabled when the bundle
+  is not held,
+* one per head-buffer entry of each thread (16), enabled by a fill of that
+  thread that stores the entry.
+
+Other registers with a load enable, such as the candidate targets, the
+configuration registers and the register port, keep their value through a
+hold multiplexer.
 
 The bundle gates lie on the stall path, and their enable setup counts
 against the 440 ps that the allocation budgets leave inside the block (see
@@ -656,37 +786,39 @@ placement order after the first global placement.
      - About 480 flops each
    * - 16
      - ``cfg_clk``
-     - About 80 flops
+     - 69 flops
 
 No chain mixes clocks, so no lockup latches are needed. No chain ends on a
 synchronizer first stage. ``scan_en`` drives the scan enable of all scan
-flops and the test enable of all clock gates, about 7,700 loads, through a
+flops and the test enable of all clock gates, 7,756 loads, through a
 buffer tree. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
 and the chains drive them after stitching.
 
 Size
 ----
 
-The flop count follows from the units.
+The flop counts of the units are those of the first synthesis, at eight
+candidates.
 
 .. list-table::
    :header-rows: 1
 
    * - Module
      - Contents
-     - Flops (estimated)
+     - Flops
    * - ``uoq_input``
-     - Input register, transfer decode, drop after a lock
-     - 1,120
+     - Input register, transfer decode, write entry and aligner selects
+     - 1,193
    * - ``uoq_write_align``
-     - Rotator, parity generation, write rows and enables
-     -
+     - Parity generation, rotator, parity injection, write rows and enables
+     - 0
    * - ``uoq_bank`` (8)
      - Three ``uoq_sram`` each, read parity check, last read row
      - 40
    * - ``uoq_ring_ctrl``
-     - Pointers, free counts, ``dec_ready``, SMT split, flush
-     - 60
+     - Write and free pointers, occupancy counts, ``dec_ready``, SMT mode,
+       redirect register, lock bounds
+     - 119
    * - ``uoq_entry_state``
      - Six bits for each of 256 entries
      - 1,536
@@ -694,59 +826,72 @@ The flop count follows from the units.
      - Candidates of both threads, slot compares, lock decision
      - 1,160
    * - ``uoq_read_ctrl``
-     - Thread choice, replay position, crossbar selects, head fill
-     - 100
+     - Read pointers, thread choice, replay and fill state, stage X
+       registers
+     - 39
    * - ``uoq_read_xbar``
      - Head buffers, unrolling crossbar
      - 2,256
    * - ``uoq_bundle``
-     - Bundle register and its clock gates
-     - 1,200
-   * - ``uoq_regs``, ``uoq_reg_port``
-     - Registers, handshake, request and read-data registers,
-       synchronizers
-     - 250
+     - Bundle register, its clock gates, parity status report
+     - 1,225
+   * - ``uoq_regs``
+     - Registers
+     - 45
+   * - ``uoq_reg_port``
+     - Handshake, request and read-data registers, synchronizers (69 flops
+       on ``cfg_clk``)
+     - 107
+   * - ``uoq_reset_sync``
+     - Core reset synchronizer
+     - 3
+   * - Total
+     -
+     - 7,723
 
-This is about 7,700 flops. With the crossbars, the aligner, the parity trees
-and the candidate compares, synthesis is estimated at 33,000 cells. The
+The first synthesis gave 54,231 cells. These are the 7,723 flops, 33 clock
+gates, the 24 SRAM macros and 46,451 combinational cells, with 7,469 um2 of
+standard-cell area. The LSD accounts for about 21,700 of the cells. The
 placed total adds the cells of the physical design.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Instances (estimated)
+     - Instances
      - Basis
    * - Synthesized cells
-     - 33,000
-     - Units above
+     - 54,231
+     - First synthesis
    * - Taps and end caps
-     - 4,000
-     - 408 rows, split into three segments beside the macro columns
+     - 4,000 (estimated)
+     - About 430 rows, split into three segments beside the macro columns
    * - Port buffers
-     - 2,440
+     - 2,440 (estimated)
      - One for each signal port bit
    * - Clock tree
-     - 400
-     - About 7,700 sinks
+     - 400 (estimated)
+     - About 7,800 sinks
    * - Hold cells
-     - 2,200
+     - 2,200 (estimated)
      - SRAM row and write-enable nets, and short shift paths
    * - Timing and electrical repair
-     - 5,500
+     - 9,000 (estimated)
      - Buffers, about a sixth of the synthesized cells
    * - Total
-     - 47,500
+     - 72,300 (estimated)
      -
 
-The estimate of 47,500 is close to the 48,000 placed instances of the
-statement of work. ``LOOP_CANDIDATES`` moves the size most. One step changes
-144 flops and the eight slot compares of one candidate in each thread, an
-estimated 1,000 cells, so the allowed range spans roughly 43,500 to 51,500
-placed instances. The parameter is set from the first synthesis, within 4 to
-12, to the value whose placed total comes nearest 48,000. Throughput does not
-depend on it. If no value in the range comes near enough, the planned size is
-corrected, and no logic is added or removed to reach it.
+At eight candidates the placed total is therefore about half as much again
+as the 48,000 placed instances of the statement of work. ``LOOP_CANDIDATES``
+moves the size most. A step from C to C+1 candidates adds 2 x (69 + C)
+flops, which is 154 from eight to nine, and the compares of one more
+candidate against the eight slots in each thread. The parameter is set from
+trial synthesis, within 4 to 12, to the value whose placed total comes
+nearest 48,000. Throughput does not depend on it. If no value in the range
+comes near enough, the planned size is corrected, and no logic is added or
+removed to reach it. Until the value is set, the sizes in this document are
+those of eight candidates.
 
 Floorplan
 ---------
@@ -754,14 +899,21 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The core is sized from the first synthesis at 46% starting utilization
-with the long edges north and south at 1.6:1. With the estimated 6,500 um2
-of standard cells and 2,451 um2 of SRAM (24 x 6.08 x 16.8 um), the core
-area is (6,500 + 2,451) / 0.46 = 19,460 um2. At 1.6:1 that gives a width of
-sqrt(19,460 x 1.6) = 176.5 um and a height of 110.2 um (408 rows of
+The core is sized from the synthesized netlist at 46% starting utilization
+with the long edges north and south at 1.6:1. With the planned estimate of
+6,500 um2 of standard cells and 2,451 um2 of SRAM (24 x 6.08 x 16.8 um), the
+core area is (6,500 + 2,451) / 0.46 = 19,460 um2. At 1.6:1 that gives a
+width of sqrt(19,460 x 1.6) = 176.5 um and a height of 110.2 um (408 rows of
 0.27 um). The die adds a margin of 2.16 um at the north and south edges and
 1.6 times that, 3.46 um, at the west and east edges, so that it keeps the
 aspect of the core. The die is then about 183.4 x 114.5 um (estimated).
+
+The floorplan script makes this computation from the cell area of the
+netlist. The first synthesis, at eight candidates, has 7,469 um2 of standard
+cells, which gives a core of 185.76 x 116.10 um (430 rows) and a die of
+192.67 x 120.42 um. The figures in the rest of this section rest on the
+planned 6,500 um2, and they are to be derived again from the netlist once
+``LOOP_CANDIDATES`` is set (see Size).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -998,8 +1150,8 @@ write-row and write-enable nets of each bank, placed before the net fans out
 to the three macros, so that one set of cells serves all three. The data pins
 are behind the depth of the aligner and the parity trees. The gated clocks of
 the bundle are balanced with the free tree, since the bundle flops launch the
-allocation outputs. ``cfg_clk`` drives about 80 flops and gets a small tree
-of its own.
+allocation outputs. ``cfg_clk`` drives 69 flops and gets a small tree of
+its own.
 
 Timing budgets
 --------------
@@ -1023,12 +1175,12 @@ figures that rest on them are estimates.
      - 560
      - 690
      - 655
-     - Port buffer, gate setup and gated leaf delay
-   * - Decode valid count to the ``dec_ready`` register
+     - Port buffer, transfer decode, gate setup and gated leaf delay
+   * - Decode slot valid bits to the ``dec_ready`` register
      - 560
      - 690
      - 655
-     - Count, room compare, flop setup
+     - Select by the precomputed room, flop setup
    * - ``redirect_*`` to the redirect register
      - 680
      - 570
@@ -1081,11 +1233,14 @@ figures that rest on them are estimates.
      - Maximum delay with latency ignored, no hold check
 
 The SRAM read (about 240 ps derated) with the parity check and the crossbar
-to the south band, and the aligner with parity generation to the SRAM
-inputs, are each estimated at about 500 ps against 1,215 ps. The LSD compare
-and its prefix over eight slots are estimated at a similar depth. The stall
-is the one path expected to be near its budget, mainly on its branch to the
-SRAM read rows, which crosses from the south centre to the macro columns and
+to the south band, and parity generation with the aligner to the SRAM
+inputs, are each estimated at about 500 ps against 1,215 ps. In the first
+synthesis the longest path ran from the input register through the slot
+compares and the per-group prefix of the LSD to its candidate state, and it
+met the period only just by the synthesis estimate of wires and clock tree.
+The stall path to the SRAM read rows had about 60 ps to spare by the same
+estimate. It is expected to stay near its budget after
+placement, because it crosses from the south centre to the macro columns and
 also carries the hold cells.
 
 Reduced metal stack
