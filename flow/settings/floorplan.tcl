@@ -1,0 +1,31 @@
+# die
+set ::env(CORE_UTILIZATION) 46
+set ::env(CORE_ASPECT_RATIO) [expr {1.0 / 1.6}]
+
+# a whole number of rows and of M4 pitches
+set ::env(CORE_MARGIN) 2.16
+
+# macros
+set ::env(MACRO_MASTER) fakeregfile_32x46
+set ::env(MACRO_PLACE_HALO) {1.08 0.54}
+
+# Rows under 14 um beside a macro get no taps.
+set ::env(MACRO_CHANNEL_ROW_WIDTH) 14.04
+
+# open strip of each channel beside the outer column's pins
+set ::env(MACRO_CHANNEL_OPEN) 20
+
+# a tie cell for each macro's read enable and write masks
+set ::env(TIE_HIGH_CELL) TIEHIx1_ASAP7_75t_R
+set ::env(MACRO_TIE_HIGH_PINS) {^(ren_in|wmask_in\[[0-9]+\])$}
+
+# pins
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+
+# taps and end caps
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAPCELL_DISTANCE) 30
+
+# scan flop swap
+set ::env(SCAN_ENABLE_PORT) scan_en

@@ -1,0 +1,2 @@
+# global route probe
+set ::env(CONGESTION_ITERATIONS) 50

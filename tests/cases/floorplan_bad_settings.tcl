@@ -1,0 +1,2 @@
+set ::env(CORE_UTILIZATION) 60
+set ::env(MAX_ROUTING_LAYER) M8
