@@ -27,11 +27,23 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "uoq_tb",
-    "files": ["tb/uoq_tb.sv"],
+    "files": ["tb/uoq_model.sv", "tb/uoq_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=redirects +seed=3",
+      "+test=bodies +seed=4",
+      "+test=smt +seed=5",
+      "+test=long_loops +seed=6",
+      "+test=parity +seed=7",
+      "+test=registers +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=cfg_reset +seed=10",
+      "+test=bubbles +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/uoq_model.sv",
