@@ -10,12 +10,16 @@ module uoq_bank (
   output logic [2:0]   read_mismatch
 );
 
-  logic [4:0]   read_address;
-  logic [137:0] read_data;
+  logic [4:0]            read_address;
+  logic [137:0]          read_data;
+  (* keep *) logic [4:0] next_row;
 
   // During a stall the bank reads its last row again, so that stage X
   // recomputes the held bundle. The macro output does not hold by itself.
-  assign read_address = stall ? read_row : next_read_row;
+  // The stall arrives late and must only steer this last multiplexer, so the
+  // row of the thread choice is kept as a net that synthesis cannot merge.
+  assign next_row = next_read_row;
+  assign read_address = stall ? read_row : next_row;
 
   always_ff @(posedge clock) begin
     read_row <= read_address;

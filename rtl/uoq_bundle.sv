@@ -30,33 +30,48 @@ module uoq_bundle (
   logic [7:0]        thread;
   logic [7:0][7:0]   entry;
 
-  // valid and thread on the free clock: a flush or reset clears them during a stall
+  // Valid and thread run on the free clock, so that a flush or reset clears
+  // them during a stall. The stall only chooses between held and next values,
+  // and the next values are kept apart from it as nets.
+  logic [7:0]            valid_held;
+  (* keep *) logic [7:0] valid_next;
+  logic                  thread_held;
+  (* keep *) logic       thread_next;
+
+  assign valid_held = reset ? 8'd0 : valid & {8{!flush[bundle_thread]}};
+  assign valid_next = reset ? 8'd0 : lane_valid & {8{!flush[x_thread]}};
+  assign thread_held = !reset & bundle_thread;
+  assign thread_next = !reset & x_thread;
+
   always_ff @(posedge clock) begin
-    if (reset) begin
-      valid <= '0;
-      bundle_thread <= 1'b0;
-    end else if (stall) begin
-      valid <= valid & {8{!flush[bundle_thread]}};
-    end else begin
-      valid <= lane_valid & {8{!flush[x_thread]}};
-      bundle_thread <= x_thread;
-    end
+    valid <= stall ? valid_held : valid_next;
+    bundle_thread <= stall ? thread_held : thread_next;
   end
 
   // payload, one clock gate per slot, held by the stall
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic         gated_clock;
-    logic [148:0] held;
+    logic [147:0] held;
+    logic         held_thread;
 
+    // the gate also opens in reset, which clears the slot's thread
     uoq_clock_gate u_gate (
       .clock(clock),
-      .enable(!stall & lane_valid[s]),
+      .enable(reset | (!stall & lane_valid[s])),
       .test_enable(scan_en),
       .gated_clock(gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
-      held <= {lane_entry[s], x_thread, |lane_error[s], lane_replayed[s], lane_backward_taken[s], lane_last[s], lane_first[s], lane_payload[s]};
+      held <= {lane_entry[s], |lane_error[s], lane_replayed[s], lane_backward_taken[s], lane_last[s], lane_first[s], lane_payload[s]};
+    end
+
+    always_ff @(posedge gated_clock) begin
+      if (reset) begin
+        held_thread <= 1'b0;
+      end else begin
+        held_thread <= x_thread;
+      end
     end
 
     assign payload[s] = held[134:0];
@@ -65,8 +80,8 @@ module uoq_bundle (
     assign backward_taken[s] = held[137];
     assign replayed[s] = held[138];
     assign parity_error[s] = held[139];
-    assign thread[s] = held[140];
-    assign entry[s] = held[148:141];
+    assign thread[s] = held_thread;
+    assign entry[s] = held[147:140];
 
     // each slot drives its thread field from its own flop beside its pins
     assign alloc_slot[150 * s +: 150] = {entry[s], thread[s], parity_error[s], replayed[s], backward_taken[s], last[s], first[s], valid[s], payload[s]};
@@ -82,7 +97,9 @@ module uoq_bundle (
 
   // Parity status of the ops that enter the bundle, by macro. It is kept
   // with the payload and reported once, in the cycle after the load, so
-  // that the bundle flops drive only their pins.
+  // that the bundle flops drive only their pins. It is reset through its
+  // gate, or a load before a reset of one edge could carry an unknown into
+  // the status register.
   logic [23:0] status;
   logic [23:0] held_status;
   logic        status_clock;
@@ -101,13 +118,17 @@ module uoq_bundle (
 
   uoq_clock_gate u_status_gate (
     .clock(clock),
-    .enable(!stall),
+    .enable(reset | !stall),
     .test_enable(scan_en),
     .gated_clock(status_clock)
   );
 
   always_ff @(posedge status_clock) begin
-    held_status <= status;
+    if (reset) begin
+      held_status <= '0;
+    end else begin
+      held_status <= status;
+    end
   end
 
   assign parity_error_set = held_status & {24{!stall_registered}};

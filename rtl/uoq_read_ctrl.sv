@@ -50,11 +50,41 @@ module uoq_read_ctrl (
 
   localparam logic [1:0][7:0] BASE = {8'd128, 8'd0};
 
-  logic [1:0][7:0] read_entry;
-  logic [1:0]      filled;
-  logic [1:0]      replaying;
-  logic [1:0][1:0] waited;
-  logic            last_thread;
+  typedef struct packed {
+    logic [7:0] entry;
+    logic       filled;
+    logic       replaying;
+    logic [1:0] waited;
+  } thread_state_t;
+
+  typedef struct packed {
+    logic [3:0] valid_lanes;
+    logic [3:0] bank_lanes;
+    logic [2:0] rotation;
+    logic       thread;
+    logic       replayed;
+    logic       fill;
+  } stage_x_t;
+
+  thread_state_t [1:0] state;
+  logic [1:0][7:0]     read_entry;
+  logic [1:0]          filled;
+  logic [1:0]          replaying;
+  logic [1:0][1:0]     waited;
+  logic                last_thread;
+  logic [1:0]          owned;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      read_entry[t] = state[t].entry;
+      filled[t] = state[t].filled;
+      replaying[t] = state[t].replaying;
+      waited[t] = state[t].waited;
+    end
+  end
+
+  // thread 1 has no share in single-thread mode
+  assign owned = {smt, 1'b1};
 
   // rows of the read pointer and of the body start
   logic [1:0][7:0][4:0] entry_rows;
@@ -165,7 +195,7 @@ module uoq_read_ctrl (
       first_ready[t] = bank_ready[t][read_entry[t][2:0]];
       all_ready[t] = &bank_ready[t];
       end_seen[t] = |(bank_ready[t] & window_boundary[t]);
-      active = ((t == 0) | smt) & !flush[t];
+      active = owned[t] & !flush[t];
       fill_needed[t] = locked[t] & !filled[t];
       has_ops[t] = active & (fill_needed[t] | first_ready[t]);
       can_fill[t] = active & !fill_needed[t] & (all_ready[t] | end_seen[t]);
@@ -205,68 +235,102 @@ module uoq_read_ctrl (
 
   assign read_row = thread_rows[chosen];
 
-  // stage X, held by a stall, and cleared by a flush of its thread even then
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      x_valid_lanes <= '0;
-      x_bank_lanes <= '0;
-      x_rotation <= '0;
-      x_thread <= 1'b0;
-      x_replayed <= 1'b0;
-      x_fill <= 1'b0;
-    end else if (!stall) begin
-      x_valid_lanes <= (any & !fill) ? lane_count[chosen] : 4'd0;
-      x_bank_lanes <= !any ? 4'd0 : fill ? fill_lanes : bank_lanes[chosen];
-      x_rotation <= fill ? body_start[chosen][2:0] : read_entry[chosen][2:0];
-      x_thread <= chosen;
-      x_replayed <= replaying[chosen];
-      x_fill <= any & fill;
-    end else if (flush[x_thread]) begin
-      x_valid_lanes <= '0;
-      x_fill <= 1'b0;
+  // Each flop below loads either its held value or its next value, and the
+  // stall chooses between the two as the last step. The next values are kept
+  // as nets so that synthesis cannot fold the late stall into the choice.
+  stage_x_t            x_state;
+  stage_x_t            x_held;
+  (* keep *) stage_x_t x_next;
+
+  always_comb begin
+    x_next = '0;
+    if (!reset) begin
+      x_next.valid_lanes = (any & !fill) ? lane_count[chosen] : 4'd0;
+      x_next.bank_lanes = !any ? 4'd0 : fill ? fill_lanes : bank_lanes[chosen];
+      x_next.rotation = fill ? body_start[chosen][2:0] : read_entry[chosen][2:0];
+      x_next.thread = chosen;
+      x_next.replayed = replaying[chosen];
+      x_next.fill = any & fill;
     end
   end
+
+  // a flush of its thread clears stage X also during a stall
+  always_comb begin
+    x_held = x_state;
+    if (reset) begin
+      x_held = '0;
+    end else if (flush[x_state.thread]) begin
+      x_held.valid_lanes = '0;
+      x_held.fill = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    x_state <= stall ? x_held : x_next;
+  end
+
+  assign x_valid_lanes = x_state.valid_lanes;
+  assign x_bank_lanes = x_state.bank_lanes;
+  assign x_rotation = x_state.rotation;
+  assign x_thread = x_state.thread;
+  assign x_replayed = x_state.replayed;
+  assign x_fill = x_state.fill;
 
   // read pointers, replay state and waiting counts
   for (genvar t = 0; t < 2; t++) begin : g_thread
-    logic served;
+    logic                     served;
+    logic                     restart;
+    thread_state_t            held;
+    (* keep *) thread_state_t next;
 
     assign served = any & (chosen == 1'(t));
+    assign restart = reset | mode_change | flush[t];
 
-    always_ff @(posedge clock) begin
-      if (reset | mode_change | flush[t]) begin
-        read_entry[t] <= BASE[t];
-        filled[t] <= 1'b0;
-        replaying[t] <= 1'b0;
-        waited[t] <= '0;
-      end else if (!stall) begin
+    always_comb begin
+      held = state[t];
+      if (restart) begin
+        held = '{entry: BASE[t], filled: 1'b0, replaying: 1'b0, waited: 2'd0};
+      end
+    end
+
+    always_comb begin
+      next = held;
+      if (!restart) begin
         if (served & fill) begin
-          filled[t] <= 1'b1;
+          next.filled = 1'b1;
         end
         if (served & !fill) begin
-          read_entry[t] <= next_entry[t];
-          replaying[t] <= replaying[t] | found[t];
+          next.entry = next_entry[t];
+          next.replaying = replaying[t] | found[t];
         end
         if (has_ops[t] & !served) begin
-          waited[t] <= (waited[t] == 2'd2) ? 2'd2 : waited[t] + 2'd1;
+          next.waited = (waited[t] == 2'd2) ? 2'd2 : waited[t] + 2'd1;
         end else begin
-          waited[t] <= '0;
+          next.waited = 2'd0;
         end
       end
     end
-  end
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      last_thread <= 1'b0;
-    end else if (!stall & any) begin
-      last_thread <= chosen;
+    always_ff @(posedge clock) begin
+      state[t] <= stall ? held : next;
     end
   end
 
-  // body ends exist only in a locked share, and the summaries match the lanes
+  logic            last_held;
+  (* keep *) logic last_next;
+
+  assign last_held = !reset & last_thread;
+  assign last_next = !reset & (any ? chosen : last_thread);
+
+  always_ff @(posedge clock) begin
+    last_thread <= stall ? last_held : last_next;
+  end
+
+  // Body ends exist only in a locked share, and the summaries match the lanes.
+  // In single-thread mode the window of thread 1 looks at the upper half of
+  // thread 0's share, so only a thread's own share is checked.
   for (genvar t = 0; t < 2; t++) begin : g_checks
-    assert property (@(posedge clock) disable iff (reset !== 1'b0) found[t] |-> locked[t]);
+    assert property (@(posedge clock) disable iff (reset !== 1'b0) (owned[t] & found[t]) |-> locked[t]);
     assert property (@(posedge clock) disable iff (reset !== 1'b0) (has_ops[t] & !fill_needed[t]) |-> (found[t] == end_seen[t]) && (can_fill[t] == (lane_count[t] == 4'd8)));
   end
 

@@ -239,9 +239,14 @@ module uoq_ring_ctrl (
     assign fits = !room[9] & ((room[8:3] != '0) | !incoming);
     assign allowed = ((t == 0) | smt) & !smt_change_pending & !locked[t] & !lock_taken[t];
 
+    // A reset of one edge resets the state at the same edge that loads ready,
+    // so ready is loaded with the value of the reset state. Thread 0 is then
+    // ready and thread 1 is off in single-thread mode.
     always_ff @(posedge clock) begin
       if (early_reset) begin
         dec_ready[t] <= 1'b0;
+      end else if (reset) begin
+        dec_ready[t] <= (t == 0);
       end else begin
         dec_ready[t] <= allowed & fits;
       end
