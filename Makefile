@@ -59,7 +59,22 @@ eqcheck: $(EQ_DIR)/pass
 
 # layout stages
 include flow/layout.mk
+include flow/checks.mk
 
-test:
-	@echo "make test: no test is defined"
-	@exit 1
+# continuous integration
+CI_CHECKS ?= lock,design,bench,mutants,goals
+
+.PHONY: test test-function test-layout eqcheck-place early
+
+test: test-function test-layout
+
+test-function:
+	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+
+test-layout: place eqcheck-place early check_floorplan check_floorplan_bad checks checks_bad
+
+eqcheck-place: $(PNR_DIR)/3_place.v
+	$(MAKE) eqcheck NETLIST=$(PNR_DIR)/3_place.v
+
+early: $(PNR_DIR)/3_place.def
+	signoff run signoff/uoq.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-early

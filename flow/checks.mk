@@ -1,0 +1,111 @@
+include tools/checks_tools.mk
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_STAGE ?= 3_place
+CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def
+CHECK_SCAN ?= $(PNR_DIR)/3_place.scan
+
+.PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
+
+checks: scan_shift_sim xcheck xcheck_netlist check_slvt
+checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad
+
+# cell models of every Vt, renamed from the kit's RVT models, which are
+# the only ones it ships
+CELL_MODEL_SOURCES := $(filter-out %/dff.v,$(wildcard $(KIT_DIR)/verilog/stdcell/*.v))
+CELL_MODELS := $(foreach vt,$(VT_TAGS),$(CHECKS_DIR)/cells/asap7_$(vt).v)
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(CELL_MODEL_SOURCES)
+	@test -n "$^" || { echo "no cell models in $(KIT_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# scan shift through every chain
+#
+# $(call scan_check,DIR,NETLIST,RECORD) traces the chains of the record in
+# the netlist and shifts a pattern through all of them at once. The chain
+# table gives each chain's length and inversions to the bench.
+SCAN_CHAIN_INDICES := $(shell seq 0 16)
+
+define scan_check
+mkdir -p $(1) && rm -f $(1)/chains.txt; \
+trace=0; $(PNR_ENV) CHECK_NETLIST=$(2) CHECK_SCAN=$(3) CHECK_TABLE=$(1)/chains.txt \
+  $(call pnr_run,$(1)/trace.log,scripts/scan_chains.tcl) > /dev/null || trace=$$?; \
+grep -E '^(PASS|FAIL) ' $(1)/trace.log; \
+test $$trace -eq 0 || echo "FAIL scan trace: exit $$trace, see $(1)/trace.log"; \
+sim=0; $(call netlist_sim,$(1)/sim.log,uoq_scan_tb,$(addprefix -v ,$(CELL_MODELS)) tb/fakeregfile_32x46.sv \
+  $(2) tb/uoq_scan_tb.sv +chains=$(1)/chains.txt) || sim=$$?; \
+tclsh scripts/sim_verdict.tcl $(1)/sim.log $$sim "scan shift" \
+  $(foreach chain,$(SCAN_CHAIN_INDICES),"scan shift chain $(chain)") | tee $(1)/verdict.txt; \
+test $$trace -eq 0 -a $${PIPESTATUS[0]} -eq 0
+endef
+
+scan_shift_sim: $(CHECK_NETLIST) $(CHECK_SCAN) $(CELL_MODELS) tb/uoq_scan_tb.sv scripts/scan_chains.tcl
+	@$(call scan_check,$(CHECKS_DIR)/scan,$(CHECK_NETLIST),$(CHECK_SCAN))
+
+# The check must fail on a netlist with two scan inputs of chain 2 swapped,
+# chain 5 cut, and chain 8 inverted at its output.
+scan_shift_sim_bad: $(CHECK_NETLIST) $(CHECK_SCAN) $(CELL_MODELS) tb/uoq_scan_tb.sv scripts/scan_chains.tcl
+	mkdir -p $(CHECKS_DIR)/scan_bad
+	$(PNR_ENV) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SCAN=$(CHECK_SCAN) BAD_NETLIST=$(CHECKS_DIR)/scan_bad/broken.v \
+	  $(call pnr_run,$(CHECKS_DIR)/scan_bad/break.log,tests/cases/scan_break.tcl) > /dev/null
+	! { $(call scan_check,$(CHECKS_DIR)/scan_bad,$(CHECKS_DIR)/scan_bad/broken.v,$(CHECK_SCAN)); } > $(CHECKS_DIR)/scan_bad/result.txt
+	cat $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^FAIL scan trace chain 2: ' $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^FAIL scan shift chain 2: ' $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^FAIL scan trace chain 5: ' $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^FAIL scan shift chain 5: ' $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^FAIL scan trace chain 8: .* turn the polarity' $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^PASS scan shift chain 8: .* inverted$$' $(CHECKS_DIR)/scan_bad/result.txt
+	grep -q '^PASS scan shift chain 0: ' $(CHECKS_DIR)/scan_bad/result.txt
+
+# four-state reset check
+#
+# $(call xcheck_run,DIR,SIMULATION,FILES) runs the bench from unknown
+# registers, applies each reset, and judges every control output after the
+# first reset edge. SIMULATION is rtl_sim or netlist_sim.
+XCHECK_NAMES := dec_ready dec_power_down alloc_slot.valid alloc_slot.thread alloc_slot.fields reg_ack reg_rdata traffic
+
+define xcheck_run
+mkdir -p $(1); \
+sim=0; $(call $(2),$(1)/sim.log,uoq_xcheck_tb,$(3) tb/uoq_xcheck_tb.sv) || sim=$$?; \
+tclsh scripts/sim_verdict.tcl $(1)/sim.log $$sim xcheck $(foreach name,$(XCHECK_NAMES),"xcheck $(name)") \
+  | tee $(1)/verdict.txt; \
+test $${PIPESTATUS[0]} -eq 0
+endef
+
+XCHECK_RTL_MODELS = -v $(CHECKS_DIR)/cells/asap7_R.v tb/fakeregfile_32x46.sv
+
+xcheck: $(RTL_FILES) $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_xcheck_tb.sv
+	@$(call xcheck_run,$(CHECKS_DIR)/xcheck,rtl_sim,$(XCHECK_RTL_MODELS) $(RTL_FILES))
+
+xcheck_netlist: $(CHECK_NETLIST) $(CELL_MODELS) tb/uoq_xcheck_tb.sv
+	@$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist,netlist_sim,$(addprefix -v ,$(CELL_MODELS)) tb/fakeregfile_32x46.sv $(CHECK_NETLIST))
+
+# The check must fail on RTL whose bundle thread flops lose their reset.
+XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
+
+xcheck_bad: $(RTL_FILES) $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_xcheck_tb.sv tests/cases/xcheck_bundle_thread_reset.patch
+	rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
+	cp -r rtl $(XCHECK_BAD_DIR)/rtl
+	patch -p1 -d $(XCHECK_BAD_DIR) < tests/cases/xcheck_bundle_thread_reset.patch
+	! { $(call xcheck_run,$(XCHECK_BAD_DIR),rtl_sim,$(XCHECK_RTL_MODELS) $(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES))); } \
+	  > $(XCHECK_BAD_DIR)/result.txt
+	cat $(XCHECK_BAD_DIR)/result.txt
+	grep -q '^FAIL xcheck alloc_slot.thread: unknown' $(XCHECK_BAD_DIR)/result.txt
+
+# SLVT share of the placed or routed design
+check_slvt: $(CHECK_DEF) scripts/check_slvt.tcl
+	@mkdir -p $(CHECKS_DIR)/slvt
+	@status=0; $(PNR_ENV) CHECK_DEF=$(CHECK_DEF) $(call pnr_run,$(CHECKS_DIR)/slvt/check.log,scripts/check_slvt.tcl) > /dev/null || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/slvt/check.log; \
+	test $$status -eq 0 || { echo "FAIL slvt share: exit $$status, see $(CHECKS_DIR)/slvt/check.log"; exit 1; }
+
+# The check must fail on a small placed design with three SLVT cells in ten.
+check_slvt_bad: scripts/check_slvt.tcl tests/cases/slvt_bad.def
+	mkdir -p $(CHECKS_DIR)/slvt_bad
+	! $(PNR_ENV) CHECK_DEF=tests/cases/slvt_bad.def $(call pnr_run,$(CHECKS_DIR)/slvt_bad/check.log,scripts/check_slvt.tcl) > /dev/null
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/slvt_bad/check.log
+	grep -q '^FAIL slvt share: 3 of 10 placed instances' $(CHECKS_DIR)/slvt_bad/check.log
+	grep -q '^FAIL slvt share of logic: 3 of 7 logic cells' $(CHECKS_DIR)/slvt_bad/check.log
