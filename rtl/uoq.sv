@@ -1,5 +1,5 @@
 module uoq #(
-  parameter int LOOP_CANDIDATES = 8
+  parameter int LOOP_CANDIDATES = 4
 ) (
   input  logic          core_clk,
   input  logic          cfg_clk,
