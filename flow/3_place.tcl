@@ -22,7 +22,8 @@ if {$::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
-  lappend placement_options -routability_driven
+  lappend placement_options -routability_driven \
+    -routability_target_rc_metric $::env(GPL_ROUTABILITY_TARGET_RC)
 }
 global_placement {*}$placement_options
 

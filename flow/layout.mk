@@ -61,3 +61,5 @@ check_floorplan_bad: $(PNR_DIR)/3_place.odb
 	! $(PNR_ENV) CHECK_DESIGN=$(PNR_DIR)/3_place.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	  $(call pnr_run,$(PNR_DIR)/logs/check_floorplan_bad_settings.log,scripts/check_floorplan.tcl)
 	grep -q "^FAIL settings" $(PNR_DIR)/logs/check_floorplan_bad_settings.log
+
+include flow/backend.mk

@@ -32,10 +32,9 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 
-# The channel between the columns of one side is as wide as the shortest row
-# that still gets its own taps, plus a halo on each side.
+# channel between the columns of one side, halos included
 set halo_x [lindex $::env(MACRO_PLACE_HALO) 0]
-set channel [expr {ceil(($::env(MACRO_CHANNEL_ROW_WIDTH) + 2 * $halo_x) / $site_width - 1e-6) * $site_width}]
+set channel [expr {ceil($::env(MACRO_CHANNEL_WIDTH) / $site_width - 1e-6) * $site_width}]
 
 proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
@@ -78,23 +77,58 @@ foreach name $macros {
 
 # The placer fills the empty channels with logic of the centre, and every
 # such cell adds wires across the inner column, where only M6 runs
-# horizontally. Soft blockages keep global placement out of each channel but
-# for a strip beside the outer column's pins, which holds the bank's own cells.
-# Repair and legalization may still use the channel.
+# horizontally over the macros. The rows of each channel are therefore cut
+# back to a strip beside the outer column's pins, which holds the bank's own
+# cells (tie cells, delay cells on its inputs). A placement blockage would
+# not do, since it leaves the channel's taps under it.
 set strip $::env(MACRO_CHANNEL_OPEN)
-set open_channels [list \
+set closed [list \
   [list [expr {$west_outer + $macro_width + $halo_x + $strip}] [expr {$west_inner - $halo_x}]] \
   [list [expr {$east_inner + $macro_width + $halo_x}] [expr {$east_outer - $halo_x - $strip}]]]
-foreach span $open_channels {
+foreach span $closed {
   lassign $span left right
-  if {$right - $left < 1.0} {
-    continue
+  set left [expr {round($left * $dbu)}]
+  set right [expr {round($right * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set name [$row getName]
+    set row_site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orientation [$row getOrient]
+    set direction [$row getDirection]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $origin_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orientation $direction $west_sites $step
+    }
+    set east_start [expr {$origin_x + int(ceil(double($right - $origin_x) / $step)) * $step}]
+    set east_sites [expr {$sites - ($east_start - $origin_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $east_start $origin_y $orientation $direction $east_sites $step
+    }
   }
+  puts [format "macro placement: no rows in the channel from %.3f to %.3f um" \
+    [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+}
+
+# What rows stay outside the inner columns (the strips and the gaps between
+# the banks of the outer columns) are kept from global placement as well, so
+# that only cells which repair or legalization puts there, and the fixed tie
+# cells, stand outside the centre.
+set outside [list \
+  [list $core_left [expr {$west_inner - $halo_x}]] \
+  [list [expr {$east_inner + $macro_width + $halo_x}] $core_right]]
+foreach span $outside {
+  lassign $span left right
   set blockage [odb::dbBlockage_create $block \
     [expr {round($left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]]
   $blockage setSoft
-  puts [format "macro placement: soft blockage over the channel from %.3f to %.3f um" $left $right]
 }
 
 puts [format "macro placement: channel %.3f um, centre %.3f um wide, gap between banks %.3f um" \

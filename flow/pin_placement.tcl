@@ -102,18 +102,20 @@ set alloc_slot [bus_bits alloc_slot 1200]
 set south [concat [lrange $alloc_slot 0 599] alloc_stall [lrange $alloc_slot 600 end]]
 place_pin_row $south $::env(IO_PLACER_V) south $west_limit $east_limit
 
-# West: every pin sits in the gap between the banks, so that no west wire
-# has to cross the macros on M6, which the outer banks' data already fills.
-# From the top: the register port, then clocks, resets, redirect and scan
-# enable, then the scan data, each group on a share of the gap that follows
-# its pin count.
-set west_groups {
-  {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
-  {core_clk core_rst_n cfg_clk cfg_rst_n redirect_valid redirect_thread scan_en}
-  {scan_in scan_out}
-}
-set group_pins {}
-foreach bases $west_groups {
+# West: the clocks, resets, redirect and scan enable sit in the gap between
+# the banks and reach the centre there. The register port lies above the gap
+# and the scan data below it. Both are slow and cross the macros on M6.
+set core [$block getCoreArea]
+set west_groups [dict create \
+  gap {core_clk core_rst_n cfg_clk cfg_rst_n redirect_valid redirect_thread scan_en} \
+  above {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata} \
+  below {scan_in scan_out}]
+set west_spans [dict create \
+  gap [list [expr {$west_low + $halo_y}] [expr {$west_high - $halo_y}]] \
+  above [list $west_high [$core yMax]] \
+  below [list [$core yMin] $west_low]]
+set placed [concat $north $south]
+dict for {group bases} $west_groups {
   set pins {}
   foreach base $bases {
     set bits {}
@@ -125,16 +127,11 @@ foreach bases $west_groups {
     }
     set pins [concat $pins [lsort -dictionary $bits]]
   }
-  lappend group_pins [lreverse $pins]
-}
-set west_pin_count [llength [concat {*}$group_pins]]
-set high [expr {$west_high - $halo_y}]
-set span [expr {$high - $west_low - $halo_y}]
-set placed [concat $north $south]
-foreach pins $group_pins {
-  set low [expr {$high - $span * [llength $pins] / $west_pin_count}]
-  place_pin_row $pins $::env(IO_PLACER_H) west [expr {round($low)}] [expr {round($high) - 1}]
-  set high $low
+  if {$group eq "above"} {
+    set pins [lreverse $pins]
+  }
+  lassign [dict get $west_spans $group] low high
+  place_pin_row $pins $::env(IO_PLACER_H) west $low $high
   set placed [concat $placed $pins]
 }
 

@@ -13,9 +13,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M5 straps at half the kit's usual pitch keep the run along the thin rails
-# short, which sets the drop at the hottest cells.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 straps at the kit's usual pitch. Half of it kept the rails' runs
+# shorter, but the via stacks down to M2 under every strap took a third of
+# M4's tracks at each strap column, which the crossbars need.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 
 # Each SRAM draws about 8 mA, which M6 cannot carry far within the drop

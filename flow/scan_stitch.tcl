@@ -159,12 +159,28 @@ proc release_port {block bterm} {
   }
 }
 
+# Each chain's first flop takes its scan input through a delay cell. The
+# input's hold budget counts from the mean clock arrival, and a flop clocked
+# later than that would miss hold in shift mode, which the functional
+# constraints of the later repairs do not time.
+proc scan_input_delay {block net flop index} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_IN_DELAY_CELL)] "scan_in_delay_$index"]
+  set delayed [odb::dbNet_create $block "scan_in_delayed_$index"]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $delayed
+  set box [$flop getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  return $delayed
+}
+
 # stitch
 set report [open $::env(RESULTS_DIR)/3_place.scan w]
 set index 0
 foreach entry $chains {
   lassign $entry clock chain
-  set previous [port_net $block "scan_in\[$index\]"]
+  set previous [scan_input_delay $block [port_net $block "scan_in\[$index\]"] [lindex $chain 0] $index]
   set position 0
   foreach inst $chain {
     set si [$inst findITerm SI]

@@ -9,11 +9,10 @@ set ::env(CORE_MARGIN) 2.16
 set ::env(MACRO_MASTER) fakeregfile_32x46
 set ::env(MACRO_PLACE_HALO) {1.08 0.54}
 
-# Rows under 14 um beside a macro get no taps.
-set ::env(MACRO_CHANNEL_ROW_WIDTH) 14.04
-
-# open strip of each channel beside the outer column's pins
-set ::env(MACRO_CHANNEL_OPEN) 20
+# The channel between the two columns of a side, halos included, carries
+# the outer column's pin escapes. Only a strip beside its pins keeps rows.
+set ::env(MACRO_CHANNEL_WIDTH) 9.72
+set ::env(MACRO_CHANNEL_OPEN) 1.08
 
 # a tie cell for each macro's read enable and write masks
 set ::env(TIE_HIGH_CELL) TIEHIx1_ASAP7_75t_R

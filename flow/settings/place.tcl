@@ -2,6 +2,7 @@
 set ::env(PLACE_DENSITY) 0.60
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
+set ::env(GPL_ROUTABILITY_TARGET_RC) 0.8
 
 # routing capacity margin, as the platform's, for placement and global route
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
@@ -11,6 +12,7 @@ set ::env(SCAN_CHAINS) 17
 set ::env(SCAN_CHAIN_CLOCKS) {core_clk 16 cfg_clk 1}
 set ::env(SCAN_SYNC_FIRST_STAGE) {(^|\.)[^.]*sync\.first_stage\M}
 set ::env(SCAN_BAND_HEIGHT) 5.4
+set ::env(SCAN_IN_DELAY_CELL) HB4xp67_ASAP7_75t_R
 
 # repair
 set ::env(DONT_BUFFER_PORTS) 0

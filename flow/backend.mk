@@ -1,0 +1,101 @@
+# clock tree, routing, GDS, timing after routing and hand-off views
+
+PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl
+PNR_ROUTE_SCRIPTS = flow/6_route.tcl $(PNR_CTS_SCRIPTS) flow/settings/route.tcl $(POST_DETAIL_ROUTE_TCL)
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+VIEW_CORNERS = slow typical fast
+HANDOFF_DIR = $(PNR_DIR)/handoff
+
+GDS_ALLOW_EMPTY = $(MACRO)
+KIT_LAYER_MAP = $(KIT_DIR)/KLayout/asap7.lyt
+
+.PHONY: cts route gds check_gds_layers check_gds_layers_bad timing handoff route_image signoff
+
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(PNR_DIR)/reports/timing_$(mode)_$(corner).rpt))
+route_image: $(PNR_DIR)/route.png
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/3_place.odb $(PNR_CTS_SCRIPTS) $(SDC_FILES)
+	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/5_cts.log,flow/5_cts.tcl)
+
+$(PNR_DIR)/6_route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/5_cts.odb $(PNR_ROUTE_SCRIPTS) $(SDC_FILES)
+	$(PNR_ENV) PNR_THREADS=$(PNR_THREADS) $(call pnr_run,$(PNR_DIR)/logs/6_route.log,flow/6_route.tcl)
+
+# A fakeregfile has no layout, so its cell may stay empty. The streamed GDS
+# must carry nothing above M7.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/7_gds.py scripts/check_gds_layers.py $(PLATFORM_STAMP)
+	$(call klayout_run,$(PNR_DIR)/logs/7_gds.log,flow/7_gds.py $< $@.tmp $(KLAYOUT_TECH_FILE) '$(GDS_ALLOW_EMPTY)' \
+	  $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) -- $(GDS_FILES)) || { cat $(PNR_DIR)/logs/7_gds.log; exit 1; }
+	cat $(PNR_DIR)/logs/7_gds.log
+	$(call klayout_run,$(PNR_DIR)/logs/check_gds_layers.log,scripts/check_gds_layers.py $@.tmp $(KIT_LAYER_MAP)) \
+	  || { cat $(PNR_DIR)/logs/check_gds_layers.log; exit 1; }
+	cat $(PNR_DIR)/logs/check_gds_layers.log
+	mv $@.tmp $@
+
+check_gds_layers: $(PNR_DIR)/final.gds
+	$(call klayout_run,$(PNR_DIR)/logs/check_gds_layers.log,scripts/check_gds_layers.py $< $(KIT_LAYER_MAP)) \
+	  || { cat $(PNR_DIR)/logs/check_gds_layers.log; exit 1; }
+	cat $(PNR_DIR)/logs/check_gds_layers.log
+
+# The check must fail on a GDS with shapes on V7 and M8.
+check_gds_layers_bad:
+	mkdir -p $(PNR_DIR)/bad $(PNR_DIR)/logs
+	$(call klayout_run,$(PNR_DIR)/logs/gds_upper_layers.log,tests/cases/gds_upper_layers.py $(PNR_DIR)/bad/upper_layers.gds)
+	test -s $(PNR_DIR)/bad/upper_layers.gds
+	! $(call klayout_run,$(PNR_DIR)/logs/check_gds_layers_bad.log,scripts/check_gds_layers.py \
+	  $(PNR_DIR)/bad/upper_layers.gds $(KIT_LAYER_MAP))
+	grep "^FAIL gds layers" $(PNR_DIR)/logs/check_gds_layers_bad.log
+
+# timing on extracted parasitics, one session for each mode and corner
+define timing_rule
+$(PNR_DIR)/reports/timing_$(1)_$(2).rpt: $(PNR_DIR)/6_route.odb flow/timing.tcl $(SDC_FILES)
+	$$(PNR_ENV) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/uoq_$(1).sdc \
+	  $$(call pnr_run,$(PNR_DIR)/logs/timing_$(1)_$(2).log,flow/timing.tcl)
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_rule,$(mode),$(corner)))))
+
+# hand-off views, each corner's timing model in a session of its own
+define view_rule
+$(HANDOFF_DIR)/uoq_$(1).lib: $(PNR_DIR)/6_route.odb flow/views.tcl constraints/uoq_views.sdc $(SDC_FILES)
+	mkdir -p $(HANDOFF_DIR)
+	$$(PNR_ENV) VIEW_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $$(call pnr_run,$(PNR_DIR)/logs/views_$(1).log,flow/views.tcl)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+$(HANDOFF_DIR)/uoq.lef: $(PNR_DIR)/6_route.odb flow/abstract.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_run,$(PNR_DIR)/logs/abstract.log,flow/abstract.tcl)
+
+HANDOFF_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib) \
+  $(HANDOFF_DIR)/uoq.gds $(HANDOFF_DIR)/uoq.v $(HANDOFF_DIR)/uoq.def
+
+$(HANDOFF_DIR)/uoq.gds: $(PNR_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/uoq.v: $(PNR_DIR)/final.v
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES) timing
+	cp $(PNR_DIR)/uoq_slow.spef $(PNR_DIR)/uoq_fast.spef $(PNR_DIR)/uoq_func.sdc $(PNR_DIR)/uoq_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+$(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
+	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/route_image.log,flow/route_image.tcl)
+
+# The whole flow from synthesis to GDS, then sign-off of the block.
+SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
+# the sign-off command, then the block's own checks on the routed design
+signoff: platform synth handoff route_image
+	status=0; \
+	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check_floorplan check_gds_layers || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	exit $$status
