@@ -95,7 +95,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
 # the sign-off command, then the block's own checks on the routed design
 signoff: platform synth handoff route_image
 	status=0; \
-	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_floorplan check_gds_layers || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	exit $$status

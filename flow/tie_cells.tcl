@@ -109,9 +109,11 @@ foreach inst [$block getInsts] {
   # Repair parts a tie net of more than a few loads into a buffer for each
   # pin, so the net and its cell are kept as they are. The pins are static
   # and short.
-  set name "tie_high_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set tie [odb::dbInst_create $block $tie_master $name]
-  set net [odb::dbNet_create $block $name]
+  # the cell and its net get different names, since a netlist writer gives
+  # both to one Verilog scope
+  set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set tie [odb::dbInst_create $block $tie_master "tie_cell_$name"]
+  set net [odb::dbNet_create $block "tie_high_$name"]
   [$tie findITerm $tie_pin] connect $net
   set y_sum 0
   set x_sum 0
