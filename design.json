@@ -42,7 +42,8 @@
       "+test=registers +seed=8",
       "+test=core_reset +seed=9",
       "+test=cfg_reset +seed=10",
-      "+test=bubbles +seed=11"
+      "+test=bubbles +seed=11",
+      "+test=detector +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,8 @@
 package uoq_model_pkg;
 
   localparam int SLOTS = 8;
-  localparam int CANDIDATES = 8;
+  // LOOP_CANDIDATES of the design, which the bench may not read
+  localparam int CANDIDATES = 4;
   localparam int NEVER = 32'h3fff_ffff;
 
   typedef struct packed {

@@ -6,6 +6,7 @@ module uoq_tb;
   localparam int GROUP_FULL = 0;
   localparam int GROUP_RANDOM = 1;
   localparam int GROUP_ONE = 2;
+  localparam int GROUP_FIXED = 3;
 
   localparam int SEG_STRAIGHT = 0;
   localparam int SEG_LOOP = 1;
@@ -22,6 +23,10 @@ module uoq_tb;
     int              exit_kind;
     int              no_replay_at;
     int              noise;
+    int              pool;
+    int              no_replay_rate;
+    bit [63:0]       inner;
+    bit [63:0]       fresh;
     longint unsigned seed;
   } segment_t;
 
@@ -161,6 +166,8 @@ module uoq_tb;
   int          empty_run;
   int          taken_history [2][4];
   int          starve [2];
+  int          full_pair_edge;
+  int          full_pair_thread;
 
   bit          lost_active;
   int          lost_count;
@@ -195,6 +202,7 @@ module uoq_tb;
   // traffic knobs
   bit          fe_enable [2];
   int          fe_group [2];
+  int          fe_size [2];
   int          fe_bubble [2];
   bit          fe_honour_pd [2];
   bit          fe_auto [2];
@@ -270,8 +278,9 @@ module uoq_tb;
       op = make_op(segment.seed + longint'(at) * 64'h0000_0001_0000_0001);
       if (int'(roll % 1000) < segment.noise) begin
         op.backward_taken = 1'b1;
-        op.payload[47:0] = stray[47:0];
+        op.payload[47:0] = segment.pool > 0 ? loop_target(segment.seed ^ longint'(stray % longint'(segment.pool))) : stray[47:0];
       end
+      op.no_replay = int'((stray >> 32) % 1000) < segment.no_replay_rate;
       return op;
     end
     slot = at % segment.length;
@@ -280,12 +289,18 @@ module uoq_tb;
     if (slot == segment.length - 1) begin
       op.payload[47:0] = loop_target(segment.seed);
       op.backward_taken = !(segment.exit_kind == EXIT_PREDICTED && iteration == segment.iterations - 1);
+    end else if (segment.inner[slot]) begin
+      op.payload[47:0] = loop_target(segment.seed ^ longint'(slot + 1));
+      op.backward_taken = 1'b1;
+    end else if (segment.fresh[slot]) begin
+      op.payload[47:0] = loop_target(segment.seed ^ (longint'(at + 1) << 8));
+      op.backward_taken = 1'b1;
     end
     op.no_replay = slot == segment.no_replay_at;
     return op;
   endfunction
 
-  function automatic void push_straight(int t, int length, int noise = 0);
+  function automatic void push_straight(int t, int length, int noise = 0, longint unsigned key = 0);
     segment_t segment;
     segment.kind = SEG_STRAIGHT;
     segment.length = length;
@@ -293,12 +308,39 @@ module uoq_tb;
     segment.exit_kind = EXIT_PREDICTED;
     segment.no_replay_at = -1;
     segment.noise = noise;
-    segment.seed = rand64();
+    segment.pool = 0;
+    segment.no_replay_rate = 0;
+    segment.inner = '0;
+    segment.fresh = '0;
+    segment.seed = key != 0 ? key : rand64();
     script[t].push_back(segment);
   endfunction
 
+  // branches to the target of the key, a new target for key 0
+  function automatic void push_branches(int t, int count, longint unsigned key = 0, bit no_replay = 0);
+    push_straight(t, count, 1000, key);
+    script[t][script[t].size() - 1].pool = 1;
+    script[t][script[t].size() - 1].no_replay_rate = no_replay ? 1000 : 0;
+  endfunction
+
+  function automatic void push_branch(int t, longint unsigned key = 0);
+    push_branches(t, 1, key);
+  endfunction
+
+  function automatic void push_filler(int t, int length);
+    if (length > 0) push_straight(t, length);
+  endfunction
+
+  // branches to a few targets at random, often next to each other, and some no_replay ops
+  function automatic void push_dense(int t, int length, int branch_rate, int targets, int no_replay_rate);
+    push_straight(t, length, branch_rate);
+    script[t][script[t].size() - 1].pool = targets;
+    script[t][script[t].size() - 1].no_replay_rate = no_replay_rate;
+  endfunction
+
   function automatic longint unsigned push_loop(int t, int length, int iterations, int exit_kind,
-                                                 int no_replay_at = -1, longint unsigned body = 0);
+                                                 int no_replay_at = -1, longint unsigned body = 0,
+                                                 bit [63:0] inner = '0, bit [63:0] fresh = '0);
     segment_t segment;
     segment.kind = SEG_LOOP;
     segment.length = length;
@@ -306,6 +348,10 @@ module uoq_tb;
     segment.exit_kind = exit_kind;
     segment.no_replay_at = no_replay_at;
     segment.noise = 0;
+    segment.pool = 0;
+    segment.no_replay_rate = 0;
+    segment.inner = inner;
+    segment.fresh = fresh;
     segment.seed = body != 0 ? body : rand64();
     script[t].push_back(segment);
     return segment.seed;
@@ -315,6 +361,10 @@ module uoq_tb;
     segment_t segment;
     segment.seed = rand64();
     segment.noise = 0;
+    segment.pool = 0;
+    segment.no_replay_rate = 0;
+    segment.inner = '0;
+    segment.fresh = '0;
     segment.no_replay_at = -1;
     segment.iterations = 1;
     segment.exit_kind = EXIT_PREDICTED;
@@ -474,6 +524,14 @@ module uoq_tb;
     end else begin
       starve[0] = 0;
       starve[1] = 0;
+    end
+
+    // two threads that can both fill a bundle alternate
+    if (model.smt && steady_at(n) && ready_ops[0] >= SLOTS && ready_ops[1] >= SLOTS) begin
+      if (full_pair_edge == n - 1 && t == full_pair_thread)
+        fail($sformatf("thread %0d took the bundles at edges %0d and %0d while both threads could fill them", t, n - 1, n));
+      full_pair_edge = n;
+      full_pair_thread = t;
     end
 
     // replay at eight ops a cycle in single-thread mode
@@ -695,6 +753,8 @@ module uoq_tb;
       if ($isunknown(bundle_new[s].valid)) fail($sformatf("alloc_slot[%0d] valid unknown in cycle %0d", s, m));
       if ($isunknown(bundle_new[s].thread)) fail($sformatf("alloc_slot[%0d] thread unknown in cycle %0d", s, m));
     end
+    for (int s = 0; s < count; s++)
+      if ($isunknown(bundle_new[s])) fail($sformatf("alloc_slot[%0d] holds unknown bits in cycle %0d: %s", s, m, op_text(bundle_new[s])));
 
     // ready
     for (int t = 0; t < 2; t++) begin
@@ -807,7 +867,8 @@ module uoq_tb;
     if (ready_options.size() > 0 && !chance(150)) pick = ready_options[below(ready_options.size())];
     else if (options.size() > 0) pick = options[below(options.size())];
     if (pick >= 0) begin
-      int size = fe_group[pick] == GROUP_FULL ? SLOTS : fe_group[pick] == GROUP_ONE ? 1 : between(1, SLOTS);
+      int size = fe_group[pick] == GROUP_FULL ? SLOTS : fe_group[pick] == GROUP_ONE ? 1 :
+                 fe_group[pick] == GROUP_FIXED ? fe_size[pick] : between(1, SLOTS);
       offer_thread = pick[0];
       for (int i = 0; i < size && i < fe_queue[pick].size(); i++) offer.push_back(fe_queue[pick][i]);
     end
@@ -955,6 +1016,8 @@ module uoq_tb;
         if (reg_ack === 1'b0 && ack_before === 1'b1 && reg_req === 1'b1 &&
             !(cfg_edge >= cfg_reset_first - 3 && cfg_edge <= cfg_reset_last + 1))
           fail($sformatf("reg_ack fell at cfg edge %0d while the request was still high", cfg_edge));
+        if (reg_ack === 1'b1 && read_open && $isunknown(reg_rdata))
+          fail($sformatf("reg_rdata unknown at cfg edge %0d after a read", cfg_edge));
         if (reg_ack === 1'b1 && ack_before === 1'b1 && read_open && reg_rdata !== rdata_before)
           fail($sformatf("reg_rdata changed at cfg edge %0d while reg_ack was high", cfg_edge));
       end
@@ -1179,6 +1242,7 @@ module uoq_tb;
     for (int t = 0; t < 2; t++) begin
       fe_enable[t] = 0;
       fe_group[t] = GROUP_FULL;
+      fe_size[t] = SLOTS;
       fe_bubble[t] = 0;
       fe_honour_pd[t] = 1;
       fe_auto[t] = 0;
@@ -2159,6 +2223,208 @@ module uoq_tb;
     drain();
   endtask
 
+  // A reset empties the candidates and orders them by index, so that they
+  // are allocated in index order.
+  task automatic fresh_thread(input int t);
+    drain();
+    core_reset(3);
+    step(8);
+    if (t == 1) set_mode(1);
+    fe_enable[t] = 1;
+  endtask
+
+  // the next loop target of the thread takes candidate c
+  task automatic place_candidate(input int t, input int c);
+    fresh_thread(t);
+    fe_group[t] = GROUP_ONE;
+    for (int i = 0; i < c; i++) push_branch(t);
+    wait_program(t);
+  endtask
+
+  // Candidate c holds a loop one branch short of locking when a group hits
+  // it and all others but one, and then misses in slot k. Only the candidate
+  // left unused may be replaced, or the loop does not lock in the next group.
+  task automatic replace_beside_loop(input int t, input int c, input int k);
+    int spare = c == 0 ? 1 : 0;
+    longint unsigned key [CANDIDATES];
+    fresh_thread(t);
+    fe_group[t] = GROUP_FULL;
+    for (int i = 0; i < CANDIDATES; i++) key[i] = rand64() | 64'h1;
+    for (int group = 0; group <= c + 5; group++) begin
+      int used = 0;
+      if (group >= c) begin
+        push_branch(t, key[c]);
+        used++;
+      end
+      if (group < CANDIDATES && group != c) begin
+        push_branch(t, key[group]);
+        used++;
+      end
+      if (group == c + 4) begin
+        for (int i = 0; i < CANDIDATES; i++)
+          if (i != c && i != spare) begin
+            push_branch(t, key[i]);
+            used++;
+          end
+        push_filler(t, k - used);
+        push_branch(t);
+        used = k + 1;
+      end
+      push_filler(t, SLOTS - used);
+    end
+    wait_locked(t);
+    if (model.current(t).lock_pos != SLOTS * (c + 5))
+      fail($sformatf("bench: loop of candidate %0d predicted to lock at op %0d", c, model.current(t).lock_pos));
+    wait_replay(t);
+    step(4);
+    redirect_now(t);
+  endtask
+
+  // loops whose bodies also branch to targets of their own, some new in every iteration
+  task automatic crowded_loops(input int t, input int count, input int longest);
+    for (int i = 0; i < count; i++) begin
+      int length = between(3, longest);
+      bit [63:0] inner = '0;
+      bit [63:0] fresh = '0;
+      repeat (below(3)) inner[below(length - 1)] = 1'b1;
+      repeat (between(1, 4)) fresh[below(length - 1)] = 1'b1;
+      fresh &= ~inner;
+      void'(push_loop(t, length, between(7, 14), chance(500) ? EXIT_PREDICTED : EXIT_REDIRECT, -1, 0, inner, fresh));
+    end
+  endtask
+
+  task automatic test_detector();
+    quiet_traffic();
+
+    // per candidate and thread
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        int locks;
+
+        // a body one op over the limit, its branch in every slot in turn
+        place_candidate(t, c);
+        reg_write(2, 8);
+        locks = locks_seen[t];
+        fe_group[t] = GROUP_FULL;
+        void'(push_loop(t, 9, 16, EXIT_PREDICTED));
+        push_filler(t, SLOTS);
+        wait_program(t);
+        if (locks_seen[t] != locks) fail("bench: a body over the length limit was predicted to lock");
+
+        // counts carried through seven branches of a group
+        place_candidate(t, c);
+        reg_write(1, 15);
+        fe_group[t] = GROUP_FIXED;
+        fe_size[t] = 7;
+        void'(push_loop(t, 1, 40, EXIT_REDIRECT));
+        wait_locked(t);
+        if (model.current(t).lock_pos != c + 16)
+          fail($sformatf("bench: one-op body predicted to lock at op %0d, not %0d", model.current(t).lock_pos, c + 16));
+        wait_replay(t);
+        step(4);
+        redirect_now(t);
+      end
+    end
+    drain();
+    core_reset(3);
+    step(8);
+
+    // the first branch of a group in each slot, at every step of its candidate
+    for (int length = 8; length <= 16; length += 8) begin
+      int locks = locks_seen[0];
+      fe_enable[0] = 1;
+      fe_group[0] = GROUP_FULL;
+      for (int s = 0; s < SLOTS; s++) begin
+        push_filler(0, SLOTS + (s + 1) % SLOTS);
+        void'(push_loop(0, length, 8, EXIT_PREDICTED));
+      end
+      wait_program(0);
+      if (locks_seen[0] != locks + SLOTS) fail($sformatf("bench: %0d of 8 loops predicted to lock", locks_seen[0] - locks));
+    end
+    drain();
+
+    // runs of branches to one target, some of them broken by no_replay ops
+    for (int round = 0; round < 8; round++) begin
+      reg_write(1, between(2, 9));
+      fe_enable[0] = 1;
+      fe_group[0] = round % 2 == 0 ? GROUP_RANDOM : GROUP_FULL;
+      repeat (20) push_dense(0, between(20, 60), between(400, 950), between(1, 3), between(0, 150));
+      wait_program(0);
+      drain();
+    end
+
+    // A one-op loop with a run of its branches in a group, broken by a
+    // no_replay branch at each position, and none, one or two branches at the
+    // end of the group before. The count after the run decides where the loop
+    // locks.
+    reg_write(1, 15);
+    fe_group[0] = GROUP_FIXED;
+    for (int size = 2; size <= SLOTS; size++)
+      for (int lead = 0; lead < size - 1; lead++)
+        for (int ahead = 0; ahead <= (lead == 0 ? 2 : 0); ahead++)
+          for (int broken = lead; broken <= size; broken++) begin
+            longint unsigned key = rand64() | 64'h1;
+            fe_enable[0] = 1;
+            fe_size[0] = size;
+            if (ahead > 0) begin
+              push_filler(0, size - ahead);
+              push_branches(0, ahead, key);
+            end
+            push_filler(0, lead);
+            for (int s = lead; s < size; s++) push_branches(0, 1, key, s == broken);
+            push_branches(0, 16 * size, key);
+            wait_locked(0);
+            wait_replay(0);
+            redirect_now(0);
+            drain();
+          end
+    reg_write(1, 4);
+
+    // the choice of the candidate to replace
+    for (int t = 0; t < 2; t++)
+      for (int c = 0; c < CANDIDATES; c++)
+        for (int k = CANDIDATES - 1; k < SLOTS; k++) replace_beside_loop(t, c, k);
+    drain();
+    core_reset(3);
+    step(8);
+
+    // more targets than candidates, so that the replaced candidate decides the locks
+    fe_enable[0] = 1;
+    fe_group[0] = GROUP_RANDOM;
+    crowded_loops(0, 40, 24);
+    wait_program(0);
+    fe_group[0] = GROUP_FULL;
+    crowded_loops(0, 60, 12);
+    crowded_loops(0, 60, 8);
+    wait_program(0);
+    drain();
+
+    set_mode(1);
+    fe_enable[0] = 1;
+    fe_enable[1] = 1;
+    fe_group[0] = GROUP_RANDOM;
+    fe_group[1] = GROUP_RANDOM;
+    crowded_loops(0, 40, 16);
+    crowded_loops(1, 40, 16);
+    wait_program(0);
+    wait_program(1);
+    drain();
+
+    // both threads replaying take turns
+    for (int round = 0; round < 4; round++) begin
+      fe_enable[0] = 1;
+      fe_enable[1] = 1;
+      void'(push_loop(0, between(1, 64), 2000, EXIT_REDIRECT));
+      void'(push_loop(1, between(1, 64), 2000, EXIT_REDIRECT));
+      wait_replay(0);
+      wait_replay(1);
+      step(between(40, 80));
+      redirect_now(round % 2);
+      redirect_now(1 - round % 2);
+      drain();
+    end
+  endtask
+
   // setup
   initial begin
     int watchdog_us;
@@ -2188,6 +2454,8 @@ module uoq_tb;
     last_lock_any = -100;
     last_mode_change = -100;
     empty_run = 0;
+    full_pair_edge = -100;
+    full_pair_thread = 0;
     lost_active = 0;
     lost_count = 0;
     lost_lock_edge = 0;
@@ -2255,7 +2523,7 @@ module uoq_tb;
     scan_in = '0;
 
     case (test_name)
-      "workload", "stalls", "redirects", "smt", "bubbles": watchdog_us = 60;
+      "workload", "stalls", "redirects", "smt", "bubbles", "detector": watchdog_us = 60;
       default: watchdog_us = 40;
     endcase
 
@@ -2299,6 +2567,7 @@ module uoq_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "bubbles": test_bubbles();
+      "detector": test_detector();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
