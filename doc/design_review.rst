@@ -149,7 +149,7 @@ run has passed is recorded with the runs, not here.
      - The SRAMs stand in two columns of six at each of the west and east
        edges with their pins facing the centre, which keeps M2, M4 and M6
        over the full height for the crossbars.
-     - First global route, congestion map and overflow
+     - First global route (runs P1, A0 to A6)
    * - DR15
      - A later SRAM clock was meant to cover the 50 ps input hold of the
        macros, but it raises the hold requirement. At FF a flop-driven
@@ -157,12 +157,13 @@ run has passed is recorded with the runs, not here.
        a 50 ps offset. An earlier clock would break the port-skew window on
        the stall path.
      - serious
-     - SRAM clock pins are hung on the register tree at the mean arrival,
-       with delay cells on the row and enable nets of each bank before they
-       fan out to three macros. The data pins are behind the depth of the
-       aligner.
-     - Routed run, hold at FF, with the delay cells counted in the instance
-       total
+     - SRAM clock pins stay on the core clock net when the tree is built,
+       and the tree builder balances them with the registers. The clock
+       stage fails if one is more than 25 ps from the mean arrival. Delay
+       cells on the row and enable nets of each bank, ahead of their
+       fan-out to three macros, are added only where hold falls short. The
+       data pins are behind the depth of the aligner.
+     - Routed runs B3 and B6, hold at FF
    * - DR16
      - Sign-off adds the specification's 1.0 mW to the Liberty power of each
        macro, which is 1.345 pJ a transition on each clock pin. That gives
@@ -170,7 +171,7 @@ run has passed is recorded with the runs, not here.
        just meets 2.5% at 1.0 mW a macro fails.
      - serious
      - The grid over each macro is sized for about 8 mA.
-     - Sign-off power and ir
+     - Sign-off power and ir, not judged in run S1
    * - DR17
      - ``reg_rdata`` left a ``core_clk`` register and the request fields were
        captured in the core domain, while the port budgets are 5 ns on
@@ -179,8 +180,8 @@ run has passed is recorded with the runs, not here.
      - serious
      - All ``reg_*`` ports are timed against ``cfg_clk`` alone. The request
        fields are captured in ``cfg_clk`` flops, and the read data is loaded
-       into a ``cfg_clk`` register by the synchronized acknowledge (about 80
-       flops in the cfg domain).
+       into a ``cfg_clk`` register by the synchronized acknowledge (69
+       flops in the cfg domain after synthesis).
      - Sign-off timing and crossings
    * - DR18
      - Eight bank columns of 6.08 um with gaps of 16 um need 176.6 um

@@ -13,8 +13,10 @@ M7 and runs at 800 MHz in the SS corner.
 
 What is seen at the ports and registers is specified in the Azogues-UOQ
 interface, and this document describes the design behind it together with
-the physical plan. The targets are those of the Azogues-UOQ statement of
-work, section Targets. Figures marked as estimates are not measured yet.
+its physical design. The targets are those of the Azogues-UOQ statement of
+work, section Targets. A measured figure names the run that produced it, as
+listed in the run table (Runs). Figures that rest on the typical-only timing
+view of the SRAM are estimates, as are the figures marked so.
 
 Function
 --------
@@ -289,6 +291,7 @@ edge, with the flops of each slot next to the pins of that slot. The payload
 group of each slot (payload, flags, ``replayed``, ``parity_error``, thread and
 entry index, 149 flops) is clocked through one clock gate per slot, which
 loads only a valid lane. Each slot drives its thread field from its own flop.
+The gate also opens during a core reset, which clears that thread flop.
 The slot valid bits, the bundle thread and the stage X registers run on the
 free clock with a hold multiplexer, so that a flush or a reset can clear them
 while the payload is held.
@@ -307,15 +310,24 @@ Allocation stall
 ~~~~~~~~~~~~~~~~
 
 ``alloc_stall`` arrives 810 ps into the cycle and must hold the bundle at
-the next edge. It reaches only these loads, about 100 in all:
+the next edge. Each bank's read row and every held control flop of the read
+stage and the bundle load ``stall ? held : next`` as the last step of their
+logic. The next value
+is kept as a net, so synthesis cannot fold the stall into the thread choice
+and leave several gates behind it. The kit has no two-way multiplexer cell,
+so each choice is an AO cell that takes both polarities of the stall. The
+stall net has 190 load pins on these cells:
 
-* the eight payload clock gates of the bundle and the gate of its parity
-  status register,
-* the hold multiplexers of 48 control flops (the bundle valid and thread
-  bits, the stage X registers, and the read pointers, fill, replay, waiting
-  and last-thread state of the read control),
-* a multiplexer on the five read-row bits of each of the eight banks,
+* 87 multiplexers, on the five read-row bits of each of the eight banks and
+  on the held control flops (the bundle valid and thread bits, the stage X
+  registers, and the read pointers, fill, replay, waiting and last-thread
+  state of the read control),
+* the enables of the nine bundle clock gates (eight payload gates and the
+  gate of the parity status register),
 * one flop that registers the stall for the frees and the parity status.
+
+The worst stall path ends at an SRAM read-row pin. Its slack after routing
+is +39.5 ps at SS (run B6), an estimate because it ends at the macro.
 
 Because the read enables are held asserted, the stall steers only the read
 rows. Each bank keeps the row it read at the last edge in a five-bit register.
@@ -332,8 +344,9 @@ Loop stream detector
 Candidates
 ~~~~~~~~~~
 
-Each thread has ``LOOP_CANDIDATES`` candidates in ``uoq_lsd``, eight in the
-planned configuration and 4 to 12 allowed.
+Each thread has ``LOOP_CANDIDATES`` candidates in ``uoq_lsd``. The top
+module sets the parameter to 4, and values from 4 to 12 are allowed (see
+Size).
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +375,8 @@ planned configuration and 4 to 12 allowed.
      - A ``no_replay`` op has passed since the last branch to the target
 
 The order of use for least-recently-used replacement is kept as one bit for
-each pair of candidates, 28 bits a thread at eight candidates. At eight
-candidates this gives 2 x (8 x 69 + 28) = 1,160 flops for both threads.
+each pair of candidates, 6 bits a thread at four candidates. This gives
+2 x (4 x 69 + 6) = 564 flops for both threads.
 
 Distance rule
 ~~~~~~~~~~~~~
@@ -684,7 +697,7 @@ Clocks and resets
    * - ``core_clk``
      - 1.25 ns
      - 10 ns
-     - 7,654 flops, 24 SRAM macros (both clock pins), 33 clock gates
+     - 7,058 flops, 24 SRAM macros (both clock pins), 33 clock gates
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
@@ -701,19 +714,27 @@ and crossings). Flops that only hold data have no reset, because none of
 them is used before it is loaded. These are the payload and flag registers
 of the input register and the bundle, the write entry and aligner selects
 of the group, the entry flags, the head buffers, the candidate fields other
-than valid and order of use, the lock bounds, the parity status register of
-the bundle, the registered stall and thread of the frees, the read rows of
-the banks, the request fields and read data of the register port, and the
-synchronizer stages. The clocks must run while a reset is asserted.
+than valid and order of use, the lock bounds, the registered stall and
+thread of the frees, the read rows of the banks, the request fields and
+read data of the register port, and the synchronizer stages. The clocks must
+run while a reset is asserted.
+
+The thread flops of the bundle slots and the parity status register of the
+bundle are reset, and their clock gates open during a reset to let it in.
+Without this, a value loaded just before a reset of one edge could leave an
+unknown thread field at ``alloc_slot`` or an unknown bit in
+``PARITY_STATUS``.
 
 The core reset synchronizer has three stages. ``dec_ready`` is forced low
 from the second stage and the internal reset comes from the third. This
 keeps the one-cycle lead of ``dec_ready`` over the internal reset, while
 only the second stage samples the possibly metastable first (Azogues-UOQ
 design review, DR21). The ``dec_ready`` register is cleared by the second
-stage and not by the internal reset, so that it can rise in the first cycle
-after the reset ends. In the table, edge 0 is the first ``core_clk`` edge
-that samples the changed input.
+stage and not by the internal reset. At the last edge that resets the logic
+it loads thread 0 high and thread 1 low, which are the values of the reset
+state, so ``dec_ready[0]`` is high in the first cycle out of a reset of any
+width. In the table, edge 0 is the first ``core_clk`` edge that samples the
+changed input.
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +750,8 @@ that samples the changed input.
      - Second stage high
    * - 2
      - ``dec_ready`` low, third stage low
-     - ``dec_ready`` high, third stage high, last edge that resets the
-       logic
+     - ``dec_ready[0]`` high and ``dec_ready[1]`` low, third stage high,
+       last edge that resets the logic
    * - 3
      - First edge that resets the logic, no transfer possible
      - First edge out of reset, a transfer can be taken
@@ -752,9 +773,9 @@ wraps the integrated clock gate of the kit. The test enable of each gate is
   the gate of slot 0 also clocks the thread, write entry and aligner selects
   of the group,
 * one per bundle slot (8), enabled when the bundle is not held and the lane
-  holds a valid op,
+  holds a valid op, and during a core reset,
 * one for the parity status register of the bundle, enabled when the bundle
-  is not held,
+  is not held, and during a core reset,
 * one per head-buffer entry of each thread (16), enabled by a fill of that
   thread that stores the entry.
 
@@ -783,22 +804,29 @@ placement order after the first global placement.
      - Length
    * - 0 to 15
      - ``core_clk``
-     - About 480 flops each
+     - 441 or 442 flops each
    * - 16
      - ``cfg_clk``
      - 69 flops
 
 No chain mixes clocks, so no lockup latches are needed. No chain ends on a
 synchronizer first stage. ``scan_en`` drives the scan enable of all scan
-flops and the test enable of all clock gates, 7,756 loads, through a
+flops and the test enable of all clock gates, 7,160 loads, through a
 buffer tree. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
 and the chains drive them after stitching.
+
+Each ``scan_in`` port reaches its chain through an ``HB4xp67`` delay cell.
+The input budget of the port counts from the mean clock arrival, while the
+first flop of a chain can be clocked about 25 ps after the mean, and shift
+hold at FF failed by 16.3 ps without the cell (run B4). With it, shift hold
+at FF has +12.4 ps in the flow's timing (run B6) and +11.3 ps at sign-off
+(run S1).
 
 Size
 ----
 
-The flop counts of the units are those of the first synthesis, at eight
-candidates.
+The flop counts of the units are those of the synthesized netlist at four
+candidates (run S1).
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +852,7 @@ candidates.
      - 1,536
    * - ``uoq_lsd``
      - Candidates of both threads, slot compares, lock decision
-     - 1,160
+     - 564
    * - ``uoq_read_ctrl``
      - Read pointers, thread choice, replay and fill state, stage X
        registers
@@ -847,12 +875,11 @@ candidates.
      - 3
    * - Total
      -
-     - 7,723
+     - 7,127
 
-The first synthesis gave 54,231 cells. These are the 7,723 flops, 33 clock
-gates, the 24 SRAM macros and 46,451 combinational cells, with 7,469 um2 of
-standard-cell area. The LSD accounts for about 21,700 of the cells. The
-placed total adds the cells of the physical design.
+Synthesis gives 42,397 cells (run S1). These are the 7,127 flops, 33 clock
+gates and about 35,200 combinational cells, and the 24 SRAM macros come in
+addition. The placed total adds the cells of the physical design.
 
 .. list-table::
    :header-rows: 1
@@ -861,37 +888,80 @@ placed total adds the cells of the physical design.
      - Instances
      - Basis
    * - Synthesized cells
-     - 54,231
-     - First synthesis
-   * - Taps and end caps
-     - 4,000 (estimated)
-     - About 430 rows, split into three segments beside the macro columns
-   * - Port buffers
-     - 2,440 (estimated)
-     - One for each signal port bit
-   * - Clock tree
-     - 400 (estimated)
-     - About 7,800 sinks
-   * - Hold cells
-     - 2,200 (estimated)
-     - SRAM row and write-enable nets, and short shift paths
-   * - Timing and electrical repair
-     - 9,000 (estimated)
-     - Buffers, about a sixth of the synthesized cells
-   * - Total
-     - 72,300 (estimated)
+     - 42,397
+     - Run S1
+   * - SRAM macros
+     - 24
      -
+   * - Taps and end caps
+     - 3,184
+     - Run B6
+   * - Port buffers
+     - About 2,400
+     - One for each signal port bit
+   * - Clock tree buffers
+     - 397
+     - Run B6
+   * - Hold cells
+     - 3,463
+     - Run B6
+   * - Scan input delay cells
+     - 17
+     - One for each ``scan_in`` port (see Scan)
+   * - SRAM input delay cells
+     - 0
+     - Runs B3 and B6 (see Clock tree)
+   * - Timing and electrical repair
+     - About 5,900
+     - Remainder of the total
+   * - Total without fill
+     - 57,775
+     - Run B6
 
-At eight candidates the placed total is therefore about half as much again
-as the 48,000 placed instances of the statement of work. ``LOOP_CANDIDATES``
-moves the size most. A step from C to C+1 candidates adds 2 x (69 + C)
-flops, which is 154 from eight to nine, and the compares of one more
-candidate against the eight slots in each thread. The parameter is set from
-trial synthesis, within 4 to 12, to the value whose placed total comes
-nearest 48,000. Throughput does not depend on it. If no value in the range
-comes near enough, the planned size is corrected, and no logic is added or
-removed to reach it. Until the value is set, the sizes in this document are
-those of eight candidates.
+Without taps, macros and fill the placed design holds 54,567 cells (run S1).
+
+``LOOP_CANDIDATES`` moves the size most. A step from C to C+1 candidates adds
+2 x (69 + C) flops and the compares of one more candidate against the eight
+slots in each thread. The parameter was set from trial synthesis, within 4
+to 12, to the value whose placed total comes nearest the 48,000 placed
+instances of the statement of work. Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidates
+     - LSD cells
+     - LSD flops
+     - Synthesized cells of the block
+     - Routed instances without fill
+   * - 4
+     - 10,537
+     - 564
+     - 41,742
+     - 57,775 (run B6)
+   * - 8
+     - 18,503
+     - 1,160
+     - 49,940
+     - About 65,600 (run A7)
+   * - 12
+     - 24,548
+     - 1,788
+     - Not built
+     - Not built
+
+The LSD figures come from synthesis of the detector alone. At twelve
+candidates the detector misses the cycle by 56 ps on its own. Four
+candidates come nearest 48,000 placed instances, so the top module sets
+``LOOP_CANDIDATES`` to 4.
+
+The size was planned at about 33,000 synthesized cells and 48,000 placed
+instances. The block has about 42,400 synthesized cells, 54,567 placed cells
+without taps or fill (run S1) and 57,775 instances with taps (run B6),
+because the detector's parallel compares and the head-buffer crossbar are
+larger than estimated. The planned size is therefore corrected to about
+58,000 placed instances, within the ceiling of 96,000 cells of the
+specification's limits. No logic was added or removed to reach a number.
 
 Floorplan
 ---------
@@ -900,20 +970,16 @@ Die size
 ~~~~~~~~
 
 The core is sized from the synthesized netlist at 46% starting utilization
-with the long edges north and south at 1.6:1. With the planned estimate of
-6,500 um2 of standard cells and 2,451 um2 of SRAM (24 x 6.08 x 16.8 um), the
-core area is (6,500 + 2,451) / 0.46 = 19,460 um2. At 1.6:1 that gives a
-width of sqrt(19,460 x 1.6) = 176.5 um and a height of 110.2 um (408 rows of
-0.27 um). The die adds a margin of 2.16 um at the north and south edges and
-1.6 times that, 3.46 um, at the west and east edges, so that it keeps the
-aspect of the core. The die is then about 183.4 x 114.5 um (estimated).
-
-The floorplan script makes this computation from the cell area of the
-netlist. The first synthesis, at eight candidates, has 7,469 um2 of standard
-cells, which gives a core of 185.76 x 116.10 um (430 rows) and a die of
-192.67 x 120.42 um. The figures in the rest of this section rest on the
-planned 6,500 um2, and they are to be derived again from the netlist once
-``LOOP_CANDIDATES`` is set (see Size).
+with the long edges north and south at 1.6:1. The floorplan script takes the
+cell area from the netlist, which is 5,986 um2 of standard cells and
+2,451 um2 of SRAM (24 x 6.08 x 16.8 um) in run S1. The core area is then
+(5,986 + 2,451) / 0.46 = 18,343 um2. At 1.6:1 that gives a width of
+sqrt(18,343 x 1.6) = 171.3 um and a height of 107.1 um, which the script
+rounds to whole sites and rows. The core is 171.288 x 107.19 um (397 rows
+of 0.27 um), with a starting utilization of 45.96% and an aspect of 1.598.
+The die adds a margin of 2.16 um at the north and south edges and 1.6 times
+that, 3.456 um on the site grid, at the west and east edges, so that it
+keeps the aspect of the core. The die is 178.2 x 111.51 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -948,28 +1014,43 @@ in two columns of six at each of the west and east edges of the core.
 * Each column holds two banks of three stacked macros (50.4 um each), so
   that the shared row and enable nets of a bank stay short. The even bank
   of a column is flush with the top of the core and the odd bank with the
-  bottom, which leaves a gap of 110.2 - 100.8 = 9.4 um between them.
+  bottom, which leaves a gap of 107.19 - 100.8 = 6.39 um between them
+  (6.384 um with the banks on the M4 pitch).
 * Banks 0 and 1 are in the west outer column, 2 and 3 in the west inner,
   4 and 5 in the east inner and 6 and 7 in the east outer column.
 * The pins of the macros face the centre. The east macros are placed
   unmirrored, with the pins on their west edge, and the west macros are
   mirrored.
-* On each side the pins of the outer column face a channel between the
-  columns, which holds the bank logic and hold cells of that column. The
-  channel is 16.2 um wide, which is 14.04 um of rows, the shortest row that
-  still gets taps of its own beside a macro, plus a halo of 1.08 um at each
-  macro. The pins of the inner column face the centre behind the same halo.
+* Each macro has a halo of 1.08 um at its sides and 0.54 um at its top
+  and bottom.
+* On each side the pins of the outer column face a channel of 9.72 um
+  between the columns, halos included, which carries the pin escapes of
+  that column. Only a strip of 1.08 um beside the outer column's halo keeps
+  its rows, for the bank's own cells. The rest of the channel has no rows.
+  The pins of the inner column face the centre behind the same halo.
+* Soft placement blockages cover everything outside the inner columns
+  (the strips and the rows of the outer columns' gaps), so that only cells
+  that repair or legalization puts there stand outside the centre.
+* A tie-high cell beside the pins of each macro drives its read enable and
+  write masks. One shared tie net had made repair add about 1,100 buffers
+  (run A0).
 
-The centre lies between the inner columns and is 176.5 - 2 x (6.08 + 16.2 +
-6.08) = 119.8 um wide over the full height. It holds all other logic, with
-the write side (input register, LSD, aligner) in the north half and the read
-side (crossbar, head buffers, bundle) in the south half.
+The rows of the channels are cut back because the placer filled open
+channels with about 960 cells of the centre's logic, whose wires then had to
+cross the inner column, where only M6 runs horizontally (runs A3 to A6). A
+blockage alone would leave the channel's taps under it.
+
+The centre lies between the inner columns and is 171.288 - 4 x 6.08 -
+2 x 9.72 = 127.5 um wide over the full height (127.46 um with the columns on
+the site grid). It holds all other logic, with the write side (input
+register, LSD, aligner) in the north half and the read side (crossbar, head
+buffers, bundle) in the south half.
 
 Horizontal tracks
 ~~~~~~~~~~~~~~~~~
 
-Through the centre the crossbars have M2, M4 and M6 over the full height of
-110.2 um.
+Through the centre the crossbars have M2, M4 and M6 over the full core
+height of 107.19 um.
 
 .. list-table::
    :header-rows: 1
@@ -980,29 +1061,36 @@ Through the centre the crossbars have M2, M4 and M6 over the full height of
      - Counted
    * - M2
      - 6 tracks a row of 0.27 um
-     - 2,448
-     - 980, at 40%, since cell pins and local nets use the rest
+     - 2,382
+     - 953, at 40%, since cell pins and local nets use the rest
    * - M4
      - 0.048 um
-     - 2,295
-     - 2,295
+     - 2,233
+     - 2,233
    * - M6
      - 0.064 um
-     - 1,721
-     - 1,600, less the 7% that the straps take
+     - 1,674
+     - 1,557, less the 7% that the straps take
    * - Total
      -
      -
-     - About 4,900
+     - About 4,740
 
-The 2,850 wires use about 60% of these tracks. The outer columns' signals
+The 2,850 wires use about 60% of these tracks, less what the via stacks
+under the M5 straps take from M4 (see Power grid). The outer columns' signals
 cross the inner columns on M6, or through the rows of the gap between the
 banks. Each outer column carries two banks of three macros with 92 data pins
 each and 11 row and enable nets, about 575 wires, and the west side adds the
 west pins above and below the gap. Over an inner column M6 offers 1,575
 tracks, about 1,350 after the denser straps over the macros, so this
-crossing is about half full. The crossbars are the main congestion risk of
-the block, and the first global route judges them from its congestion map.
+crossing is about half full.
+
+The first global route, at eight candidates, overflowed by 573 tracks,
+mostly on M4 in the south band where the read crossbar meets the allocation
+pins (run P1). The tie cells, the M5 strap pitch, the channel strips and
+blockages and a lower routability target for the placer brought this to 9 to
+27 tracks over three placement seeds (runs A0 to A6). The routed block has
+0 to 1 track of overflow before repair and none after it (run B6).
 
 Pins
 ~~~~
@@ -1053,11 +1141,13 @@ layer at the die edge.
      - None
      -
 
-Each long edge carries up to 1,201 pins over the 117.6 um between the halos
-of the inner columns, which has about 2,450 M5 tracks. The macros block M1
+Each long edge carries up to 1,201 pins over the 125.3 um between the halos
+of the inner columns, which has about 2,610 M5 tracks. The macros block M1
 to M4, so the west pins above and below the gap rise to M6 in the die margin
-and cross the macro columns there. The pins in the gap reach the centre
-through its rows.
+and cross the macro columns there. The seven pins in the gap reach the
+centre through its rows. The gap has too few M4 tracks for the 71 pins of
+the register port as well (run B1), so those lie above it and the scan pins
+below it.
 
 Power grid
 ----------
@@ -1088,8 +1178,16 @@ above M7.
      - 0.288 um, a pair every 5.6 um, three pairs a macro
    * - M7
      - Vertical
-     - 0.544 um, pairs about 20 um apart across the centre
+     - 0.544 um, one pair over each channel and 12 pairs about 10.6 um
+       apart across the centre
      - 0.544 um, two pairs over each macro column
+
+The M5 straps over the logic are 5.4 um apart rather than half that. The
+via stacks down to the M2 rails under every M5 strap took about a third of
+the M4 tracks at each strap column, and the overflow map of the global
+route showed a column of overflow at every strap (run A2). At 10.8 um the
+estimated static drop rose to 3.3%, above the limit. The block has 22 M7
+pairs in all.
 
 The macros dominate the current. Sign-off takes the power of each macro as
 its Liberty figure plus the 1.0 mW per macro of the specification's limits.
@@ -1127,31 +1225,80 @@ M5 straps of each net land on the twelve M4 rails that the macro has for
 that net. Each of the 24 V4 contacts of a net then carries about 0.3 mA.
 The remaining 5 mV covers the rails and straps of the logic, which draws
 much less current for its area (estimated). Across the centre the straps
-take about 7 to 8% of M5, M6 and M7, which leaves most of these layers to
-signals.
+cover about 4% of M5, 5% of M6 and 10% of M7, which leaves most of these
+layers to signals.
+
+The layout flow estimates the static drop at TT, with 5.4 mW a macro, at
+1.29% on VDD and 1.06% on VSS (run B6). This is an estimate of the layout
+flow and not the sign-off ir check. The sign-off power and ir checks did not
+judge the block in run S1.
 
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the west edge and is built as one tree
-with a skew bound. All registers on port paths, and all SRAM clock pins,
-lie within 30 ps of the mean clock arrival, which is the point that the
-port budgets count from.
+``core_clk`` enters in the gap between the banks on the west edge and is
+built as one tree with a skew bound of 30 ps. The port budgets count from
+the mean clock arrival at the registers.
 
-The tree builder would give the 48 SRAM clock pins a tree of their own. They
-are taken off it and hung on leaf nets of the register tree near the mean
-arrival instead. A later macro clock would raise the macros' 50 ps input
-hold requirement. An earlier one would take the read-row pins, which lie on
-the port path of the stall, out of the port-skew window (Azogues-UOQ design
-review, DR15).
+The 48 SRAM clock pins stay on the core clock net when the tree is built,
+and the tree builder balances them with the registers. A later macro clock
+would raise the macros' 50 ps input hold requirement. An earlier one would
+take the read-row pins, which lie on the port path of the stall, out of the
+port-skew window (Azogues-UOQ design review, DR15). The clock stage
+therefore fails if any SRAM clock pin is more than 25 ps from the mean
+arrival of the registers. Hanging the SRAM clock pins on leaf nets after the
+tree was built left them up to 72 ps from the mean (run B2).
 
-The SRAM input hold is met by delay cells on the five read-row, five
-write-row and write-enable nets of each bank, placed before the net fans out
-to the three macros, so that one set of cells serves all three. The data pins
-are behind the depth of the aligner and the parity trees. The gated clocks of
-the bundle are balanced with the free tree, since the bundle flops launch the
-allocation outputs. ``cfg_clk`` drives 69 flops and gets a small tree of
-its own.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM clock pins against the register mean (run B3)
+   * - SS
+     - -17 to +4 ps
+   * - FF
+     - -8 to +6 ps
+
+The clock stage can put delay cells on the five read-row, five write-row and
+write-enable nets of each bank, ahead of their fan-out to the three macros,
+so that one set of cells would serve all three. None was needed, because
+hold at the bank address and enable pins was 27 ps or more at FF (run B3),
+so the block has no delay cell at the SRAM inputs. The data pins are behind
+the depth of the aligner and the parity trees. Hold repair uses the kit's
+``HB1xp67`` to ``HB4xp67`` delay cells, which are barred from all other
+repair.
+
+The gated clocks of the bundle are balanced with the free tree, since the
+bundle flops launch the allocation outputs. ``cfg_clk`` drives 69 flops and
+gets a small tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Clock skew
+     - 21.7 ps
+     - S1
+   * - Skew at the port registers
+     - 10.4 ps
+     - S1
+   * - Clock slew at TT
+     - 34.7 ps
+     - S1
+   * - ``core_clk`` latency at SS
+     - 293 ps
+     - S1
+   * - Clock tree buffers
+     - 397
+     - B6
+   * - Hold cells
+     - 3,463
+     - B6
+   * - Delay cells at the SRAM inputs
+     - 0
+     - B3, B6
 
 Timing budgets
 --------------
@@ -1200,7 +1347,7 @@ figures that rest on them are estimates.
      - 810
      - 440
      - 405
-     - 50 ps address setup and the hold cells
+     - 50 ps address setup
    * - Bundle flops to ``alloc_slot``
      - 810
      - 440
@@ -1232,16 +1379,36 @@ figures that rest on them are estimates.
      -
      - Maximum delay with latency ignored, no hold check
 
-The SRAM read (about 240 ps derated) with the parity check and the crossbar
-to the south band, and parity generation with the aligner to the SRAM
-inputs, are each estimated at about 500 ps against 1,215 ps. In the first
-synthesis the longest path ran from the input register through the slot
-compares and the per-group prefix of the LSD to its candidate state, and it
-met the period only just by the synthesis estimate of wires and clock tree.
-The stall path to the SRAM read rows had about 60 ps to spare by the same
-estimate. It is expected to stay near its budget after
-placement, because it crosses from the south centre to the macro columns and
-also carries the hold cells.
+Sign-off timed the routed block with extracted parasitics in both modes at
+SS, TT and FF (run S1). The worst paths are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode and corner
+     - Worst slack
+     - Path
+   * - Setup
+     - ``func``, SS
+     - +45.0 ps (estimate)
+     - ``alloc_stall`` to a read-row pin of bank 4
+   * - Hold
+     - ``func``, FF
+     - +8.5 ps
+     - ``dec_slot`` to the input register
+   * - Hold
+     - ``shift``, FF
+     - +11.3 ps
+     - Scan path between two bundle flops
+
+The worst setup path ends at an SRAM pin, so its slack rests on the
+typical-only view of the macro and is an estimate. The paths through the
+SRAM read, the parity check and the crossbar, and through parity generation
+and the aligner into the SRAM, all have more slack than the stall. SLVT
+cells are 2.44% of all placed instances, fill included, and 2.69% of the
+54,567 logic cells, against the limit of 25% (the block's own check, run
+S1).
 
 Reduced metal stack
 -------------------
@@ -1257,4 +1424,5 @@ unchanged.
 Nothing of the kit is copied into the repository.
 
 Signal routing and the power grid stay on M1 to M7. The final GDS must carry
-no shape on V7, M8, V8 or M9, which a GDS layer check of the project confirms.
+no shape on V7, M8, V8 or M9, which a GDS layer check of the project
+confirms. The GDS of run B6 passes it.
