@@ -62,7 +62,7 @@ include flow/layout.mk
 include flow/checks.mk
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,mutants,goals
+CI_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
 .PHONY: test test-function test-layout eqcheck-place early
 

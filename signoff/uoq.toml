@@ -35,3 +35,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits 31 to 24, which the register map reserves, so their write data is not captured"
+
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "asynchronous reset input, synchronized in core_clk by three flops; dec_ready is forced low from the second and the internal reset comes from the third"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reg_port.u_cfg_reset_sync.first_stage", "u_reg_port.u_port_reset_sync.first_stage"]
+reason = "asynchronous reset input, synchronized by three flops in cfg_clk for the port's cfg side and in core_clk for its core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data"]
+reason = "request fields held in cfg_clk flops from the request until its acknowledge; the core side uses them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in a core_clk register from the access until the next request; reg_rdata loads it when the synchronized acknowledge rises"

@@ -1,0 +1,161 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup slack at SS
+in functional mode, hold is the worst hold slack at FF. Overflow is the
+global router's count of tracks over capacity (three placement seeds where
+three figures are given). Area is the cell and macro area, and instances
+count every placed instance without fill. Runs P1 to P3 and A0 to A7 used
+``LOOP_CANDIDATES`` = 8 and the working tree of the time. The B runs used
+the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
+"not timed", "not run" or "not read", that figure was not taken in the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - instances
+   * - P1
+     - 8 candidates, first LSD
+     - global route
+     - -20.1 (place), -30.6 (GR)
+     - -323.8 (place)
+     - not timed
+     - 573
+     - not routed
+     - 11,265
+     - 67,466
+   * - P2
+     - 8 candidates, 53,620 cells
+     - global route
+     - -6.1
+     - -9.0
+     - not timed
+     - not read
+     - not routed
+     - 10,658
+     - 60,990
+   * - P3
+     - 8 candidates, stall restructured
+     - placement
+     - 0.0 (stall path +45.4)
+     - 0
+     - not timed
+     - not run
+     - not routed
+     - 10,668
+     - 61,620
+   * - A0
+     - 8 candidates, 49,940 cells
+     - global route
+     - -3.7
+     - -4
+     - not timed
+     - 406, 1,282, 238
+     - not routed
+     - 10,753
+     - 61,043
+   * - A6
+     - 8 candidates, 49,940 cells
+     - global route
+     - 0.0 (GR)
+     - 0
+     - not timed
+     - 27, 11, 9
+     - not routed
+     - 10,668
+     - 61,620
+   * - A7
+     - 8 candidates, 49,940 cells
+     - detailed route
+     - -4.1
+     - -27.6
+     - +7.9 (func FF), -2.7 (shift FF)
+     - 63, 35 after repair
+     - 0
+     - not read
+     - about 65,600
+   * - B2
+     - 4 candidates, 41,742 cells
+     - clock tree
+     - -193.7
+     - -710
+     - +10
+     - not run
+     - not routed
+     - not read
+     - 55,719
+   * - B3
+     - 4 candidates, 41,742 cells
+     - global route
+     - -4.6 (GR)
+     - not read
+     - +9.2
+     - 17, 1 after repair
+     - not routed
+     - 9,829
+     - 55,541
+   * - B4
+     - 4 candidates, 41,742 cells
+     - detailed route
+     - 0.0
+     - 0
+     - +7.7 (func FF), -16.3 (shift FF)
+     - 0
+     - 0
+     - not read
+     - about 56,600
+   * - B6
+     - 4 candidates, 41,742 cells
+     - GDS
+     - +34.4
+     - 0
+     - +10.6 (func FF), +12.4 (shift FF)
+     - 0
+     - 0
+     - 9,826
+     - 57,775
+   * - S1
+     - 4 candidates, 42,397 cells
+     - sign-off
+     - +45.0
+     - 0
+     - +8.5 (func FF), +11.3 (shift FF)
+     - 0
+     - 0
+     - 9,916
+     - 54,567 cells without taps
+   * - S2
+     - as S1, tie cells renamed
+     - sign-off
+     - +45.0
+     - 0
+     - +8.5 (func FF), +11.3 (shift FF)
+     - 0
+     - 0
+     - 9,916
+     - 54,567 cells without taps
+
+Records
+-------
+
+A record beside this table covers each of these:
+
+* *First placement and global route (P1, P2)*
+* *The allocation stall's final choice (P3)*
+* *Loop candidates and the planned size*
+* *Congestion (A0 to A6)*
+* *First routed runs and the SRAM clocks (A7, A8, B2, B3)*
+* *Hold in shift mode and the routed result (B4 to B6)*
+* *First whole sign-off run (S1)*
+* *Second whole sign-off run (S2)*
+
+The picture ``route.png`` shows the routed layout of run S2.
