@@ -33,7 +33,7 @@ define digest
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
-.PHONY: all platform synth eqcheck test FORCE
+.PHONY: all platform synth equivalence test FORCE
 
 all: platform synth
 
@@ -55,7 +55,7 @@ include tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # layout stages
 include flow/layout.mk
@@ -64,17 +64,17 @@ include flow/checks.mk
 # continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
-.PHONY: test test-function test-layout eqcheck-place early
+.PHONY: test test-function test-layout equivalence-place early
 
 test: test-function test-layout
 
 test-function:
 	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-test-layout: place eqcheck-place early check_floorplan check_floorplan_bad checks checks_bad
+test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks checks_bad
 
-eqcheck-place: $(PNR_DIR)/3_place.v
-	$(MAKE) eqcheck NETLIST=$(PNR_DIR)/3_place.v
+equivalence-place: $(PNR_DIR)/3_place.v
+	$(MAKE) equivalence NETLIST=$(PNR_DIR)/3_place.v
 
 early: $(PNR_DIR)/3_place.def
 	signoff run signoff/uoq.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-early

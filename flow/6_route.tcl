@@ -52,12 +52,8 @@ tee -file $reports/6_global_route_repaired.rpt \
 estimate_parasitics -global_routing
 
 # The detailed router gets no route with overflow.
-set file [open $reports/6_global_route_repaired.rpt]
-set overflow 0
-foreach line [split [read $file] "\n"] {
-  regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> overflow
-}
-close $file
+source $::env(ROUTE_OVERFLOW_TCL)
+set overflow [route_overflow $reports/6_global_route_repaired.rpt]
 if {$overflow > 0} {
   error "route: $overflow tracks of global route overflow after repair"
 }

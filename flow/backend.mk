@@ -1,7 +1,7 @@
 # clock tree, routing, GDS, timing after routing and hand-off views
 
 PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl
-PNR_ROUTE_SCRIPTS = flow/6_route.tcl $(PNR_CTS_SCRIPTS) flow/settings/route.tcl $(POST_DETAIL_ROUTE_TCL)
+PNR_ROUTE_SCRIPTS = flow/6_route.tcl $(PNR_CTS_SCRIPTS) flow/settings/route.tcl $(POST_DETAIL_ROUTE_TCL) $(ROUTE_OVERFLOW_TCL)
 TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
 VIEW_CORNERS = slow typical fast
