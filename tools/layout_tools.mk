@@ -10,3 +10,7 @@ klayout_run = $(PYTHON_EXE) $(2) > $(1) 2>&1
 # the router's own repair on extracted routes, as a hook of the route stage
 POST_DETAIL_ROUTE_TCL ?= tools/post_route.tcl
 export POST_DETAIL_ROUTE_TCL
+
+# the router's overflow message, read by the route stage
+ROUTE_OVERFLOW_TCL ?= tools/route_overflow.tcl
+export ROUTE_OVERFLOW_TCL
