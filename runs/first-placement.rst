@@ -30,7 +30,11 @@ The probe of global routing overflowed by 573 tracks, mostly horizontal:
 
 388 of the 573 tracks lay in the south band (y below 20 um, x from 60 to
 120 um), where the read crossbar meets the allocation pins, and 1.6% of the
-die was above capacity. The congestion fixes are in *Congestion (A0 to A6)*.
+die was above capacity. The picture ``first-congestion.png`` is the
+congestion map estimated from P2's placement. Its vertical stripes every
+10.8 um lie under the M5 straps, and the channels between the west macro
+columns are filled with logic. The congestion fixes are in *Congestion (A0
+to A6)*.
 
 P2 timed the placed design at SS with ideal clocks, scan flops, clock gates,
 5% derates and the uncertainty in. The worst path was the allocation stall:
