@@ -32,8 +32,8 @@ The probe of global routing overflowed by 573 tracks, mostly horizontal:
 120 um), where the read crossbar meets the allocation pins, and 1.6% of the
 die was above capacity. The picture ``first-congestion.png`` is the
 congestion map estimated from P2's placement. Its vertical stripes every
-10.8 um lie under the M5 straps, and the channels between the west macro
-columns are filled with logic. The congestion fixes are in *Congestion (A0
+10.8 um lie under the M5 straps, and the band along the south edge runs
+hot. The congestion fixes are in *Congestion (A0
 to A6)*.
 
 P2 timed the placed design at SS with ideal clocks, scan flops, clock gates,
