@@ -143,6 +143,16 @@ the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
      - 0
      - 9,916
      - 54,567 cells without taps
+   * - S3
+     - as S2, clean checkout
+     - sign-off, OPEN
+     - +45.0
+     - 0
+     - +8.5 (func FF), +11.3 (shift FF)
+     - 0
+     - 0
+     - 9,916
+     - 54,567 cells without taps
 
 Records
 -------
@@ -157,5 +167,6 @@ A record beside this table covers each of these:
 * *Hold in shift mode and the routed result (B4 to B6)*
 * *First whole sign-off run (S1)*
 * *Second whole sign-off run (S2)*
+* *Sign-off from a clean checkout (S3)*
 
 The picture ``route.png`` shows the routed layout of run S2.
