@@ -84,3 +84,8 @@ min = 8.0
 [[goal]]
 figure = "bench_empty_latency_cycles"
 max = 5
+
+# outline frozen with the RTL: 178.2 x 111.51 um, from 46% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 19872
