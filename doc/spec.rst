@@ -969,17 +969,41 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The core is sized from the synthesized netlist at 46% starting utilization
-with the long edges north and south at 1.6:1. The floorplan script takes the
-cell area from the netlist, which is 5,986 um2 of standard cells and
-2,451 um2 of SRAM (24 x 6.08 x 16.8 um) in run S1. The core area is then
-(5,986 + 2,451) / 0.46 = 18,343 um2. At 1.6:1 that gives a width of
-sqrt(18,343 x 1.6) = 171.3 um and a height of 107.1 um, which the script
-rounds to whole sites and rows. The core is 171.288 x 107.19 um (397 rows
-of 0.27 um), with a starting utilization of 45.96% and an aspect of 1.598.
-The die adds a margin of 2.16 um at the north and south edges and 1.6 times
-that, 3.456 um on the site grid, at the west and east edges, so that it
-keeps the aspect of the core. The die is 178.2 x 111.51 um.
+The outline is frozen with the RTL, so that integration can reserve it. It
+was derived once, from the netlist of the RTL freeze, at 46% starting
+utilization with the long edges north and south at 1.6:1. That netlist has
+5,986 um2 of standard cells and 2,451 um2 of SRAM (24 x 6.08 x 16.8 um)
+(run S1). The core area is then (5,986 + 2,451) / 0.46 = 18,343 um2. At
+1.6:1 that gives a width of sqrt(18,343 x 1.6) = 171.3 um and a height of
+107.1 um, rounded to whole sites and rows. The die adds a margin of 2.16 um
+(eight rows) at the north and south edges and 1.6 times that, 3.456 um on
+the site grid, at the west and east edges, so that it keeps the aspect of
+the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 178.2, 111.51
+     - 178.2 x 111.51 (19,871 um2)
+   * - Core
+     - 3.456, 2.16
+     - 174.744, 109.35
+     - 171.288 x 107.19 (397 rows of 0.27 um)
+
+The floorplan takes these two rectangles as settings and no longer sizes
+the die from the netlist. The floorplan check compares the placed die and
+core with them exactly, and reports the starting utilization of the current
+synthesized netlist in the frozen core. That figure must stay within 46% +/-
+1 point. One point is 184 um2, about 3% of the standard cell area, which
+covers the spread between synthesis runs of the frozen RTL. A netlist
+outside that band means the outline no longer fits the design, and the
+outline has to be derived again. The netlist of the freeze gives 45.96%.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -48,13 +48,14 @@ check_floorplan: $(PNR_DIR)/3_place.odb
 	$(PNR_ENV) CHECK_DESIGN=$(PNR_DIR)/3_place.odb \
 	  $(call pnr_run,$(PNR_DIR)/logs/check_floorplan.log,scripts/check_floorplan.tcl)
 
-# The check must fail on a placed design with a turned macro, a pin on the
+# The check must fail on a placed design with another die, a turned macro, a pin on the
 # wrong layer and a broken chain, and on settings that leave the targets.
 check_floorplan_bad: $(PNR_DIR)/3_place.odb
 	mkdir -p $(PNR_DIR)/bad
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/floorplan_bad.log,tests/cases/floorplan_bad.tcl)
 	! $(PNR_ENV) CHECK_DESIGN=$(PNR_DIR)/bad/3_place.odb \
 	  $(call pnr_run,$(PNR_DIR)/logs/check_floorplan_bad.log,scripts/check_floorplan.tcl)
+	grep -q "^FAIL outline" $(PNR_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL macro orientation" $(PNR_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL pin layers" $(PNR_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL scan chains" $(PNR_DIR)/logs/check_floorplan_bad.log

@@ -71,9 +71,27 @@ if {$::env(SCAN_CHAINS) != 17 || $::env(SCAN_CHAIN_CLOCKS) ne "core_clk 16 cfg_c
 result settings [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems ", "] : "utilization, aspect, top layer, pin layers and chains as specified"}]
 
-# The starting utilization counts the synthesized netlist's cells and macros
-# over the core. Rounding the core to whole sites and rows moves it by about
-# 0.1 point, so 0.25 point is allowed.
+# The outline is frozen with the RTL. The starting utilization counts the
+# current synthesized netlist's cells and macros over the frozen core, and may
+# move by 1 point before the outline has to be derived again.
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc same_box {actual expected} {
+  foreach a $actual e $expected {
+    if {abs($a - $e) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+
+result outline [expr {[same_box [box_um $die] $::env(DIE_AREA)] && [same_box [box_um $core] $::env(CORE_AREA)]}] \
+  [format "die {%s} (frozen {%s}), core {%s} (frozen {%s})" \
+    [join [lmap v [box_um $die] {format %.3f $v}]] $::env(DIE_AREA) \
+    [join [lmap v [box_um $core] {format %.3f $v}]] $::env(CORE_AREA)]
+
 set netlist_area 0.0
 set netlist [open $::env(SYNTH_NETLIST_FILES)]
 while {[gets $netlist line] >= 0} {
@@ -91,8 +109,8 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
 }
 set starting [expr {100.0 * $netlist_area / $core_area}]
-result utilization [expr {abs($starting - 46.0) <= 0.25}] \
-  [format "starting %.2f %% (46 +/- 0.25), placed %.2f %%, core %.3f x %.3f um" \
+result utilization [expr {abs($starting - 46.0) <= 1.0}] \
+  [format "starting %.2f %% in the frozen core (46 +/- 1), placed %.2f %%, core %.3f x %.3f um" \
     $starting [expr {100.0 * $placed_area / $core_area}] [um [$core dx]] [um [$core dy]]]
 
 # aspect within 1 %

@@ -1,9 +1,8 @@
-# die
+# outline frozen with the RTL, from 46% starting utilization at 1.6:1
+set ::env(DIE_AREA) {0 0 178.2 111.51}
+set ::env(CORE_AREA) {3.456 2.16 174.744 109.35}
 set ::env(CORE_UTILIZATION) 46
 set ::env(CORE_ASPECT_RATIO) [expr {1.0 / 1.6}]
-
-# a whole number of rows and of M4 pitches
-set ::env(CORE_MARGIN) 2.16
 
 # macros
 set ::env(MACRO_MASTER) fakeregfile_32x46

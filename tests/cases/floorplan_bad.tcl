@@ -21,4 +21,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a die other than the frozen one, as a netlist with less area would give
+set dbu [$block getDbUnitsPerMicron]
+$block setDieArea [odb::new_Rect 0 0 [expr {round(176.472 * $dbu)}] [expr {round(110.43 * $dbu)}]]
+
 write_db $::env(RESULTS_DIR)/bad/3_place.odb
