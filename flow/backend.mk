@@ -98,4 +98,15 @@ signoff: platform synth handoff route_image
 	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_floorplan check_gds_layers || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) setup_without_sram || status=1; \
 	exit $$status
+
+# worst setup over the paths that touch no SRAM arc, from the run's endpoint tables
+SETUP_TABLES = $(foreach mode,$(TIMING_MODES),$(foreach corner,SS FF,$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/sta.tsv))
+
+.PHONY: setup_without_sram setup_without_sram_bad
+setup_without_sram:
+	set -o pipefail; tclsh scripts/setup_without_sram.tcl $(SETUP_TABLES) | tee $(SIGNOFF_OUT)/setup_without_sram.txt
+
+setup_without_sram_bad:
+	! tclsh scripts/setup_without_sram.tcl tests/cases/setup_sram_hidden.tsv
