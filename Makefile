@@ -71,7 +71,7 @@ test: test-function test-layout
 test-function:
 	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks checks_bad
+test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks checks_bad check_lef_bad
 
 equivalence-place: $(PNR_DIR)/3_place.v
 	$(MAKE) equivalence NETLIST=$(PNR_DIR)/3_place.v

@@ -10,13 +10,14 @@ HANDOFF_DIR = $(PNR_DIR)/handoff
 GDS_ALLOW_EMPTY = $(MACRO)
 KIT_LAYER_MAP = $(KIT_DIR)/KLayout/asap7.lyt
 
-.PHONY: cts route gds check_gds_layers check_gds_layers_bad timing handoff route_image signoff
+.PHONY: cts route gds check_gds_layers check_gds_layers_bad timing handoff route_image floorplan_image signoff
 
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(PNR_DIR)/reports/timing_$(mode)_$(corner).rpt))
 route_image: $(PNR_DIR)/route.png
+floorplan_image: $(PNR_DIR)/floorplan.png
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/3_place.odb $(PNR_CTS_SCRIPTS) $(SDC_FILES)
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/5_cts.log,flow/5_cts.tcl)
@@ -63,12 +64,14 @@ $(HANDOFF_DIR)/uoq_$(1).lib: $(PNR_DIR)/6_route.odb flow/views.tcl constraints/u
 	mkdir -p $(HANDOFF_DIR)
 	$$(PNR_ENV) VIEW_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $$(call pnr_run,$(PNR_DIR)/logs/views_$(1).log,flow/views.tcl)
+	sed -i '/generated-by: /d' $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 $(HANDOFF_DIR)/uoq.lef: $(PNR_DIR)/6_route.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)
 	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_run,$(PNR_DIR)/logs/abstract.log,flow/abstract.tcl)
+	sed -i '/generated-by: /d' $@
 
 HANDOFF_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib) \
   $(HANDOFF_DIR)/uoq.gds $(HANDOFF_DIR)/uoq.v $(HANDOFF_DIR)/uoq.def
@@ -83,20 +86,49 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# The abstract and the timing models are committed in views/, and sign-off
+# holds them equal to the ones just built.
+VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	cp $^ views/
+
 handoff: $(HANDOFF_FILES) timing
 	cp $(PNR_DIR)/uoq_slow.spef $(PNR_DIR)/uoq_fast.spef $(PNR_DIR)/uoq_func.sdc $(PNR_DIR)/uoq_shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
+# the abstract against the frozen die, the pin table and the layer cut
+LEF_CHECKED ?= $(HANDOFF_DIR)/uoq.lef
+
+.PHONY: check_lef check_lef_bad
+check_lef: $(LEF_CHECKED) scripts/check_lef.tcl flow/settings/floorplan.tcl
+	mkdir -p $(PNR_DIR)/logs
+	tclsh scripts/check_lef.tcl $< > $(PNR_DIR)/logs/check_lef.log || { cat $(PNR_DIR)/logs/check_lef.log; exit 1; }
+	cat $(PNR_DIR)/logs/check_lef.log
+
+# The check must fail on the committed abstract with the stall pin moved to
+# the west edge.
+check_lef_bad: views/uoq.lef scripts/check_lef.tcl tests/cases/lef_pin_moved.tcl
+	mkdir -p $(PNR_DIR)/bad $(PNR_DIR)/logs
+	tclsh tests/cases/lef_pin_moved.tcl $< $(PNR_DIR)/bad/lef_pin_moved.lef
+	! tclsh scripts/check_lef.tcl $(PNR_DIR)/bad/lef_pin_moved.lef > $(PNR_DIR)/logs/check_lef_bad.log
+	grep -q "^FAIL lef pin edges: 1 port of the south group at the west edge: alloc_stall$$" $(PNR_DIR)/logs/check_lef_bad.log
+
 $(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
 	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/route_image.log,flow/route_image.tcl)
+
+# placed cells by side, with the macros and the grid
+$(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
+	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/floorplan_image.log,flow/floorplan_image.tcl)
 
 # The whole flow from synthesis to GDS, then sign-off of the block.
 SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
 # the sign-off command, then the block's own checks on the routed design
-signoff: platform synth handoff route_image
+signoff: platform synth handoff route_image floorplan_image
 	status=0; \
 	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check_floorplan check_gds_layers || status=1; \
+	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
 	exit $$status

@@ -36,6 +36,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/uoq.lef"
+built = "build/pnr/handoff/uoq.lef"
+
+[[rebuilt]]
+committed = "views/uoq_*.lib"
+built = "build/pnr/handoff/uoq_*.lib"
+
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
