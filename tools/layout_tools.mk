@@ -11,6 +11,10 @@ klayout_run = $(PYTHON_EXE) $(2) > $(1) 2>&1
 POST_DETAIL_ROUTE_TCL ?= tools/post_route.tcl
 export POST_DETAIL_ROUTE_TCL
 
+# hold repair of the clock tree and global route stages, as a hook
+HOLD_REPAIR_TCL ?= tools/hold_repair.tcl
+export HOLD_REPAIR_TCL
+
 # the router's overflow message, read by the route stage
 ROUTE_OVERFLOW_TCL ?= tools/route_overflow.tcl
 export ROUTE_OVERFLOW_TCL
