@@ -794,7 +794,21 @@ The design has full scan with synchronous reset. Each flop becomes an
 ``SDFH`` scan flop, swapped by script after the floorplan. This flop has
 only an inverting output, so the chains invert, and a chain of odd length
 delivers its data inverted at ``scan_out``. The chains are stitched in
-placement order after the first global placement.
+placement order after the first global placement, so that placement sees
+them, and stitched again once the clock tree is built.
+
+A chain link between two clock branches gets no credit for the common clock
+path below their split, so the 5% derates act on both branches in shift
+hold. Stitched in placement order, 4,274 of the 7,110 links of run B6 joined
+different leaf nets and carried 2,334 hold cells. The clock stage therefore
+groups the flops of each domain by the net ahead of their leaf buffer and
+stitches the groups in bands across the core, each group nearest first, so
+that a chain leaves a group only between groups (42 links in run H4). The
+chain count, the lengths and the clocks stay as in the table, and no chain
+ends on a synchronizer first stage. The clock stage writes the final order,
+which the scan shift check reads for the routed netlist. Grouping by leaf
+net alone lengthened the scan wiring from 14.3 to 23.6 mm and overflowed
+the global route, while the grouping by branch takes 20.0 mm.
 
 .. list-table::
    :header-rows: 1
@@ -1290,7 +1304,13 @@ hold at the bank address and enable pins was 27 ps or more at FF (run B3),
 so the block has no delay cell at the SRAM inputs. The data pins are behind
 the depth of the aligner and the parity trees. Hold repair uses the kit's
 ``HB1xp67`` to ``HB4xp67`` delay cells, which are barred from all other
-repair.
+repair. It pads no end that already meets its margin, because such padding
+made up about 2,000 of the 3,463 hold cells of run B6. The margins are
+10 ps at the clock tree, 2 ps on the global routes and 8 ps after routing.
+They come on top of the 10 ps hold uncertainty and the 5% derates, which
+sign-off applies as well, so they only cover the gap between the repair's
+view and sign-off. That gap was 5 ps at FF in run H3, where the repair after
+routing left 6.1 ps and sign-off found 1.1 ps.
 
 The gated clocks of the bundle are balanced with the free tree, since the
 bundle flops launch the allocation outputs. ``cfg_clk`` drives 69 flops and

@@ -41,6 +41,11 @@ foreach clock [all_clocks] {
   }
 }
 
+# The chains were stitched before the tree had leaves. A link between two
+# branches pays the clock's derates on both of them in shift hold, so the
+# chains are stitched again branch by branch.
+source flow/scan_reorder.tcl
+
 detailed_placement
 
 # port budgets from the built tree
@@ -163,7 +168,12 @@ puts "cts: [dict size $bank_nets] bank address and enable nets, $delay_cells del
 # The kit's delay cells are barred with the other weak cells, but hold
 # repair may use them, since one stands for several buffers.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 detailed_placement

@@ -43,7 +43,12 @@ repair_design
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 detailed_placement

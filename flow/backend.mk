@@ -1,6 +1,6 @@
 # clock tree, routing, GDS, timing after routing and hand-off views
 
-PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl
+PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/scan_reorder.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(HOLD_REPAIR_TCL)
 PNR_ROUTE_SCRIPTS = flow/6_route.tcl $(PNR_CTS_SCRIPTS) flow/settings/route.tcl $(POST_DETAIL_ROUTE_TCL) $(ROUTE_OVERFLOW_TCL)
 TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
@@ -10,7 +10,7 @@ HANDOFF_DIR = $(PNR_DIR)/handoff
 GDS_ALLOW_EMPTY = $(MACRO)
 KIT_LAYER_MAP = $(KIT_DIR)/KLayout/asap7.lyt
 
-.PHONY: cts route gds check_gds_layers check_gds_layers_bad timing handoff route_image floorplan_image signoff
+.PHONY: cts route gds check_gds_layers check_gds_layers_bad timing handoff route_image floorplan_image signoff hold_cells
 
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/final.def
@@ -19,7 +19,7 @@ timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(PNR_
 route_image: $(PNR_DIR)/route.png
 floorplan_image: $(PNR_DIR)/floorplan.png
 
-$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/3_place.odb $(PNR_CTS_SCRIPTS) $(SDC_FILES)
+$(PNR_DIR)/5_cts.odb $(PNR_DIR)/5_cts.scan &: $(PNR_DIR)/3_place.odb $(PNR_CTS_SCRIPTS) $(SDC_FILES)
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/5_cts.log,flow/5_cts.tcl)
 
 $(PNR_DIR)/6_route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/5_cts.odb $(PNR_ROUTE_SCRIPTS) $(SDC_FILES)
@@ -57,6 +57,16 @@ $(PNR_DIR)/reports/timing_$(1)_$(2).rpt: $(PNR_DIR)/6_route.odb flow/timing.tcl 
 	  $$(call pnr_run,$(PNR_DIR)/logs/timing_$(1)_$(2).log,flow/timing.tcl)
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_rule,$(mode),$(corner)))))
+
+# delay cells of the routed design by the path they sit on, at the fast corner
+HOLD_DIR ?= $(BUILD)/hold
+hold_cells: $(HOLD_DIR)/hold_cells.rpt
+
+$(HOLD_DIR)/hold_cells.rpt: $(PNR_DIR)/6_route.odb $(PNR_DIR)/reports/timing_func_fast.rpt scripts/hold_cells.tcl \
+    flow/settings/cts.tcl $(SDC_FILES)
+	mkdir -p $(HOLD_DIR)
+	$(PNR_ENV) HOLD_DIR=$(HOLD_DIR) $(call pnr_run,$(HOLD_DIR)/hold_cells.log,scripts/hold_cells.tcl) > /dev/null
+	cat $@
 
 # hand-off views, each corner's timing model in a session of its own
 define view_rule

@@ -4,7 +4,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_STAGE ?= 3_place
 CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def
-CHECK_SCAN ?= $(PNR_DIR)/3_place.scan
+CHECK_SCAN ?= $(PNR_DIR)/$(if $(filter 3_place,$(CHECK_STAGE)),3_place,5_cts).scan
 
 .PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
 

@@ -154,6 +154,37 @@ the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
      - 9,916
      - 54,567 cells without taps
 
+   * - H2
+     - as S3, hold repair without padding
+     - detailed route
+     - +34.3
+     - 0
+     - +2.9 (func FF), +6.7 (shift FF)
+     - 0
+     - 0
+     - 9,823
+     - 55,884
+   * - H3
+     - as H2, chains stitched again by clock branch
+     - detailed route
+     - +34.0
+     - 0
+     - +3.3 (func FF), +7.7 (shift FF)
+     - 0
+     - 0
+     - 9,770
+     - 54,575
+   * - H4
+     - as H3, hold margin 8 ps after routing
+     - GDS
+     - +34.2
+     - 0
+     - +5.6 (func FF), +10.6 (shift FF)
+     - 0
+     - 0
+     - 9,770
+     - 54,634
+
 Records
 -------
 
@@ -168,5 +199,6 @@ A record beside this table covers each of these:
 * *First whole sign-off run (S1)*
 * *Second whole sign-off run (S2)*
 * *Sign-off from a clean checkout (S3)*
+* *Hold cells by path class (H1 to H4)*
 
 The picture ``route.png`` shows the routed layout of run S2.

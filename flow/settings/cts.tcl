@@ -9,6 +9,9 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) M4
 set ::env(MACRO_CLOCK_PINS) {rclk wclk}
 set ::env(MACRO_CLOCK_WINDOW) 25
 
+# chains stitched again by clock branch, the groups taken in bands this high
+set ::env(SCAN_GROUP_BAND_HEIGHT) 16
+
 # A clock that reaches this few registers may be left without a tree.
 set ::env(SMALL_CLOCK_REGISTERS) 10
 

@@ -17,7 +17,7 @@ set ::env(DETAILED_ROUTE_END_ITER) 64
 
 # repair on the extracted routes
 set ::env(POST_ROUTE_SETUP_MARGIN) 5
-set ::env(POST_ROUTE_HOLD_MARGIN) 6
+set ::env(POST_ROUTE_HOLD_MARGIN) 8
 
 # Fill has each threshold voltage's own cell, to continue its implant.
 set ::env(FILL_CELLS) {}
