@@ -184,6 +184,16 @@ the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
      - 0
      - 9,770
      - 54,634
+   * - S4
+     - as H4, clean checkout
+     - sign-off, OPEN
+     - +36.3
+     - 0
+     - +3.3 (func FF), +6.8 (shift FF)
+     - 0
+     - 0
+     - 9,709
+     - 54,634
 
 Records
 -------
@@ -200,5 +210,7 @@ A record beside this table covers each of these:
 * *Second whole sign-off run (S2)*
 * *Sign-off from a clean checkout (S3)*
 * *Hold cells by path class (H1 to H4)*
+* *Sign-off from a clean checkout (S4)*
 
-The picture ``route.png`` shows the routed layout of run S2.
+The picture ``route.png`` shows the routed layout of run S4, and
+``floorplan.png`` its placed floorplan.
