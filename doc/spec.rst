@@ -833,8 +833,8 @@ Each ``scan_in`` port reaches its chain through an ``HB4xp67`` delay cell.
 The input budget of the port counts from the mean clock arrival, while the
 first flop of a chain can be clocked about 25 ps after the mean, and shift
 hold at FF failed by 16.3 ps without the cell (run B4). With it, shift hold
-at FF has +12.4 ps in the flow's timing (run B6) and +11.3 ps at sign-off
-(run S1).
+at FF had +11.3 ps at sign-off (run S3), and the worst shift hold path
+now ends at an SRAM (+6.8 ps, run S4).
 
 Size
 ----
@@ -917,8 +917,8 @@ addition. The placed total adds the cells of the physical design.
      - 397
      - Run B6
    * - Hold cells
-     - 3,463
-     - Run B6
+     - 570
+     - Run S4
    * - Scan input delay cells
      - 17
      - One for each ``scan_in`` port (see Scan)
@@ -926,13 +926,15 @@ addition. The placed total adds the cells of the physical design.
      - 0
      - Runs B3 and B6 (see Clock tree)
    * - Timing and electrical repair
-     - About 5,900
+     - About 5,600
      - Remainder of the total
    * - Total without fill
-     - 57,775
-     - Run B6
+     - 54,634
+     - Run S4
 
-Without taps, macros and fill the placed design holds 54,567 cells (run S1).
+Without taps, macros and fill the placed design holds 51,426 cells (run S4).
+Run B6 held 3,463 hold cells and 57,775 instances, before hold repair
+stopped padding and the chains were stitched again by clock branch.
 
 ``LOOP_CANDIDATES`` moves the size most. A step from C to C+1 candidates adds
 2 x (69 + C) flops and the compares of one more candidate against the eight
@@ -952,7 +954,7 @@ instances of the statement of work. Throughput does not depend on it.
      - 10,537
      - 564
      - 41,742
-     - 57,775 (run B6)
+     - 54,634 (run S4)
    * - 8
      - 18,503
      - 1,160
@@ -970,11 +972,11 @@ candidates come nearest 48,000 placed instances, so the top module sets
 ``LOOP_CANDIDATES`` to 4.
 
 The size was planned at about 33,000 synthesized cells and 48,000 placed
-instances. The block has about 42,400 synthesized cells, 54,567 placed cells
-without taps or fill (run S1) and 57,775 instances with taps (run B6),
-because the detector's parallel compares and the head-buffer crossbar are
-larger than estimated. The planned size is therefore corrected to about
-58,000 placed instances, within the ceiling of 96,000 cells of the
+instances. The block has about 42,400 synthesized cells, 51,426 placed cells
+without taps or fill and 54,634 instances with taps (run S4), because the
+detector's parallel compares and the head-buffer crossbar are larger than
+estimated. The planned size is therefore corrected to about 55,000 placed
+instances, within the ceiling of 96,000 cells of the
 specification's limits. No logic was added or removed to reach a number.
 
 Floorplan
@@ -1267,9 +1269,9 @@ cover about 4% of M5, 5% of M6 and 10% of M7, which leaves most of these
 layers to signals.
 
 The layout flow estimates the static drop at TT, with 5.4 mW a macro, at
-1.29% on VDD and 1.06% on VSS (run B6). This is an estimate of the layout
-flow and not the sign-off ir check. The sign-off power and ir checks did not
-judge the block in run S1.
+1.29% on VDD and 1.06% on VSS (run B6). The sign-off ir check, with every
+strap fed over its whole length, finds 1.42% on the worst rail (run S4).
+Both rest on the SRAM's stated power, so they are estimates.
 
 Clock tree
 ----------
@@ -1323,23 +1325,23 @@ gets a small tree of its own.
      - Value
      - Run
    * - Clock skew
-     - 21.7 ps
-     - S1
+     - 21.3 ps
+     - S4
    * - Skew at the port registers
-     - 10.4 ps
-     - S1
+     - 10.1 ps
+     - S4
    * - Clock slew at TT
-     - 34.7 ps
-     - S1
+     - 31.5 ps
+     - S4
    * - ``core_clk`` latency at SS
      - 293 ps
-     - S1
+     - S4
    * - Clock tree buffers
      - 397
      - B6
    * - Hold cells
-     - 3,463
-     - B6
+     - 570
+     - S4
    * - Delay cells at the SRAM inputs
      - 0
      - B3, B6
@@ -1424,7 +1426,7 @@ figures that rest on them are estimates.
      - Maximum delay with latency ignored, no hold check
 
 Sign-off timed the routed block with extracted parasitics in both modes at
-SS, TT and FF (run S1). The worst paths are listed below.
+SS, TT and FF (run S4). The worst paths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1435,24 +1437,25 @@ SS, TT and FF (run S1). The worst paths are listed below.
      - Path
    * - Setup
      - ``func``, SS
-     - +45.0 ps (estimate)
-     - ``alloc_stall`` to a read-row pin of bank 4
+     - +36.3 ps
+     - ``alloc_stall`` to the enable of a bundle clock gate
    * - Hold
      - ``func``, FF
-     - +8.5 ps
+     - +3.3 ps
      - ``dec_slot`` to the input register
    * - Hold
      - ``shift``, FF
-     - +11.3 ps
-     - Scan path between two bundle flops
+     - +6.8 ps (estimate)
+     - Input register to an SRAM write data pin
 
-The worst setup path ends at an SRAM pin, so its slack rests on the
-typical-only view of the macro and is an estimate. The paths through the
-SRAM read, the parity check and the crossbar, and through parity generation
-and the aligner into the SRAM, all have more slack than the stall. SLVT
-cells are 2.44% of all placed instances, fill included, and 2.69% of the
-54,567 logic cells, against the limit of 25% (the block's own check, run
-S1).
+The worst setup path touches no SRAM arc, so the signed setup slack rests
+on no estimate. The worst setup path that ends at an SRAM pin has more
+slack, and so do the paths through the SRAM read, the parity check and the
+crossbar, and through parity generation and the aligner into the SRAM. The
+worst shift hold path ends at an SRAM pin and rests on its typical-only
+view. SLVT cells are 3.19% of all placed instances, fill included, and
+4.19% of the 51,426 logic cells, against the limit of 25% (the block's own
+check, run S4).
 
 Reduced metal stack
 -------------------

@@ -110,7 +110,7 @@ def summarize(path):
 def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
-    print(f"{'library':<16} {'ports':<12} {'clock':<9} {'arc':<13} {'pins':>5} {'min ps':>8} {'max ps':>8}")
+    print(f"{'library':<16} {'ports':<12} {'clock':<9} {'arc':<13} {'arcs':>5} {'min ps':>8} {'max ps':>8}")
     for path in sys.argv[1:]:
         rows = summarize(path)
         if not rows:
