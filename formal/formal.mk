@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FORMAL_DIR ?= build/formal
+FORMAL_SURVIVORS := 1 15 17 19 21 22
+FORMAL_BAD := 29
+
+# mutant 19 moved to slot 6, where an input reaches it
+FORMAL_NEIGHBOURS := 19_slot6
+
+# survivors that the step model's first runs leave open
+FORMAL_UNDECIDED := 1 15 17 21
+
+# time limits in seconds, per solver process
+FORMAL_STEP_S ?= 1200
+FORMAL_PROOF_S ?= 1200
+FORMAL_BMC_S ?= 2400
+FORMAL_FRAMES ?= 400
+
+FORMAL_SOURCES := $(wildcard rtl/*.sv) tb/fakeregfile_32x46.sv formal/icg_model.sv formal/uoq_formal.sv formal/miter.tcl
+
+.PHONY: formal formal_bad formal_miters formal_solve
+
+# Miters take up to 5 GB each and the solvers one core each, so the two
+# phases run with their own job counts.
+formal:
+	$(MAKE) -f formal/formal.mk -j3 formal_miters MUTANTS="$(FORMAL_SURVIVORS) $(FORMAL_NEIGHBOURS)" FORMAL_KINDS=step
+	$(MAKE) -f formal/formal.mk -j6 formal_solve MUTANTS="$(FORMAL_SURVIVORS) $(FORMAL_NEIGHBOURS)" SOLVE=step.log
+	$(MAKE) -f formal/formal.mk -j6 formal_solve MUTANTS="$(FORMAL_UNDECIDED)" SOLVE=step_int.log
+	$(MAKE) -f formal/formal.mk formal_replay
+	tclsh formal/summary.tcl $(FORMAL_DIR) $(FORMAL_SURVIVORS) $(FORMAL_NEIGHBOURS)
+
+formal_bad:
+	$(MAKE) -f formal/formal.mk formal_miters MUTANTS=$(FORMAL_BAD) FORMAL_KINDS=narrow
+	$(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m$(FORMAL_BAD)/bmc.log
+	tclsh formal/summary.tcl $(FORMAL_DIR) $(FORMAL_BAD) | tee $(FORMAL_DIR)/m$(FORMAL_BAD)/summary.txt
+	grep -q -E '^m$(FORMAL_BAD) bmc trace found at depth [0-9]+' $(FORMAL_DIR)/m$(FORMAL_BAD)/summary.txt
+	$(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m$(FORMAL_BAD)/trace/verdict.txt
+	grep -q '^PASS replay' $(FORMAL_DIR)/m$(FORMAL_BAD)/trace/verdict.txt
+
+FORMAL_KINDS ?= narrow step
+SOLVE ?= step.log bmc.log
+formal_miters: $(foreach n,$(MUTANTS),$(foreach kind,$(FORMAL_KINDS),$(FORMAL_DIR)/m$(n)/$(kind).aig))
+formal_solve: $(foreach n,$(MUTANTS),$(foreach log,$(SOLVE),$(FORMAL_DIR)/m$(n)/$(log)))
+
+# mutated copy of the RTL
+$(FORMAL_DIR)/m%/rtl/.patched: tests/cases/mutants/mutant_%.patch $(wildcard rtl/*.sv)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	patch -s -p1 -d $(FORMAL_DIR)/m$* < $<
+	touch $@
+
+# Registers that the mutant may change without a change at the ports stay
+# private to its copy in the step model.
+FORMAL_PRIVATE_1 := u_uoq.u_entry_state.lock
+FORMAL_PRIVATE_15 := u_uoq.u_entry_state.lock
+FORMAL_PRIVATE_21 := u_uoq.u_entry_state.lock
+FORMAL_PRIVATE_19 := u_uoq.u_lsd.count_q u_uoq.u_ring_ctrl.lock_base u_uoq.u_ring_ctrl.lock_offset u_uoq.u_ring_ctrl.length
+FORMAL_PRIVATE_19_slot6 := u_uoq.u_lsd.count_q u_uoq.u_ring_ctrl.lock_base u_uoq.u_ring_ctrl.lock_offset u_uoq.u_ring_ctrl.length
+
+# The narrow miter runs both copies with the SRAM model and restricted
+# inputs, for traces that reach the ports. The step model runs the original
+# alone with the SRAMs and the register port cut and every input free, and
+# compares the mutant's next state and outputs with it in every step.
+$(FORMAL_DIR)/m%/narrow.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_SOURCES)
+	MODEL=miter SEARCH=narrow SRAM=model GOLD_RTL=rtl GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	    yosys -q -l $(basename $@).yosys.log -c formal/miter.tcl > /dev/null
+
+$(FORMAL_DIR)/m%/step.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_SOURCES) formal/lockstep.py
+	MODEL=lockstep PRIVATE="$(FORMAL_PRIVATE_$*)" SEARCH=full SRAM=cut GOLD_RTL=rtl GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	    yosys -q -l $(basename $@).yosys.log -c formal/miter.tcl > /dev/null
+
+# Register correspondence first, then bounded search from reset. The log is
+# kept also when the limit ends the run, and the summary reads its depth.
+$(FORMAL_DIR)/m%/bmc.log: $(FORMAL_DIR)/m%/narrow.aig
+	-cd $(@D) && timeout $$(( $(FORMAL_BMC_S) + 300 )) yosys-abc -c "read_aiger narrow.aig; strash; scleanup; \
+	    &get; &scl; &scorr; &put; scleanup; print_stats; \
+	    bmc3 -F $(FORMAL_FRAMES) -T $(FORMAL_BMC_S) -v; write_cex -n bmc.cex" > bmc.log.part 2>&1; \
+	    echo "exit status $$?" >> bmc.log.part
+	mv $@.part $@
+
+# step model: bounded search, then property-directed reachability
+$(FORMAL_DIR)/m%/step.log: $(FORMAL_DIR)/m%/step.aig
+	-cd $(@D) && timeout $$(( $(FORMAL_STEP_S) + $(FORMAL_PROOF_S) + 300 )) yosys-abc -c "read_aiger step.aig; strash; scleanup; \
+	    &get; &scl; &scorr; &put; scleanup; print_stats; \
+	    bmc3 -F $(FORMAL_FRAMES) -T $(FORMAL_STEP_S) -v; write_cex -n step_bmc.cex; \
+	    pdr -v -T $(FORMAL_PROOF_S); write_cex -n step_pdr.cex" > step.log.part 2>&1; \
+	    echo "exit status $$?" >> step.log.part
+	mv $@.part $@
+
+# interpolation on the step model, for the survivors left open
+$(FORMAL_DIR)/m%/step_int.log: $(FORMAL_DIR)/m%/step.aig
+	-cd $(@D) && timeout $$(( $(FORMAL_PROOF_S) + 600 )) yosys-abc -c "read_aiger step.aig; strash; scleanup; \
+	    &get; &scl; &scorr; &put; scleanup; print_stats; int -v -T $$(( $(FORMAL_PROOF_S) + 300 )); \
+	    write_cex -n step_int.cex" > step_int.log.part 2>&1; \
+	    echo "exit status $$?" >> step_int.log.part
+	mv $@.part $@
+
+# Replay of a stimulus on the RTL with the SRAM model, once as written and
+# once mutated, and the first port bit that differs. The clock gate cell
+# takes the same behavioural model as in the formal models.
+include tools/checks_tools.mk
+
+REPLAY_SOURCES := -v formal/icg_model.sv tb/fakeregfile_32x46.sv
+REPLAY_RTL := $(sort $(wildcard rtl/*.sv))
+
+define replay
+set -o pipefail; mkdir -p $(1) && \
+$(call rtl_sim,$(1)/original.log,replay_tb,$(REPLAY_SOURCES) $(REPLAY_RTL) formal/replay_tb.sv \
+  +stimulus=$(2) +response=$(1)/original.txt) && \
+$(call rtl_sim,$(1)/mutant.log,replay_tb,$(REPLAY_SOURCES) $(addprefix $(3)/,$(notdir $(REPLAY_RTL))) formal/replay_tb.sv \
+  +stimulus=$(2) +response=$(1)/mutant.txt) && \
+tclsh formal/compare.tcl $(1)/original.txt $(1)/mutant.txt | tee $(1)/verdict.txt
+endef
+
+FORMAL_SEQUENCES := $(patsubst tests/cases/mutants/mutant_%.seq,%,$(wildcard tests/cases/mutants/mutant_*.seq))
+
+.PHONY: formal_replay
+formal_replay: $(foreach n,$(FORMAL_SEQUENCES),$(FORMAL_DIR)/m$(n)/sequence/verdict.txt)
+
+# port-level sequences written for the bench, replayed on their mutant
+$(FORMAL_DIR)/m%/sequence/verdict.txt: tests/cases/mutants/mutant_%.seq $(FORMAL_DIR)/m%/rtl/.patched formal/replay_tb.sv formal/stimulus.tcl
+	mkdir -p $(@D)
+	tclsh formal/stimulus.tcl $< $(@D)/stimulus.txt
+	$(call replay,$(@D),$(@D)/stimulus.txt,$(FORMAL_DIR)/m$*/rtl)
+
+# a trace of the two-copy search, replayed on the RTL
+$(FORMAL_DIR)/m%/trace/verdict.txt: $(FORMAL_DIR)/m%/bmc.log formal/replay_tb.sv formal/trace.tcl
+	mkdir -p $(@D)
+	tclsh formal/trace.tcl $(FORMAL_DIR)/m$*/narrow.map $(FORMAL_DIR)/m$*/bmc.cex 1 $(@D)/stimulus.txt $(@D)/trace.txt
+	cat $(@D)/trace.txt
+	$(call replay,$(@D),$(@D)/stimulus.txt,$(FORMAL_DIR)/m$*/rtl)
+
+# cell counts of the logic behind each survivor
+.PHONY: formal_cells
+formal_cells:
+	mkdir -p $(FORMAL_DIR)
+	TMPDIR=/tmp yosys -q -c formal/cells.tcl > $(FORMAL_DIR)/cells.log
+	cat $(FORMAL_DIR)/cells.txt

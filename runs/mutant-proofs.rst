@@ -1,0 +1,247 @@
+Formal search on the surviving mutants
+======================================
+
+Six mutants of the sign-off draw survive the testbench (rows 1, 15, 17, 19,
+21 and 22 of its table), and the sign-off's own proof left each of them
+undecided at its conflict limit. This run searched each one for an input
+sequence from reset that changes an output port, and tried to prove the
+others equal. ``make -f formal/formal.mk formal`` repeats it in about two
+hours on six cores, and ``formal_bad`` repeats the run on a mutant that the
+bench catches.
+
+Mutants
+-------
+
+Each mutant is a patch on a copy of ``rtl/`` (``tests/cases/mutants/``). The
+sign-off's table names the line and the operator but, except for rows 17 and
+19's bit, not the loop index of the copy that it changed. Where it names
+none, the patch changes every copy of the expression, which is named below.
+Row 19 is taken at slot 7, as *Second whole sign-off run (S2)* reads it, and
+the search was also run with it moved to slot 6.
+
+Models
+------
+
+Yosys reads each copy from its own RTL, with the SRAM model of the bench,
+and every output is compared in every cycle, valid or not. The core reset is held for the first 4 edges, which covers the three
+synchronizer flops, and is free afterwards. ``scan_en`` is held low, as in
+functional operation. Every clock gate becomes an enable on the one core
+clock (a latch-based model of the gate cell and Yosys's ``formalff
+-declockgate``), which changes no cycle of the gated flops. Registers
+without a reset and the SRAM words start at zero in both copies, as in the
+sign-off's own proofs.
+
+Two models were built for each mutant:
+
+* The narrow miter runs both copies side by side with the SRAM model. The
+  register port is idle (registers at their reset values), and of the
+  payload only the valid and flag bits and three target bits are free. It
+  only restricts inputs, so a trace in it is a real one. It is the model for
+  traces that reach the ports.
+* The step model runs the original alone and evaluates the mutant's logic on
+  the original's registers in every cycle. An output of the model rises when
+  the mutant's outputs or the next value of any register differ from the
+  original's. Registers listed for a mutant stay private to its copy (the
+  lock bits for rows 1, 15 and 21, the candidate counts and the lock bounds
+  for row 19), and their next values are not compared. If no output rises in
+  any state that the original reaches, the mutant follows the original step
+  by step from reset and is equal at the ports. A trace of this model only
+  shows the first state in which the two differ, and was replayed before it
+  counted.
+
+The step model over-approximates in three places, each sound for a proof:
+
+* The register port is removed. Its four outputs into the core become free
+  inputs shared by both copies, and ``access_read_data``, its only input from
+  the core, is compared. The port is the same in both copies, so equal read
+  data gives equal ``reg_ack`` and ``reg_rdata`` whatever the phase of
+  ``cfg_clk``.
+* The SRAM read data become free inputs shared by both copies, and all SRAM
+  pins (write enable, address, data and read address) are compared. Equal
+  pins give equal contents, so the shared data are those the SRAMs would
+  give.
+* Every input is free apart from the reset sequence, ``scan_en`` and the
+  valid slots, which are kept contiguous from slot 0 as the decode bus
+  requires (*Azogues-UOQ interface*, Decode slot).
+
+A first miter of both whole copies with these cuts held 14,000 flops, and
+bounded search on it reached 10 cycles in 4 minutes. Register
+correspondence merged almost nothing, because the read side of the queue
+lies behind every mutated line. The step model holds one copy and, after
+correspondence, about 2,000 flops, and reached 19 to 28 cycles in 20
+minutes.
+
+Bounded search used ABC's ``bmc3`` after register correspondence
+(``&scorr``), and the unbounded attempts ABC's ``pdr`` and ``int``. Each
+solver process was limited to one core and a wall-clock time, with at most
+six at once.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Mutation, patch
+     - Method
+     - Depth
+     - Result
+     - Time
+   * - 1
+     - lock bit set in every cycle, every entry; ``mutant_1.patch``
+     - step model, bmc3; pdr; int
+     - 19
+     - no difference to depth 19; undecided (pdr at frame 8, interpolation to bound 16)
+     - 1200 s; 1200 s; 1500 s
+   * - 15
+     - ``row_at_end[19]`` stuck at 1, every bank; ``mutant_15.patch``
+     - step model, bmc3; pdr; int
+     - 28
+     - no difference to depth 28; undecided (pdr at frame 8, interpolation to bound 18)
+     - 1200 s; 1200 s; 1500 s
+   * - 17
+     - ``window_lock`` of thread 0, bank 5 stuck at 1; ``mutant_17.patch``
+     - step model, bmc3; pdr; int
+     - 24
+     - no difference to depth 24; undecided (pdr at frame 9, interpolation to bound 18)
+     - 1200 s; 1200 s; 1500 s
+   * - 19
+     - carried count at rank 6, bit 2 stuck at 0, slot 7, every candidate;
+       ``mutant_19.patch``
+     - step model, bmc3; pdr
+     - 11; all
+     - no difference to depth 11; proved equal
+     - 1200 s; 328 s
+   * - 19 at slot 6
+     - the same at slot 6; ``mutant_19_slot6.patch``
+     - step model, bmc3; replay
+     - 10
+     - trace found: the lock decision differs at depth 10; the port
+       sequence below changes ``alloc_slot``
+     - 1 s
+   * - 21
+     - lock bit set by reset and flush, every entry; ``mutant_21.patch``
+     - step model, bmc3; pdr; int
+     - 19
+     - no difference to depth 19; undecided (pdr at frame 8, interpolation to bound 16)
+     - 1200 s; 1200 s; 1500 s
+   * - 22
+     - captured step of a group's first branch stuck at 0, every slot;
+       ``mutant_22.patch``
+     - step model, bmc3; pdr
+     - 21; all
+     - no difference to depth 21; proved equal, with an invariant of no
+       clause, so no state of the original tells the two apart
+     - 1200 s; 13 s
+
+A depth of 19 means that no difference exists in the first 20 cycles from the
+start, of which the first 7 are the reset. An undecided result is not a
+pass: rows 1, 15, 17 and 21 stay open.
+
+Row 22 is combinationally redundant: every chain starts armed, so the
+captured step of a group's first branch never reaches the chain state. Row 19
+at slot 7 needs a run of seven captured branches ending at slot 7, whose
+first branch would sit at slot 1 at distance 1 from the group before, and no
+input gives that (*Second whole sign-off run (S2)*). At slot 6 the same bit
+is reached.
+
+Row 19 at slot 6
+----------------
+
+The step model found the first difference 10 cycles after the start, with
+the lock threshold written to 10 and the branch of a one-op loop spread over
+three groups. Written as a port sequence for the bench
+(``tests/cases/mutants/mutant_19_slot6.seq``), with thread 0 and no stall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ports
+   * - 1
+     - ``core_rst_n`` low for 4 cycles, then 3 idle cycles
+   * - 2
+     - register write ``LSD_THRESHOLD`` = 10 through the port
+   * - 3
+     - group of 8 valid slots, slots 6 and 7 backward-taken to target 0x40
+   * - 4
+     - group of 7 valid slots, slots 0 to 6 backward-taken to 0x40
+   * - 5
+     - group of 8 valid slots, all backward-taken to 0x40
+   * - 6
+     - 40 idle cycles
+
+The original locks the body at the third branch of the last group (entry 17)
+and the mutant four branches later (entry 21), so from that cycle on the
+replayed bundles carry another ``entry`` (first difference at
+``alloc_slot[1194]``). The replay of the RTL with the SRAM model confirms it
+(``formal_replay``). The sequence catches the mutant at slot 6 with candidate
+0 only; at slot 6 with candidates 1 to 3, and at slot 7, it changes nothing.
+It could be added to the detector run of the bench.
+
+Caught mutant
+-------------
+
+Row 29 of the table (``first_pass[11]`` inverted, candidate 1 at slot 3),
+which the bench catches, is the bad input (``mutant_29.patch``). The narrow
+miter gives a trace at depth 11 in 11 s, and its replay on the RTL shows
+``dec_power_down[0]`` differing in cycle 11. The step model finds its first
+difference of state at depth 10.
+
+Cells behind the survivors
+--------------------------
+
+From a generic synthesis of each unit by Yosys (without ABC mapping). A cone
+stops at flop outputs and at the unit's inputs, and the cones overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Survivors
+     - Cells
+   * - ``uoq_entry_state``, all
+     -
+     - 8,893
+   * - lock bits (flops)
+     - 1, 21
+     - 256
+   * - lock bits with their next-state logic
+     - 1, 15, 21
+     - 2,997
+   * - body range of a lock (``in_body``)
+     - 15
+     - 2,480
+   * - window read of the lock bits, both threads
+     - 17
+     - 368
+   * - ``uoq_lsd`` with 4 candidates, all
+     -
+     - 18,857
+   * - counts plus one to eight (``count_plus``)
+     - 19
+     - 292
+   * - carried counts of all slots (``carried_count``)
+     - 19
+     - 1,792
+   * - captured steps of all slots (``step_if_captured``)
+     - 22
+     - 4,070
+
+Not checked
+-----------
+
+* Rows 1, 15, 17 and 21 are neither proved nor refuted. The bound of the
+  step model covers a lock on the first groups after reset and the first
+  cycles of its replay, but no longer history.
+* Where the table names no loop index, the patch changes every copy. A
+  result for every copy is not a result for one copy.
+* Registers without a reset and the SRAM words start at zero. Other start
+  values were not tried, but row 22's proof holds from any state.
+* The proofs for rows 19 and 22 rest on the step model, whose inputs include
+  every register write and SRAM read; the traces rest on the replay, which
+  runs the RTL in four states from unknown registers with a behavioural
+  model of the clock gate cell.
+* The equivalence checker of the team was tried first and gave no answer
+  within its budget, also on row 29 (``tools/`` holds the trial).
