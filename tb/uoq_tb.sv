@@ -2423,6 +2423,37 @@ module uoq_tb;
       redirect_now(1 - round % 2);
       drain();
     end
+
+    // A one-op loop on candidate 0 after a reset, threshold 10. It is
+    // captured at the end of a full group, counts 1 to 7 in a group of seven
+    // and locks at the third branch of the full group after it (op 17).
+    core_reset(3);
+    step(8);
+    reg_write(1, 10);
+    begin
+      longint unsigned key = rand64() | 64'h1;
+      int sizes [3] = '{8, 7, 8};
+      uoq_epoch epoch;
+      push_filler(0, 6);
+      push_branches(0, 2 + 7 + 8, key);
+      fe_enable[0] = 1;
+      fe_group[0] = GROUP_FIXED;
+      foreach (sizes[i]) begin
+        fe_size[0] = sizes[i];
+        step();
+      end
+      wait_locked(0);
+      epoch = model.current(0);
+      if (epoch.ops.size() < 16 || epoch.edge_of[7] != epoch.edge_of[0] || epoch.edge_of[8] == epoch.edge_of[7] ||
+          epoch.edge_of[14] != epoch.edge_of[8] || epoch.edge_of[15] == epoch.edge_of[14])
+        fail("bench: the loop's ops did not transfer in groups of 8, 7 and 8");
+      else if (epoch.lock_pos != 17)
+        fail($sformatf("bench: one-op body predicted to lock at op %0d, not 17", epoch.lock_pos));
+      wait_replay(0);
+      step(4);
+      redirect_now(0);
+    end
+    drain();
   endtask
 
   // setup
