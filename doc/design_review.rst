@@ -222,3 +222,45 @@ run has passed is recorded with the runs, not here.
        the one-cycle lead.
      - Bench run test=core_reset, and the crossings check of sign-off timing
        and crossings
+
+Listed weaknesses
+-----------------
+
+Six mutants of the sign-off draw survive the testbench, and a formal search
+on them (run record *Formal search on the surviving mutants*) shows where
+the logic holds more than the function at the ports needs. The RTL is
+frozen and was not changed for them. The cell counts come from a generic
+synthesis of each unit and overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 40
+
+   * - Id
+     - Weakness
+     - Cells
+     - Evidence
+   * - W1
+     - The step captured for the first branch of a group is never used,
+       because every chain of the group starts armed.
+     - Part of the 4,070 cells of the captured steps of all slots
+     - Proved: forcing that step to 0 in every slot changes no output and
+       no register from any state (mutant row 22).
+   * - W2
+     - The count carried to slot 7 at rank 6 is never reached. Such a run
+       needs seven captured branches ending at slot 7, whose first branch
+       would sit at slot 1 at distance 1 from the group before, and no input
+       gives that. At slot 6 the same count is reached.
+     - Part of the 1,792 cells of the carried counts of all slots
+     - Proved for slot 7 (mutant row 19). At slot 6 an input sequence
+       changes ``alloc_slot``.
+   * - W3
+     - The lock bits are set, and their body range is decoded, for entries
+       that no replay window reads outside a body whose bits are already
+       set.
+     - 256 lock flops, 2,997 cells with their next-state logic, 2,480 in
+       the body range, 368 in the window read
+     - Not proved: no output differs within 19 to 28 cycles of reset when a
+       lock bit is set in every cycle, set by reset and flush, a body end
+       is forced, or a window lock bit is forced (mutant rows 1, 15, 17 and
+       21), and the unbounded proofs ended undecided.

@@ -4,11 +4,23 @@ Azogues-UOQ integration notes
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. The block holds
-57,775 instances without fill (run B6), of which 24 are
+54,634 instances without fill (run S4), of which 24 are
 ``fakeregfile_32x46`` macros. The ports and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
 that produced them, as listed in the run table (Runs).
+
+Outline
+-------
+
+The block's origin is its lower left corner, and its outline is the die,
+from (0, 0) to (178.2, 111.51) um. Its cell rows and the core lie from
+(3.456, 2.16) to (174.744, 109.35) um. The abstract is drawn in orientation
+R0 with the decode pins on the north edge and the allocation pins on the
+south edge, and it must be placed in R0, since the slot order of both buses
+runs from west to east. Its pins lie on the kit's M4 and M5 track grids
+counted from the origin. The outline is frozen with the RTL (Azogues-UOQ
+specification, section Die size).
 
 Pins
 ----
@@ -66,18 +78,63 @@ Supplies
 --------
 
 The supply nets are ``VDD`` and ``VSS``. The supply pins of the block are
-its M7 straps of 0.544 um, which run north to south over the full height of
-the core in VDD and VSS pairs, 22 pairs in all. There are two pairs over
-each of the four SRAM columns near the west and east edges, where most of
-the current is drawn, one pair over each channel between the two columns of
-a side, and 12 pairs about 10.6 um apart across the centre. The chip grid
-lands on these straps. The block has no shape above M7 and none on V7.
+22 pairs of M7 straps, each 0.544 um wide, which run north to south from
+y = 2.151 to 109.359 um. In each pair the ``VSS`` strap lies west of the
+``VDD`` strap, 0.48 um apart, so the pair is 1.568 um wide. The chip grid
+lands on these straps from M8 or above. The block has no shape above M7 and
+none on V7. The table gives the west edge of each strap, read from the
+committed abstract.
 
-Static IR drop inside the block is held to the 2.5% per rail of the
-statement of work, and the chip budget must allow for it, since the drops
-of the levels add. The layout flow estimates the drop at TT at 1.29% on VDD
-and 1.06% on VSS (run B6). The sign-off ir check has not judged the block
-yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - Over
+     - Pitch (um)
+     - ``VSS`` west edges (um)
+     - ``VDD`` west edges (um)
+   * - 2
+     - West outer SRAM column
+     - 3.04
+     - 3.92, 6.96
+     - 4.944, 7.984
+   * - 1
+     - West channel
+     -
+     - 13.351
+     - 14.375
+   * - 2
+     - West inner SRAM column
+     - 3.04
+     - 19.742, 22.782
+     - 20.766, 23.806
+   * - 12
+     - Centre
+     - 10.622
+     - 29.613 + 10.622 k, k = 0 to 11
+     - 30.637 + 10.622 k, k = 0 to 11
+   * - 2
+     - East inner SRAM column
+     - 3.04
+     - 153.284, 156.324
+     - 154.308, 157.348
+   * - 1
+     - East channel
+     -
+     - 162.715
+     - 163.739
+   * - 2
+     - East outer SRAM column
+     - 3.04
+     - 169.106, 172.146
+     - 170.13, 173.17
+
+The static drop inside the block is 1.42% of the supply at the typical
+corner, against the block's share of 2.5% per rail (run S4, with every strap
+fed over its whole length). The drops of the levels add, so the chip budget
+must allow for it. The power on the sustained workload at 800 MHz and TT is
+150.4 mW, of which the 24 SRAMs take 132.4 mW (run S4). Both figures rest on
+the SRAM's typical-only view and its stated power, so they are estimates.
 
 Clocks and resets
 -----------------
@@ -95,15 +152,17 @@ Clocks and resets
      - 100 MHz, asynchronous to ``core_clk``
      - 100 MHz
 
-The port timing counts from the mean clock arrival at the registers of the
-block. The insertion delay of the clock tree inside the block is part of its
-timing models, and the chip clock tree must balance against it.
+Each clock enters on the west edge and drives its own tree inside the
+block. The timing models count from the clock pin, so they hold the
+insertion delay, and the chip tree balances ``core_clk`` at the block's pin
+against its other loads with the latencies below. They are the mean clock
+arrival at the block's registers, from the pin, as sign-off measured it.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Mean latency at SS
+     - Mean insertion delay at SS
      - At TT
      - At FF
    * - ``core_clk``
@@ -111,19 +170,93 @@ timing models, and the chip clock tree must balance against it.
      - 212 ps
      - 167 ps
    * - ``cfg_clk``
-     - 121 ps
-     - 83 ps
-     - 63 ps
+     - 119 ps
+     - 82 ps
+     - 62 ps
 
-The latencies are those of sign-off run S1, in which the clock skew was
-21.7 ps and the skew at the port registers 10.4 ps.
+In run S4 the clock skew inside the block was 21.3 ps and the skew at the
+port registers 10.1 ps.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
 released asynchronously, in any order and each alone. Each is synchronized
-inside the block by three flops on its own clock, and all flops are reset
-synchronously, so the clock of a domain must run while its reset is
+inside the block by three flops on its own clock, and all other flops are
+reset synchronously, so the clock of a domain must run while its reset is
 asserted. A reset must stay asserted for at least three cycles of its clock
-to be seen. ``scan_en`` must be low in functional operation.
+to be seen. During a core reset ``dec_ready`` is low and every allocation
+slot is invalid, and ``dec_ready`` rises in the first cycle in which the
+logic is out of reset. A register-port reset clears only the handshake of
+the register port, and the queue keeps running. The Azogues-UOQ interface,
+section Resets, gives the exact cycles. ``scan_en`` must be low in
+functional operation.
+
+Timing model
+------------
+
+The committed timing models (``views/``) describe the functional mode.
+The table gives, for each port group, the worst input constraints and the
+range of the clock-to-output delay, read from the models of run S4 by
+``scripts/liberty_ports.py``. Constraints are taken at 10 ps of clock and
+data transition, and delays at 10 ps of clock transition into the 5 fF port
+load. They count from the block's clock pin, so they hold the insertion
+delay. A negative setup time means that the data may arrive after the clock
+edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Corner
+     - Setup, worst (ps)
+     - Hold, worst (ps)
+     - Clock to output (ps)
+   * - ``dec_slot``, ``dec_thread`` (inputs)
+     - ``core_clk``
+     - SS / TT / FF
+     - 217.9 / 138.9 / 100.5
+     - 231.7 / 172.7 / 138.4
+     -
+   * - ``dec_ready``, ``dec_power_down`` (outputs)
+     - ``core_clk``
+     - SS / TT / FF
+     -
+     -
+     - 471.5 to 590.0 / 336.5 to 420.5 / 258.8 to 321.7
+   * - ``redirect_valid``, ``redirect_thread``
+     - ``core_clk``
+     - SS / TT / FF
+     - -95.8 / -84.9 / -76.5
+     - 209.8 / 161.1 / 135.7
+     -
+   * - ``alloc_stall`` (input)
+     - ``core_clk``
+     - SS / TT / FF
+     - 52.4 / 46.6 / 46.0
+     - 204.6 / 155.1 / 133.2
+     -
+   * - ``alloc_slot`` (outputs)
+     - ``core_clk``
+     - SS / TT / FF
+     -
+     -
+     - 387.5 to 536.6 / 277.0 to 374.5 / 213.1 to 287.4
+   * - ``reg_*`` (inputs)
+     - ``cfg_clk``
+     - SS / TT / FF
+     - 327.6 / 216.7 / 154.1
+     - 18.1 / 20.3 / 19.0
+     -
+   * - ``reg_ack``, ``reg_rdata`` (outputs)
+     - ``cfg_clk``
+     - SS / TT / FF
+     -
+     -
+     - 213.3 to 300.1 / 148.7 to 202.1 / 111.4 to 147.4
+
+The hold times of the ``core_clk`` inputs are large because they count from
+the pin, ahead of about 290 ps of insertion at SS. The scan ports carry no
+arcs in these models, since scan shift is a test mode. Their budgets are in
+the table of port timing below.
 
 Port timing
 -----------
@@ -170,15 +303,57 @@ to drive a load of 5 fF.
 Scan
 ----
 
-``scan_in`` and ``scan_out`` carry 17 chains. Chains 0 to 15 are clocked by
-``core_clk`` and hold 441 or 442 flops each, and chain 16 is clocked by
-``cfg_clk`` and holds 69. No chain mixes clocks. The scan flops have only an
-inverting output, so a chain of odd length delivers its data inverted. The
-exact chain lengths follow from the stitched netlist, since the chains are
-stitched in placement order.
+The block has 17 scan chains, each from one ``scan_in`` bit to the
+``scan_out`` bit of the same index. ``scan_en`` high selects shift for all
+chains at once, and the chains shift at up to 100 MHz on both clocks
+(10 ns). No chain mixes clocks, and while the chains shift the functional
+ports must be held idle.
 
-Each ``scan_in`` port drives its chain through an ``HB4xp67`` delay cell,
-which meets hold in shift mode at FF against the input budget of the port.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Output
+   * - 0 to 6, 8 to 14
+     - ``core_clk``
+     - 441
+     - Inverted
+   * - 7, 15
+     - ``core_clk``
+     - 442
+     - True
+   * - 16
+     - ``cfg_clk``
+     - 69
+     - Inverted
+
+The scan flops have only an inverting output, so a chain of odd length
+delivers its data inverted. The chains are stitched again by clock branch
+once the clock tree is built, and the order of each chain is written with
+the layout (``5_cts.scan`` in the build). Each ``scan_in`` port drives its
+chain through an ``HB4xp67`` delay cell, which meets hold in shift mode at
+FF against the input budget of the port.
+
+Known limitations
+-----------------
+
+* The block is not signed off. Its sign-off (run S4) ends in SIGNOFF OPEN
+  with one open item, the mutant bar: the testbench catches 24 of 30
+  mutants over all modules, against the 85% needed, and 20 of 20 in
+  control logic. The six survivors and the formal search on them are
+  described in the run record *Formal search on the surviving mutants*.
+* Under SMT, a thread replaying beside one decoded at one op a cycle gets
+  5.33 ops a cycle, 6.33 in all, because a bundle serves one thread and a
+  thread with fewer than eight ops waits at most 2 cycles. One thread, or
+  two threads that can each fill a bundle, get eight ops a cycle.
+* The SRAM macros have a typical-only timing view, derated by 10% at SS and
+  FF, and no layout. Timing through them, the power and the drop figures are
+  estimates, and the GDS holds an empty cell for each macro.
+* The block holds 54,634 placed instances, against the 48,000 planned.
+* The weaknesses listed in the Azogues-UOQ design review, section Listed
+  weaknesses, are logic that the block carries without use at its ports.
 
 Hand-off views
 --------------

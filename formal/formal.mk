@@ -52,12 +52,12 @@ $(FORMAL_DIR)/m%/rtl/.patched: tests/cases/mutants/mutant_%.patch $(wildcard rtl
 	touch $@
 
 # Registers that the mutant may change without a change at the ports stay
-# private to its copy in the step model.
+# private to its copy in the step model. A copy of a row (19_slot0) takes
+# the row's list.
 FORMAL_PRIVATE_1 := u_uoq.u_entry_state.lock
 FORMAL_PRIVATE_15 := u_uoq.u_entry_state.lock
 FORMAL_PRIVATE_21 := u_uoq.u_entry_state.lock
 FORMAL_PRIVATE_19 := u_uoq.u_lsd.count_q u_uoq.u_ring_ctrl.lock_base u_uoq.u_ring_ctrl.lock_offset u_uoq.u_ring_ctrl.length
-FORMAL_PRIVATE_19_slot6 := u_uoq.u_lsd.count_q u_uoq.u_ring_ctrl.lock_base u_uoq.u_ring_ctrl.lock_offset u_uoq.u_ring_ctrl.length
 
 # The narrow miter runs both copies with the SRAM model and restricted
 # inputs, for traces that reach the ports. The step model runs the original
@@ -68,7 +68,7 @@ $(FORMAL_DIR)/m%/narrow.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_SOURCES)
 	    yosys -q -l $(basename $@).yosys.log -c formal/miter.tcl > /dev/null
 
 $(FORMAL_DIR)/m%/step.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_SOURCES) formal/lockstep.py
-	MODEL=lockstep PRIVATE="$(FORMAL_PRIVATE_$*)" SEARCH=full SRAM=cut GOLD_RTL=rtl GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	MODEL=lockstep PRIVATE="$(or $(FORMAL_PRIVATE_$*),$(FORMAL_PRIVATE_$(firstword $(subst _, ,$*))))" SEARCH=full SRAM=cut GOLD_RTL=rtl GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
 	    yosys -q -l $(basename $@).yosys.log -c formal/miter.tcl > /dev/null
 
 # Register correspondence first, then bounded search from reset. The log is
