@@ -1,9 +1,13 @@
 include = "signoff/uoq.limits.toml"
 design = "design.json"
 
+# CI judges the placed layout with -D layout=build/pnr/3_place.def
+[vars]
+layout = "build/pnr/final.def"
+
 [files]
 synth = "build/synth/uoq.v"
-def = "build/pnr/final.def"
+def = "$layout"
 gds = "build/pnr/final.gds"
 
 [platform]
