@@ -244,16 +244,17 @@ synthesis of each unit and overlap.
      - The step captured for the first branch of a group is never used,
        because every chain of the group starts armed.
      - Part of the 4,070 cells of the captured steps of all slots
-     - Proved: forcing that step to 0 in every slot changes no output and
-       no register from any state (mutant row 22).
+     - Proved: forcing that step to 0, in every slot at once or in any one
+       slot, changes no output (mutant row 22).
    * - W2
      - The count carried to slot 7 at rank 6 is never reached. Such a run
        needs seven captured branches ending at slot 7, whose first branch
        would sit at slot 1 at distance 1 from the group before, and no input
        gives that. At slot 6 the same count is reached.
      - Part of the 1,792 cells of the carried counts of all slots
-     - Proved for slot 7 (mutant row 19). At slot 6 an input sequence
-       changes ``alloc_slot``.
+     - Proved for slot 7 and for slots 0 to 5, where rank 6 cannot occur,
+       for every candidate (mutant row 19). At slot 6 an input sequence
+       changes ``alloc_slot``, and the bench catches it.
    * - W3
      - The lock bits are set, and their body range is decoded, for entries
        that no replay window reads outside a body whose bits are already

@@ -342,8 +342,9 @@ Known limitations
 * The block is not signed off. Its sign-off (run S4) ends in SIGNOFF OPEN
   with one open item, the mutant bar: the testbench catches 24 of 30
   mutants over all modules, against the 85% needed, and 20 of 20 in
-  control logic. The six survivors and the formal search on them are
-  described in the run record *Formal search on the surviving mutants*.
+  control logic. A formal search proves two of the six survivors equal at
+  the ports, where the sign-off's own proof ends undecided, and leaves four
+  undecided (run record *Formal search on the surviving mutants*).
 * Under SMT, a thread replaying beside one decoded at one op a cycle gets
   5.33 ops a cycle, 6.33 in all, because a bundle serves one thread and a
   thread with fewer than eight ops waits at most 2 cycles. One thread, or

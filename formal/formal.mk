@@ -31,6 +31,25 @@ formal:
 	$(MAKE) -f formal/formal.mk formal_replay
 	tclsh formal/summary.tcl $(FORMAL_DIR) $(FORMAL_SURVIVORS) $(FORMAL_NEIGHBOURS)
 
+# Each loop copy of rows 19 and 22 alone, since the draw names no copy.
+FORMAL_COPIES := $(foreach k,0 1 2 3 4 5,19_slot$(k)) $(foreach c,0 1 2 3,19_slot7_c$(c)) \
+  $(foreach k,0 1 2 3 4 5 6 7,22_slot$(k))
+
+.PHONY: formal_copies
+formal_copies:
+	$(MAKE) -f formal/formal.mk -j3 formal_miters MUTANTS="$(FORMAL_COPIES)" FORMAL_KINDS=step
+	$(MAKE) -f formal/formal.mk -j6 formal_solve MUTANTS="$(FORMAL_COPIES)" SOLVE=step.log FORMAL_STEP_S=120 FORMAL_PROOF_S=1800
+	$(MAKE) -f formal/formal.mk -j6 formal_solve MUTANTS="19_slot7_c1 22_slot5" SOLVE=step_int.log
+	$(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m22_slot0/step_sat.log
+	tclsh formal/summary.tcl $(FORMAL_DIR) $(FORMAL_COPIES)
+
+# Structural hashing can leave a step model without registers. A SAT check
+# of the OR of its outputs then decides it.
+$(FORMAL_DIR)/m%/step_sat.log: $(FORMAL_DIR)/m%/step.aig
+	cd $(@D) && yosys-abc -c "read_aiger step.aig; strash; scleanup; print_stats; orpos; sat -v" > step_sat.log.part 2>&1
+	mv $@.part $@
+	grep -q UNSATISFIABLE $@
+
 formal_bad:
 	$(MAKE) -f formal/formal.mk formal_miters MUTANTS=$(FORMAL_BAD) FORMAL_KINDS=narrow
 	$(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m$(FORMAL_BAD)/bmc.log

@@ -3,7 +3,7 @@ Formal search on the surviving mutants
 
 Six mutants of the sign-off draw survive the testbench (rows 1, 15, 17, 19,
 21 and 22 of its table), and the sign-off's own proof left each of them
-undecided at its conflict limit. This run searched each one for an input
+undecided at its conflict limit. This run (F1) searched each one for an input
 sequence from reset that changes an output port, and tried to prove the
 others equal. ``make -f formal/formal.mk formal`` repeats it in about two
 hours on six cores, and ``formal_bad`` repeats the run on a mutant that the
@@ -180,6 +180,58 @@ replayed bundles carry another ``entry`` (first difference at
 0 only; at slot 6 with candidates 1 to 3, and at slot 7, it changes nothing.
 It could be added to the detector run of the bench.
 
+Each copy of rows 19 and 22
+---------------------------
+
+The sign-off's table does not say which loop copy of rows 19 and 22 it
+changed, and a result for every copy at once is not a result for one copy.
+The step model was therefore built again for each copy alone
+(``tests/cases/mutants/mutant_19_slot*.patch`` and
+``mutant_22_slot*.patch``), with 120 s of bounded search and then the
+unbounded engines (run F2; the runs above are F1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+     - Method, time
+   * - Row 19, slots 0 to 5, every candidate
+     - proved equal
+     - property-directed reachability, 431 to 486 s each
+   * - Row 19, slot 6, any candidate
+     - caught by the bench
+     - the detector run fails on each candidate's copy
+   * - Row 19, slot 7, candidates 0, 2 and 3 alone
+     - proved equal
+     - property-directed reachability, 383 to 442 s each
+   * - Row 19, slot 7, candidate 1 alone
+     - proved equal
+     - property-directed reachability, 1,437 s (undecided at the first
+       limit of 1,200 s)
+   * - Row 22, slot 0
+     - proved equal
+     - the difference outputs are constant after structural hashing, and a
+       SAT check of their OR is unsatisfiable
+   * - Row 22, slots 1 to 4, 6 and 7
+     - proved equal
+     - property-directed reachability, 1 to 90 s each
+   * - Row 22, slot 5
+     - proved equal
+     - interpolation, 71 s (property-directed reachability was undecided
+       after 1200 s)
+
+A copy of row 19 at slots 0 to 5 cannot reach rank 6, since a run of seven
+branches cannot end before slot 6, and the proofs agree. The copy of row 19
+that the sign-off drew survived the bench, so it is not at slot 6, and every
+other copy is proved equal at the ports. Every copy of row 22 is proved
+equal. Rows 19 and 22 therefore change no output, whichever copy the draw
+changed, while the sign-off's own proof of both ends undecided at its
+conflict limit (its log for each: "Reached local conflict limit (500)").
+Without them the bench catches 24 of 28 mutants, 85.7%.
+``make -f formal/formal.mk formal_copies`` repeats these runs, with a limit
+of 1,800 s for each unbounded proof.
+
 Caught mutant
 -------------
 
@@ -235,8 +287,10 @@ Not checked
 * Rows 1, 15, 17 and 21 are neither proved nor refuted. The bound of the
   step model covers a lock on the first groups after reset and the first
   cycles of its replay, but no longer history.
-* Where the table names no loop index, the patch changes every copy. A
-  result for every copy is not a result for one copy.
+* Rows 1, 15 and 21 change every copy of their expression, since the table
+  names no loop index. Their results, undecided as they are, hold for that
+  broader change and not for one copy. Rows 19 and 22 were also run copy
+  by copy (F2).
 * Registers without a reset and the SRAM words start at zero. Other start
   values were not tried, but row 22's proof holds from any state.
 * The proofs for rows 19 and 22 rest on the step model, whose inputs include
