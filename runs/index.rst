@@ -211,6 +211,7 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S3)*
 * *Hold cells by path class (H1 to H4)*
 * *Sign-off from a clean checkout (S4)*
+* *Formal search on the surviving mutants* (F1, F2)
 
 The picture ``route.png`` shows the routed layout of run S4, and
 ``floorplan.png`` its placed floorplan.
