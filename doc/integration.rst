@@ -360,7 +360,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed database into
-``build/pnr/handoff/``.
+``build/pnr/handoff/``. The abstract and the three timing models are also
+committed in ``views/`` (``make views``), and every sign-off holds them
+equal to the ones it has just rebuilt.
 
 .. list-table::
    :header-rows: 1
