@@ -194,6 +194,16 @@ the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
      - 0
      - 9,709
      - 54,634
+   * - R1
+     - release 1.0, clean checkout
+     - sign-off OPEN, release FAIL
+     - +36.3
+     - 0
+     - +3.3 (func FF), +6.8 (shift FF)
+     - 0
+     - 0
+     - 9,709
+     - 54,634
 
 Records
 -------
@@ -212,6 +222,7 @@ A record beside this table covers each of these:
 * *Hold cells by path class (H1 to H4)*
 * *Sign-off from a clean checkout (S4)*
 * *Formal search on the surviving mutants* (F1, F2)
+* *Release 1.0 (R1)*
 
 The picture ``route.png`` shows the routed layout of run S4, and
 ``floorplan.png`` its placed floorplan.
