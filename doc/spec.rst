@@ -264,9 +264,9 @@ after it are taken from the head buffer (see Replay crossbar).
 Stage X is controlled by registers loaded at E2: the rotation (bits 2 to 0
 of the read pointer, or of the body start for a fill), the number of lanes
 taken from the banks, the number of valid lanes, the thread, the replay flag
-and the fill flag. Each bank also registers the row that it reads. The read
-enable of each bank is held asserted, so each macro delivers a defined word
-after each edge and only the read row needs to be steered.
+and the fill flag. Each bank also registers the row that it reads. A bank
+is read only at an edge after which stage X takes a lane from it, and its
+macro output holds the word until its next read (see SRAM clocking).
 
 In stage X the crossbar rotates the eight bank outputs, or takes head-buffer
 entries during replay, into the eight slots in program order. Each bank
@@ -310,33 +310,28 @@ Allocation stall
 ~~~~~~~~~~~~~~~~
 
 ``alloc_stall`` arrives 810 ps into the cycle and must hold the bundle at
-the next edge. Each bank's read row and every held control flop of the read
-stage and the bundle load ``stall ? held : next`` as the last step of their
-logic. The next value
+the next edge. Every held control flop of the read stage and the bundle
+loads ``stall ? held : next`` as the last step of its logic. The next value
 is kept as a net, so synthesis cannot fold the stall into the thread choice
 and leave several gates behind it. The kit has no two-way multiplexer cell,
 so each choice is an AO cell that takes both polarities of the stall. The
-stall net has 190 load pins on these cells:
+stall reaches these loads:
 
-* 87 multiplexers, on the five read-row bits of each of the eight banks and
-  on the held control flops (the bundle valid and thread bits, the stage X
-  registers, and the read pointers, fill, replay, waiting and last-thread
-  state of the read control),
+* 47 multiplexers on the held control flops (the bundle valid and thread
+  bits, the stage X registers, and the read pointers, fill, replay, waiting
+  and last-thread state of the read control),
 * the enables of the nine bundle clock gates (eight payload gates and the
   gate of the parity status register),
+* the enables of the eight SRAM read clock gates, one for each bank,
 * one flop that registers the stall for the frees and the parity status.
 
-The worst stall path ends at an SRAM read-row pin. Its slack after routing
-is +39.5 ps at SS (run B6), an estimate because it ends at the macro.
-
-Because the read enables are held asserted, the stall steers only the read
-rows. Each bank keeps the row it read at the last edge in a five-bit register.
-While the stall is high, the bank reads that row again, so stage X recomputes
-the same next bundle from the same entries and streaming resumes with no
-bubble and no skid register. The macro output cannot be assumed to hold
-without a read, since the model of the kit drives it unknown when the read
-enable is low. Transfers from the decoders and writes into free entries go on
-during a stall.
+During a stall no bank is read. Each macro output holds the words of its
+last read, and each bank's read-row register, clocked with its macros,
+holds the row. Stage X therefore recomputes the same next bundle from the
+same words, and streaming resumes with no bubble and no skid register.
+Transfers from the decoders and writes into free entries go on during a
+stall. In release 1.0 the stall instead steered the read rows, and each
+bank read its last row again in every stall cycle.
 
 Loop stream detector
 --------------------
@@ -575,8 +570,8 @@ the other thread.
      - u
      - The bundle and stage X are held as they are
 
-The banks keep reading their last rows, so u's ops in stage X are recomputed
-unchanged when the stall ends (Azogues-UOQ design review, DR20).
+The banks are not read during the stall and hold the words of their last
+read, so u's ops in stage X are recomputed unchanged when the stall ends (Azogues-UOQ design review, DR20).
 
 SMT mode change
 ---------------
@@ -697,7 +692,8 @@ Clocks and resets
    * - ``core_clk``
      - 1.25 ns
      - 10 ns
-     - 7,058 flops, 24 SRAM macros (both clock pins), 33 clock gates
+     - 7,058 flops and 49 clock gates, 16 of which clock the 24 SRAM
+       macros
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
@@ -767,7 +763,7 @@ Clock gating
 
 Clock gates are instantiated in the RTL through ``uoq_clock_gate``, which
 wraps the integrated clock gate of the kit. The test enable of each gate is
-``scan_en``, so all gated flops shift in scan mode. The design has 33 gates:
+``scan_en``, so all gated flops shift in scan mode. The design has 49 gates:
 
 * one per input slot (8), enabled by the transfer of a valid slot, of which
   the gate of slot 0 also clocks the thread, write entry and aligner selects
@@ -777,15 +773,190 @@ wraps the integrated clock gate of the kit. The test enable of each gate is
 * one for the parity status register of the bundle, enabled when the bundle
   is not held, and during a core reset,
 * one per head-buffer entry of each thread (16), enabled by a fill of that
-  thread that stores the entry.
+  thread that stores the entry,
+* one write gate and one read gate per bank (16), which clock the bank's
+  three macros and, for the read gate, its read-row register (see SRAM
+  clocking).
 
 Other registers with a load enable, such as the candidate targets, the
 configuration registers and the register port, keep their value through a
 hold multiplexer.
 
-The bundle gates lie on the stall path, and their enable setup counts
+The bundle gates and the SRAM read gates lie on the stall path, and their enable setup counts
 against the 440 ps that the allocation budgets leave inside the block (see
 Timing budgets).
+
+SRAM clocking
+-------------
+
+Each bank has two clock gates of its own, one for the write clock and one
+for the read clock of its three macros. Both are ``uoq_clock_gate``
+instances in ``uoq_bank``, with ``scan_en`` as test enable. A macro clock
+pin therefore sees a rising edge only at a ``core_clk`` edge at which its
+bank writes or reads a word that stage X will use. The macro charges its
+energy on every edge of each clock pin, whatever its enables, so an edge
+that is not needed costs as much as an access.
+
+Write clock
+~~~~~~~~~~~
+
+The write gate of bank b is enabled by the bank's write enable from the
+aligner, which is also kept on ``wen_in`` as the macro's own enable. The
+write clock of bank b has an edge at E1 of every op that the aligner brings
+to bank b, and at no other edge in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Write clock edges of bank b
+   * - Group transferred at E0
+     - At E1, for each bank that takes a valid slot of the group
+   * - Ops after a locking branch
+     - At E1, since they are written and left invalid (see Lock)
+   * - Group of a locked thread, or of a thread whose redirect is
+       registered
+     - None, since its valid bits are masked ahead of the aligner
+   * - Stall
+     - As without it, since transfers and writes go on during a stall
+   * - Replay
+     - None for the replaying thread, whose decoders are powered down and
+       whose groups are dropped. The other thread under SMT writes as usual
+   * - No transfer (bubble, ``dec_ready`` low)
+     - None
+   * - Core reset
+     - A group transferred at edge 2 of the assertion is still written at
+       edge 3, the first edge that resets the logic, because the slot valid
+       bits clear at that edge. None from edge 4 on, and none at the first
+       edge out of the reset
+   * - cfg reset
+     - No effect
+   * - Scan shift
+     - At every edge, since the gate is transparent while ``scan_en`` is 1
+
+Read clock
+~~~~~~~~~~
+
+In stage R the read control knows, from its choice, the rotation and the
+number of lanes that stage X will take from the banks. Bank b is used when
+its lane, (b - rotation) mod 8, is below that number. The read gate of bank
+b is enabled by ``used[b] & !alloc_stall``, and ``ren_in`` of its macros is
+``used[b]``. The stall enters at the last gate ahead of the clock gate, so
+only the gate's enable setup lies behind it.
+
+The bank's five-bit read-row register is clocked by the same gated read
+clock as its macros. It loads the row of each read and holds it otherwise,
+with no stall multiplexer, and stage X uses it only with the bank's data.
+The read address of the macros is the row from the read control, which no
+longer passes through the stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in the cycle before edge E2
+     - Read clock edges of bank b at E2
+   * - A stream read of the chosen thread
+     - For the banks of the lanes up to the first body boundary in the
+       window, which is the run of ready entries from the read pointer
+   * - A replay read
+     - For the banks of the lanes up to the body boundary, or all eight
+       when the window holds no boundary. Lanes after the boundary come
+       from the head buffer and read no bank
+   * - A fill
+     - For the banks of the first eight body entries from the body start,
+       or all L of them when L is below 8
+   * - Neither thread has ops (empty and not replaying, flushed, or waiting
+       for no entry)
+     - None
+   * - ``alloc_stall`` high
+     - None. The macro output holds the words read at the last edge, which
+       stage X uses again to recompute the held bundle
+   * - Flush of thread t
+     - None for t in that cycle, since t has no ops. A read of the other
+       thread proceeds as chosen
+   * - Core reset
+     - None from the first edge that resets the logic, because the stage X
+       values are forced to zero. The first read after the reset is the
+       first choice with ops
+   * - cfg reset
+     - No effect
+   * - Scan shift
+     - At every edge, since the gate is transparent while ``scan_en`` is 1.
+       The words read are unknown and nothing uses them before the next
+       reset
+
+A read at E2 is used in stage X until the next read edge of the same bank.
+While stage X holds for a stall, no read edge comes, so the words and the
+read row stay as they were. A stall in the cycle after a read therefore
+holds exactly the words of that read, and a flush during the stall clears
+stage X without a read (see Flush during a stall). The word at the macro
+output of a bank that was not read is stale, and stage X takes no lane
+from that bank.
+
+Two kinds of read edge do not deliver an op to allocation. A read whose
+stage X is cleared by a flush of its thread at the next edge still had its
+edge, since the flush is not known in stage R. A replayed body reads the
+same rows of a bank again in each pass (a body of eight ops reads the same
+eight entries in every bundle), and the macros are clocked each time.
+Skipping a repeated row would need a compare of each bank's next row with
+its last one and a record of writes into that row, both in stage R.
+
+Timing
+~~~~~~
+
+The write gate's enable comes from the aligner in stage W, which is
+registered at its inputs, and has most of the cycle. The read gate's
+enable has two parts. ``used[b]`` is decoded in stage R from the rotation
+and lane count of the choice, in parallel with the read rows that reach the
+macro address pins today. The stall arrives 810 ps into the cycle and meets
+``used[b]`` at an AND gate beside the clock gate, which leaves 440 ps inside
+the block, 405 ps after the setup uncertainty, for the port buffer, the
+stall's buffer tree to the macro columns, the AND gate and the gate's enable
+setup. This is the same window in which the stall reaches the macros' read
+rows in release 1.0, whose worst such path had +39.5 ps at SS after
+routing (run B6), and the gate's setup is shorter than the macro's 50 ps
+address setup. Should the stall not reach the eight read gates in time,
+the read gate is enabled by ``used[b]`` alone and the stall again steers
+the read rows, as in release 1.0.
+
+The 40 read-row multiplexers leave the stall net, and the eight read
+gates join it.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 SRAM clock gates are placed in the macro columns beside the clock
+pins of their bank. Each drives the three clock pins of its bank, and the
+read gate also the five read-row flops, over about 40 um of wire. The
+gates' clock pins are sinks of the register tree, so the tree builder
+balances them with the registers, and the macro pins follow each gate by
+its own delay.
+
+The two gates differ in what their clock arrival must serve. A read gate
+captures the stall, so its clock pin is a register on the stall's port
+path and stays within the port-skew window of the register mean. Its macro
+pins lag the mean by the gate's delay. This gives the read address more
+time and the read data path less, and the read-row pins are no longer on a
+port path. A write gate is on no port path. Its macro pins launch nothing
+that the stall or a port reaches, but they capture the write row, data and
+enable from the aligner, whose shortest paths are short. The clock stage
+therefore moves the clock pin of each write gate to the net ahead of its
+leaf buffer when its macro pins arrive later than the window allows, so
+that hold at the write pins is met by the clock and not by delay cells.
+The window check of the clock stage holds the write pins within 25 ps of
+the register mean, and the read pins within 25 ps of their gate's expected
+lag.
+
+Power
+~~~~~
+
+In release 1.0 each macro takes 4.31 mW of internal power on the workload
+(run R1), 2.15 mW on each clock pin, since both pins are clocked in every
+cycle. Each bank's write clock needs an edge in about 48% of the cycles of
+the workload, and its read clock in the share of cycles whose chosen window
+takes a lane from the bank, outside stalls. The target of this change is
+at most 120 mW for the block on the workload, against 150.4 mW in run R1.
+Like that figure, it rests on the macro's stated power and is an estimate.
 
 Scan
 ----
