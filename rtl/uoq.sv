@@ -265,6 +265,7 @@ module uoq #(
   logic [1:0][7:0] window_lock;
   logic [1:0][7:0] window_boundary;
   logic [7:0][4:0] next_read_row;
+  logic [7:0]      bank_read_used;
   logic [3:0]      x_valid_lanes;
   logic [3:0]      x_bank_lanes;
   logic [2:0]      x_rotation;
@@ -288,6 +289,7 @@ module uoq #(
     .window_lock(window_lock),
     .window_boundary(window_boundary),
     .read_row(next_read_row),
+    .read_used(bank_read_used),
     .x_valid_lanes(x_valid_lanes),
     .x_bank_lanes(x_bank_lanes),
     .x_rotation(x_rotation),
@@ -304,10 +306,12 @@ module uoq #(
   for (genvar b = 0; b < 8; b++) begin : g_bank
     uoq_bank u_bank (
       .clock(core_clk),
+      .scan_en(scan_en),
       .stall(alloc_stall),
       .write_enable(bank_write[b]),
       .write_row(bank_write_row[b]),
       .write_data(bank_write_data[b]),
+      .read_used(bank_read_used[b]),
       .next_read_row(next_read_row[b]),
       .read_row(bank_read_row[b]),
       .read_payload(bank_payload[b]),

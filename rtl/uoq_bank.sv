@@ -1,39 +1,57 @@
 module uoq_bank (
   input  logic         clock,
+  input  logic         scan_en,
   input  logic         stall,
   input  logic         write_enable,
   input  logic [4:0]   write_row,
   input  logic [137:0] write_data,
+  input  logic         read_used,
   input  logic [4:0]   next_read_row,
   output logic [4:0]   read_row,
   output logic [134:0] read_payload,
   output logic [2:0]   read_mismatch
 );
 
-  logic [4:0]            read_address;
+  logic                  write_clock;
+  logic                  read_clock;
   logic [137:0]          read_data;
-  (* keep *) logic [4:0] next_row;
+  (* keep *) logic       used;
 
-  // During a stall the bank reads its last row again, so that stage X
-  // recomputes the held bundle. The macro output does not hold by itself.
-  // The stall arrives late and must only steer this last multiplexer, so the
-  // row of the thread choice is kept as a net that synthesis cannot merge.
-  assign next_row = next_read_row;
-  assign read_address = stall ? read_row : next_row;
+  // write clock only at an edge that writes the bank
+  uoq_clock_gate u_write_gate (
+    .clock(clock),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clock(write_clock)
+  );
 
-  always_ff @(posedge clock) begin
-    read_row <= read_address;
+  // The read clock stops during a stall, so the macros keep the words of
+  // their last read for stage X to use again. The stall arrives late and
+  // must only meet the early enable at the gate, so that enable is kept as
+  // a net that synthesis cannot merge.
+  assign used = read_used;
+
+  uoq_clock_gate u_read_gate (
+    .clock(clock),
+    .enable(used & !stall),
+    .test_enable(scan_en),
+    .gated_clock(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_row <= next_read_row;
   end
 
   // three words of 45 payload bits and their parity
   for (genvar w = 0; w < 3; w++) begin : g_word
     uoq_sram u_sram (
-      .clock(clock),
+      .write_clock(write_clock),
       .write_enable(write_enable),
       .write_address(write_row),
       .write_data(write_data[46 * w +: 46]),
-      .read_enable(1'b1),
-      .read_address(read_address),
+      .read_clock(read_clock),
+      .read_enable(used),
+      .read_address(next_read_row),
       .read_data(read_data[46 * w +: 46])
     );
 

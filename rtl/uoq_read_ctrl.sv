@@ -14,6 +14,7 @@ module uoq_read_ctrl (
   input  logic [1:0][7:0] window_lock,
   input  logic [1:0][7:0] window_boundary,
   output logic [7:0][4:0] read_row,
+  output logic [7:0]      read_used,
   output logic [3:0]      x_valid_lanes,
   output logic [3:0]      x_bank_lanes,
   output logic [2:0]      x_rotation,
@@ -235,6 +236,31 @@ module uoq_read_ctrl (
 
   assign read_row = thread_rows[chosen];
 
+  // Banks that stage X takes lanes from, which are the only banks read. The
+  // lanes of a thread start at its rotation, so the banks are a run from it.
+  logic [1:0][7:0] thread_used;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      logic [3:0] lanes;
+      logic [2:0] rotation;
+      if (fill_needed[t]) begin
+        lanes = (body_length[t] > 7'd8) ? 4'd8 : body_length[t][3:0];
+        rotation = body_start[t][2:0];
+      end else begin
+        lanes = bank_lanes[t];
+        rotation = read_entry[t][2:0];
+      end
+      for (int b = 0; b < 8; b++) begin
+        logic [2:0] lane;
+        lane = 3'(b) - rotation;
+        thread_used[t][b] = {1'b0, lane} < lanes;
+      end
+    end
+  end
+
+  assign read_used = (!reset & any) ? thread_used[chosen] : 8'd0;
+
   // Each flop below loads either its held value or its next value, and the
   // stall chooses between the two as the last step. The next values are kept
   // as nets so that synthesis cannot fold the late stall into the choice.
@@ -329,6 +355,11 @@ module uoq_read_ctrl (
   // Body ends exist only in a locked share, and the summaries match the lanes.
   // In single-thread mode the window of thread 1 looks at the upper half of
   // thread 0's share, so only a thread's own share is checked.
+  // the banks read are those whose lanes stage X takes
+  for (genvar b = 0; b < 8; b++) begin : g_read_checks
+    assert property (@(posedge clock) disable iff (reset !== 1'b0) read_used[b] == ({1'b0, 3'(3'(b) - x_next.rotation)} < x_next.bank_lanes));
+  end
+
   for (genvar t = 0; t < 2; t++) begin : g_checks
     assert property (@(posedge clock) disable iff (reset !== 1'b0) (owned[t] & found[t]) |-> locked[t]);
     assert property (@(posedge clock) disable iff (reset !== 1'b0) (has_ops[t] & !fill_needed[t]) |-> (found[t] == end_seen[t]) && (can_fill[t] == (lane_count[t] == 4'd8)));

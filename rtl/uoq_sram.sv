@@ -1,8 +1,9 @@
 module uoq_sram (
-  input  logic        clock,
+  input  logic        write_clock,
   input  logic        write_enable,
   input  logic [4:0]  write_address,
   input  logic [45:0] write_data,
+  input  logic        read_clock,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data
@@ -17,8 +18,8 @@ module uoq_sram (
     .waddr_in(write_address),
     .wen_in(write_enable),
     .wmask_in({46{1'b1}}),
-    .rclk(clock),
-    .wclk(clock)
+    .rclk(read_clock),
+    .wclk(write_clock)
   );
 
 endmodule
