@@ -27,6 +27,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+source flow/sram_gates.tcl
 source flow/scan_stitch.tcl
 
 # port buffers and electrical repair

@@ -69,10 +69,11 @@ foreach corner {slow fast} {
   tee -file $reports/5_cts_clock.rpt -append [list puts "$corner: mean core_clk arrival [mean_clock_arrival core_clk $corner]"]
 }
 
-# The SRAM clock pins stay on the register tree, which the tree builder
-# balances with the registers. A later SRAM clock would worsen its input hold,
-# and an earlier one would take it out of the stall's port-skew window, so the
-# stage fails on a macro clocked far from the registers' mean arrival.
+# The SRAM clock gates stay on the register tree, and the tree builder
+# balances each gate and its buffer with the registers, so that the gate is
+# clocked early by its own delay. A later SRAM clock would worsen its input
+# hold, and an earlier one would cost the write setup and the read path, so
+# the stage fails on a macro clocked far from the registers' mean arrival.
 set file [open $reports/5_cts_macro_clocks.rpt w]
 set far {}
 foreach corner {slow fast} {

@@ -74,7 +74,7 @@ proc place_tie {tie side macro_box y} {
   error "tie cells: no free site beside [$tie getName]"
 }
 
-# The constant read enable and write masks of every macro come from one tie
+# The constant write masks of every macro come from one tie
 # net across the die, which repair would split into a buffer for each pin.
 # Each macro gets its own tie cell beside its pins instead.
 set old_nets {}

@@ -5,8 +5,7 @@ set ::env(CTS_MAX_SKEW) 30
 set ::env(CLOCK_WIRE_LAYER) M5
 set ::env(MIN_CLOCK_ROUTING_LAYER) M4
 
-# SRAM clock pins, held to the registers' mean arrival
-set ::env(MACRO_CLOCK_PINS) {rclk wclk}
+# SRAM clock pins, behind their gates, held to the registers' mean arrival
 set ::env(MACRO_CLOCK_WINDOW) 25
 
 # chains stitched again by clock branch, the groups taken in bands this high
@@ -16,7 +15,7 @@ set ::env(SCAN_GROUP_BAND_HEIGHT) 16
 set ::env(SMALL_CLOCK_REGISTERS) 10
 
 # delay cells before each bank's three macros
-set ::env(MACRO_HOLD_PINS) {^(raddr_in|waddr_in)\[[0-9]+\]$|^wen_in$}
+set ::env(MACRO_HOLD_PINS) {^(raddr_in|waddr_in)\[[0-9]+\]$|^(wen_in|ren_in)$}
 set ::env(MACRO_DELAY_CELL) BUFx2_ASAP7_75t_R
 set ::env(MACRO_DELAY_STAGES) 4
 

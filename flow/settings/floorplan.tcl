@@ -7,15 +7,16 @@ set ::env(CORE_ASPECT_RATIO) [expr {1.0 / 1.6}]
 # macros
 set ::env(MACRO_MASTER) fakeregfile_32x46
 set ::env(MACRO_PLACE_HALO) {1.08 0.54}
+set ::env(MACRO_CLOCK_PINS) {rclk wclk}
 
 # The channel between the two columns of a side, halos included, carries
 # the outer column's pin escapes. Only a strip beside its pins keeps rows.
 set ::env(MACRO_CHANNEL_WIDTH) 9.72
 set ::env(MACRO_CHANNEL_OPEN) 1.08
 
-# a tie cell for each macro's read enable and write masks
+# a tie cell for each macro's write masks
 set ::env(TIE_HIGH_CELL) TIEHIx1_ASAP7_75t_R
-set ::env(MACRO_TIE_HIGH_PINS) {^(ren_in|wmask_in\[[0-9]+\])$}
+set ::env(MACRO_TIE_HIGH_PINS) {^wmask_in\[[0-9]+\]$}
 
 # pins
 set ::env(IO_PLACER_H) M4
