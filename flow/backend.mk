@@ -141,6 +141,7 @@ signoff: platform synth handoff route_image floorplan_image
 	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
+	$(MAKE) sram_activity || status=1; \
 	exit $$status
 
 # worst setup over the paths that touch no SRAM arc, from the run's endpoint tables
@@ -152,3 +153,15 @@ setup_without_sram:
 
 setup_without_sram_bad:
 	! tclsh scripts/setup_without_sram.tcl tests/cases/setup_sram_hidden.tsv
+
+# SRAM clock edges against writes and used reads, from the workload's activity
+.PHONY: sram_activity sram_activity_bad
+sram_activity:
+	set -o pipefail; tclsh scripts/sram_activity.tcl $(SIGNOFF_OUT)/activity/activity.tcl | tee $(SIGNOFF_OUT)/sram_activity.txt
+
+# The check must fail on an activity with a write clock edge in every cycle.
+sram_activity_bad:
+	mkdir -p $(BUILD)/checks
+	tclsh tests/cases/sram_write_edge_excess.tcl > $(BUILD)/checks/sram_write_edge_excess.tcl
+	! tclsh scripts/sram_activity.tcl $(BUILD)/checks/sram_write_edge_excess.tcl > $(BUILD)/checks/sram_activity_bad.txt
+	grep -E '^FAIL sram activity: g_bank\[3\]\.u_bank\.g_word\[1\]\.u_sram\.u_macro: write clock edges' $(BUILD)/checks/sram_activity_bad.txt

@@ -9,7 +9,7 @@ CHECK_SCAN ?= $(PNR_DIR)/$(if $(filter 3_place,$(CHECK_STAGE)),3_place,5_cts).sc
 .PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
 
 checks: scan_shift_sim xcheck xcheck_netlist check_slvt
-checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad
+checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad sram_activity_bad
 
 # cell models of every Vt, renamed from the kit's RVT models, which are
 # the only ones it ships
