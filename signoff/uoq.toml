@@ -83,3 +83,9 @@ scheme = "qualified"
 from = ["u_reg_port.read_data"]
 to = ["u_reg_port.reg_rdata"]
 reason = "read data held in a core_clk register from the access until the next request; reg_rdata loads it when the synchronized acknowledge rises"
+
+# Release 1.1's own target, from gating the SRAM clocks. Like the figure of
+# release 1.0 it rests on the macro's stated power, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 120.0
