@@ -265,3 +265,88 @@ synthesis of each unit and overlap.
        lock bit is set in every cycle, set by reset and flush, a body end
        is forced, or a window lock bit is forced (mutant rows 1, 15, 17 and
        21), and the unbounded proofs ended undecided.
+
+SRAM clock gating
+-----------------
+
+The plan of release 1.1, which gates the write and read clocks of each SRAM
+bank (specification, SRAM clocking), was reviewed in the same way by one
+reviewer who had no part in it and was given only the statement of work and
+the specification. The reviewer worked the stall window, both resets, a
+flush and a lock during a stall, the fill, SMT alternation, wrapped bodies
+of 3, 8 and 10 ops and across the share wrap, writes into a held row and
+scan shift through the plan, and found the function sound in each. The
+findings concern the clock structure, the timing budgets and the document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV1
+     - A read gate captures the stall, so its clock pin stays at the
+       register mean, and its macro pins lag by the gate's delay. Hold at
+       the read address and ``ren_in`` pins, 27 ps at FF in release 1.0,
+       goes negative once that delay passes about 21 ps, and the plan
+       names no remedy.
+     - moderate
+     - The tree builder clocks each SRAM gate early by the delay of the gate
+       and the buffer behind it, so the macro pins stay balanced with the
+       registers, and the clock stage keeps its 25 ps window on all 48
+       pins. ``ren_in`` joins the nets that may take a delay cell ahead of
+       the macros. The read gate's early clock shortens the stall's window
+       to the gate instead, as for the bundle gates.
+     - Clock stage reports of the SRAM clock pins and the SRAM input hold
+       (run G1), hold at FF and setup at SS in sign-off (run S5)
+   * - RV2
+     - The 25 ps window lets a write gate's pins lag by 20 ps at FF, which
+       would take the worst shift hold path, +6.8 ps into an SRAM write data
+       pin (run S4), to between -7 and -21 ps on that bank's data pins.
+     - moderate
+     - As for RV1, the write gates are clocked early by their own delay. The
+       pins' arrival is reported against release 1.0, and hold repair after
+       the tree meets what remains.
+     - Clock stage report of the SRAM clock pins (run G1), shift hold at FF
+       in sign-off (run S5)
+   * - RV3
+     - The clock tree section still put the SRAM clock pins on the core
+       clock net and the read rows on the stall's port path, and a tie cell
+       still drove each macro's ``ren_in``, which the gating now drives.
+     - moderate
+     - The clock tree section describes the gates, and the tie-cell step
+       ties only the write masks. That step fails when a pin it would tie
+       has another driver.
+     - Floorplan stage (run G1)
+   * - RV4
+     - The timing budgets still listed ``alloc_stall`` to the SRAM read
+       rows, which no stall path reaches any more, and left out the read
+       gates.
+     - minor
+     - The row names the read gates, with the AND gate and the gate's
+       enable setup.
+     - The clock stage's stall report and sign-off setup at SS (run S5)
+   * - RV5
+     - The read table gave no read edge at the first edge of a core reset
+       and none for a flushed thread, without saying what masks the choice
+       in those cycles.
+     - minor
+     - The read control masks the banks read with the internal reset, and
+       the thread choice leaves out a thread whose redirect is registered,
+       so neither has a read edge. The specification says so.
+     - Bench uoq_sram_clock_tb, rules core_reset and stall, and the
+       assertion that the banks read are those whose lanes stage X takes
+   * - RV6
+     - The scan section still counted 7,160 loads on ``scan_en``, which is
+       the count before the 16 new gates.
+     - minor
+     - Corrected to 7,176.
+     - Scan shift check through every chain (run S5)
+
+The reviewer's power estimate put the block at 100 to 117 mW for a read
+rate of 0.55 to 0.88, and at 119.5 mW if every bank were read in every
+cycle without a stall. The measured figures are in the run record of
+release 1.1.

@@ -1,5 +1,8 @@
-# global placement
-set ::env(PLACE_DENSITY) 0.60
+# Global placement. The crossbar band above the south edge, where the read
+# words of all banks meet the bundle, was packed to about 60% and left
+# global route one track short on a few edges, so the target density stays
+# below that and the cells spread into the free core.
+set ::env(PLACE_DENSITY) 0.55
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_TARGET_RC) 0.8
