@@ -37,8 +37,10 @@ proc activity {pin} {
 }
 
 # A macro clock edge in a cycle is one rising transition, so its share of
-# cycles is its transition rate over that of core_clk. An enable's share of
-# cycles is its high share, since it settles right after each edge.
+# cycles is its transition rate over that of core_clk. The enables come from
+# flops alone and settle right after each edge, so their high share is their
+# share of cycles. ren_in is high when stage X takes the bank's words, which
+# during a stall are the held words of the last read.
 set clock_rate [lindex [activity core_clk] 0]
 if {$clock_rate <= 0} {
   fail "core_clk does not toggle"
@@ -55,14 +57,10 @@ if {[llength $macros] != 24} {
 set totals {0 0 0 0}
 puts [format "%-40s %8s %8s %8s %8s" macro wclk wen_in rclk used]
 foreach macro $macros {
-  if {![regexp {^(.*\.u_bank)\.g_word\[[0-9]+\]\.u_sram\.u_macro$} $macro -> bank]} {
-    fail "no bank in the name $macro"
-    continue
-  }
   set write_edges [expr {100.0 * [lindex [activity $macro.wclk] 0] / $clock_rate}]
   set writes [expr {100.0 * [lindex [activity $macro.wen_in] 1]}]
   set read_edges [expr {100.0 * [lindex [activity $macro.rclk] 0] / $clock_rate}]
-  set used [expr {100.0 * [lindex [activity $bank.u_read_gate.u_cell.ENA] 1]}]
+  set used [expr {100.0 * [lindex [activity $macro.ren_in] 1]}]
   puts [format "%-40s %7.2f%% %7.2f%% %7.2f%% %7.2f%%" $macro $write_edges $writes $read_edges $used]
   set totals [lmap total $totals value [list $write_edges $writes $read_edges $used] {expr {$total + $value}}]
   if {$write_edges > $writes + $tolerance} {

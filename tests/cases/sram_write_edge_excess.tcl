@@ -7,7 +7,6 @@ proc line {pin rate high} {
 
 line core_clk 1.6e+09 0.5
 for {set bank 0} {$bank < 8} {incr bank} {
-  line "g_bank\[$bank\].u_bank.u_read_gate.u_cell.ENA" 2.4e+08 0.62
   for {set word 0} {$word < 3} {incr word} {
     set macro "g_bank\[$bank\].u_bank.g_word\[$word\].u_sram.u_macro"
     if {$bank == 3 && $word == 1} {
