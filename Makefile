@@ -61,16 +61,17 @@ equivalence: $(EQ_DIR)/pass
 include flow/layout.mk
 include flow/checks.mk
 
-# continuous integration, with the placed layout standing in for the routed
-# one, since the outline goal is measured from the layout
-CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,goals
+# continuous integration on the routed layout, since the outline goal is
+# measured from the layout and the power goal from the workload on the
+# routed netlist
+CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
 
 .PHONY: test test-function test-layout equivalence-place early
 
 test: test-function test-layout
 
-test-function: $(PNR_DIR)/3_place.def
-	signoff run signoff/uoq.toml --only $(CI_CHECKS) -D layout=$(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-function
+test-function: $(PNR_DIR)/final.def
+	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
 test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks checks_bad check_lef_bad
 
