@@ -346,6 +346,13 @@ findings concern the clock structure, the timing budgets and the document.
      - Corrected to 7,176.
      - Scan shift check through every chain (run S5)
 
+The gating replaces the fix of DR8. A stalled bank is no longer read
+again, because its read clock has no edge, and the macro model keeps its
+output when no edge comes. It still drives the output unknown after an edge
+without a read, which the read gate never gives in functional mode. Bench
+run test=stalls and the bench uoq_sram_clock_tb (rules stall and read_hold)
+cover it.
+
 The reviewer's power estimate put the block at 100 to 117 mW for a read
 rate of 0.55 to 0.88, and at 119.5 mW if every bank were read in every
 cycle without a stall. The measured figures are in the run record of

@@ -865,19 +865,19 @@ longer passes through the stall.
    * - A fill
      - For the banks of the first eight body entries from the body start,
        or all L of them when L is below 8
-   * - Neither thread has ops (empty and not replaying, flushed, or waiting
-       for no entry)
+   * - Neither thread has ops (empty and not replaying, or flushed)
      - None
    * - ``alloc_stall`` high
      - None. The macro output holds the words read at the last edge, which
        stage X uses again to recompute the held bundle
    * - Flush of thread t
-     - None for t in that cycle, since t has no ops. A read of the other
-       thread proceeds as chosen
+     - None for t in the cycle before the flush edge, because the thread
+       choice leaves out a thread whose redirect is registered. A read of
+       the other thread proceeds as chosen
    * - Core reset
-     - None from the first edge that resets the logic, because the stage X
-       values are forced to zero. The first read after the reset is the
-       first choice with ops
+     - None from the first edge that resets the logic, because the banks
+       read are masked with the internal reset, as the stage X values are.
+       The first read after the reset is the first choice with ops
    * - cfg reset
      - No effect
    * - Scan shift
@@ -908,16 +908,15 @@ The write gate's enable comes from the aligner in stage W, which is
 registered at its inputs, and has most of the cycle. The read gate's
 enable has two parts. ``used[b]`` is decoded in stage R from the rotation
 and lane count of the choice, in parallel with the read rows that reach the
-macro address pins today. The stall arrives 810 ps into the cycle and meets
+macro address pins. The stall arrives 810 ps into the cycle and meets
 ``used[b]`` at an AND gate beside the clock gate, which leaves 440 ps inside
 the block, 405 ps after the setup uncertainty, for the port buffer, the
 stall's buffer tree to the macro columns, the AND gate and the gate's enable
-setup. This is the same window in which the stall reaches the macros' read
-rows in release 1.0, whose worst such path had +39.5 ps at SS after
-routing (run B6), and the gate's setup is shorter than the macro's 50 ps
-address setup. Should the stall not reach the eight read gates in time,
-the read gate is enabled by ``used[b]`` alone and the stall again steers
-the read rows, as in release 1.0.
+setup, less the lead of the gate's clock (see Placement and clock tree).
+This is the window in which the stall reaches the bundle gates, and in
+release 1.0 its read rows. Should the stall not reach the eight read gates
+in time, the read gate is enabled by ``used[b]`` alone and the stall again
+steers the read rows, as in release 1.0.
 
 The 40 read-row multiplexers leave the stall net, and the eight read
 gates join it.
@@ -926,37 +925,57 @@ Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 16 SRAM clock gates are placed in the macro columns beside the clock
-pins of their bank. Each drives the three clock pins of its bank, and the
-read gate also the five read-row flops, over about 40 um of wire. The
-gates' clock pins are sinks of the register tree, so the tree builder
-balances them with the registers, and the macro pins follow each gate by
-its own delay.
+pins of their bank, at the pins' mean height, by the placement stage after
+global placement. Each drives the three clock pins of its bank, and the
+read gate also the five read-row flops, through one clock buffer that the
+tree builder adds behind the gate.
 
-The two gates differ in what their clock arrival must serve. A read gate
-captures the stall, so its clock pin is a register on the stall's port
-path and stays within the port-skew window of the register mean. Its macro
-pins lag the mean by the gate's delay. This gives the read address more
-time and the read data path less, and the read-row pins are no longer on a
-port path. A write gate is on no port path. Its macro pins launch nothing
-that the stall or a port reaches, but they capture the write row, data and
-enable from the aligner, whose shortest paths are short. The clock stage
-therefore moves the clock pin of each write gate to the net ahead of its
-leaf buffer when its macro pins arrive later than the window allows, so
-that hold at the write pins is met by the clock and not by delay cells.
-The window check of the clock stage holds the write pins within 25 ps of
-the register mean, and the read pins within 25 ps of their gate's expected
-lag.
+The gates' clock pins are sinks of the register tree. The tree builder
+balances what lies behind each gate with the registers, so it clocks the
+gate early by the delay of the gate and its buffer, and the macro pins stay
+within the 25 ps window around the registers' mean arrival that the clock
+stage holds them to. Hold at the macro inputs is therefore as in release
+1.0, and the address, write-enable and ``ren_in`` nets of each bank can take
+delay cells ahead of their fan-out if it is not. The read gate's early
+clock shortens the stall's window to its enable by the same amount, as for
+the bundle gates, whose clock pins lead the registers in the same way.
 
 Power
 ~~~~~
 
-In release 1.0 each macro takes 4.31 mW of internal power on the workload
-(run R1), 2.15 mW on each clock pin, since both pins are clocked in every
-cycle. Each bank's write clock needs an edge in about 48% of the cycles of
-the workload, and its read clock in the share of cycles whose chosen window
-takes a lane from the bank, outside stalls. The target of this change is
-at most 120 mW for the block on the workload, against 150.4 mW in run R1.
-Like that figure, it rests on the macro's stated power and is an estimate.
+The macro charges 1.345 pJ on each rising and falling edge of each clock
+pin, which is 2.15 mW a pin at one edge a cycle. In release 1.0 both pins
+had an edge in every cycle, which gave each macro 4.31 mW of internal power
+on the workload and the block 150.4 mW (run R1). The target of the gating
+is at most 120 mW for the block on the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the workload
+     - Release 1.0 (run R1)
+     - Release 1.1 (run S5)
+   * - Cycles with a write clock edge
+     - 100%
+     - 48.1%
+   * - Cycles with a read clock edge
+     - 100%
+     - 68.4%
+   * - Cycles in which stage X takes a bank's words
+     -
+     - 74.5%
+   * - SRAM internal power, 24 macros
+     - 103.4 mW
+     - 60.3 mW
+   * - Block
+     - 150.4 mW
+     - 106.5 mW
+
+The shares are the means over the 24 macros from the workload's activity
+(``make sram_activity``). A read edge is missing from a cycle whose words
+stage X takes only during a stall, where the held words are used again.
+The figures rest on the macro's stated power and typical-only view, so
+they are estimates.
 
 Scan
 ----
@@ -996,7 +1015,7 @@ the global route, while the grouping by branch takes 20.0 mm.
 
 No chain mixes clocks, so no lockup latches are needed. No chain ends on a
 synchronizer first stage. ``scan_en`` drives the scan enable of all scan
-flops and the test enable of all clock gates, 7,160 loads, through a
+flops and the test enable of all clock gates, 7,176 loads, through a
 buffer tree. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
 and the chains drive them after stitching.
 
@@ -1004,8 +1023,9 @@ Each ``scan_in`` port reaches its chain through an ``HB4xp67`` delay cell.
 The input budget of the port counts from the mean clock arrival, while the
 first flop of a chain can be clocked about 25 ps after the mean, and shift
 hold at FF failed by 16.3 ps without the cell (run B4). With it, shift hold
-at FF had +11.3 ps at sign-off (run S3), and the worst shift hold path
-now ends at an SRAM (+6.8 ps, run S4).
+at FF had +11.3 ps at sign-off (run S3). The worst shift hold path ended at
+an SRAM in release 1.0 (+6.8 ps, run S4), and is a scan link between two
+head-buffer flops in release 1.1 (+9.5 ps, run S5).
 
 Size
 ----
@@ -1062,9 +1082,12 @@ candidates (run S1).
      -
      - 7,127
 
-Synthesis gives 42,397 cells (run S1). These are the 7,127 flops, 33 clock
-gates and about 35,200 combinational cells, and the 24 SRAM macros come in
-addition. The placed total adds the cells of the physical design.
+Synthesis gives 41,763 cells (run S5). These are the 7,127 flops, 49 clock
+gates and about 34,600 combinational cells, and the 24 SRAM macros come in
+addition. The placed total adds the cells of the physical design. Release
+1.0 synthesized to 42,397 cells (run S1), and the SRAM clock gating took
+out the stall's read-row multiplexers and added 16 gates and the decode of
+the banks read.
 
 .. list-table::
    :header-rows: 1
@@ -1073,8 +1096,8 @@ addition. The placed total adds the cells of the physical design.
      - Instances
      - Basis
    * - Synthesized cells
-     - 42,397
-     - Run S1
+     - 41,763
+     - Run S5
    * - SRAM macros
      - 24
      -
@@ -1085,25 +1108,26 @@ addition. The placed total adds the cells of the physical design.
      - About 2,400
      - One for each signal port bit
    * - Clock tree buffers
-     - 397
-     - Run B6
+     - 497
+     - Run S5
    * - Hold cells
-     - 570
-     - Run S4
+     - 868
+     - Run S5
    * - Scan input delay cells
      - 17
      - One for each ``scan_in`` port (see Scan)
    * - SRAM input delay cells
      - 0
-     - Runs B3 and B6 (see Clock tree)
+     - Runs B3, B6 and S5 (see Clock tree)
    * - Timing and electrical repair
-     - About 5,600
+     - About 5,200
      - Remainder of the total
    * - Total without fill
-     - 54,634
-     - Run S4
+     - 53,926
+     - Run S5
 
-Without taps, macros and fill the placed design holds 51,426 cells (run S4).
+Without taps, macros and fill the placed design holds 50,718 cells (run
+S5), and release 1.0 held 51,426 and 54,634 instances (run S4).
 Run B6 held 3,463 hold cells and 57,775 instances, before hold repair
 stopped padding and the chains were stitched again by clock branch.
 
@@ -1143,8 +1167,8 @@ candidates come nearest 48,000 placed instances, so the top module sets
 ``LOOP_CANDIDATES`` to 4.
 
 The size was planned at about 33,000 synthesized cells and 48,000 placed
-instances. The block has about 42,400 synthesized cells, 51,426 placed cells
-without taps or fill and 54,634 instances with taps (run S4), because the
+instances. The block has about 41,800 synthesized cells, 50,718 placed cells
+without taps or fill and 53,926 instances with taps (run S5), because the
 detector's parallel compares and the head-buffer crossbar are larger than
 estimated. The planned size is therefore corrected to about 55,000 placed
 instances, within the ceiling of 96,000 cells of the
@@ -1242,8 +1266,8 @@ in two columns of six at each of the west and east edges of the core.
 * Soft placement blockages cover everything outside the inner columns
   (the strips and the rows of the outer columns' gaps), so that only cells
   that repair or legalization puts there stand outside the centre.
-* A tie-high cell beside the pins of each macro drives its read enable and
-  write masks. One shared tie net had made repair add about 1,100 buffers
+* A tie-high cell beside the pins of each macro drives its write masks.
+  The read enable is driven by the bank's read control (see SRAM clocking). One shared tie net had made repair add about 1,100 buffers
   (run A0).
 
 The rows of the channels are cut back because the placer filled open
@@ -1441,8 +1465,9 @@ layers to signals.
 
 The layout flow estimates the static drop at TT, with 5.4 mW a macro, at
 1.29% on VDD and 1.06% on VSS (run B6). The sign-off ir check, with every
-strap fed over its whole length, finds 1.42% on the worst rail (run S4).
-Both rest on the SRAM's stated power, so they are estimates.
+strap fed over its whole length, finds 1.30% on the worst rail (run S5),
+and found 1.42% before the SRAM clocks were gated (run S4). Both rest on
+the SRAM's stated power, so they are estimates.
 
 Clock tree
 ----------
@@ -1451,30 +1476,36 @@ Clock tree
 built as one tree with a skew bound of 30 ps. The port budgets count from
 the mean clock arrival at the registers.
 
-The 48 SRAM clock pins stay on the core clock net when the tree is built,
-and the tree builder balances them with the registers. A later macro clock
-would raise the macros' 50 ps input hold requirement. An earlier one would
-take the read-row pins, which lie on the port path of the stall, out of the
-port-skew window (Azogues-UOQ design review, DR15). The clock stage
-therefore fails if any SRAM clock pin is more than 25 ps from the mean
-arrival of the registers. Hanging the SRAM clock pins on leaf nets after the
-tree was built left them up to 72 ps from the mean (run B2).
+The 48 SRAM clock pins are driven by the 16 SRAM clock gates, each
+through one buffer, and the gates' clock pins are sinks of the register
+tree. The tree builder balances each gated branch with the registers, so a
+gate is clocked ahead of the registers by its own delay and that of its
+buffer. A later macro clock would raise the macros' 50 ps input hold
+requirement, and an earlier one would cost the write setup and the read
+path. The clock stage therefore fails if any SRAM clock pin is more than
+25 ps from the mean arrival of the registers. In release 1.0 the pins sat
+on the core clock net itself, where hanging them on leaf nets after the
+tree was built had left them up to 72 ps from the mean (run B2).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - SRAM clock pins against the register mean (run B3)
+     - SRAM clock pins against the register mean, release 1.0 (run B3)
+     - The same behind the gates (run G3)
    * - SS
      - -17 to +4 ps
+     - -1.9 to +21.6 ps
    * - FF
      - -8 to +6 ps
+     - -2.5 to +13.6 ps
 
-The clock stage can put delay cells on the five read-row, five write-row and
-write-enable nets of each bank, ahead of their fan-out to the three macros,
-so that one set of cells would serve all three. None was needed, because
-hold at the bank address and enable pins was 27 ps or more at FF (run B3),
-so the block has no delay cell at the SRAM inputs. The data pins are behind
+The clock stage can put delay cells on the five read-row, five write-row,
+write-enable and read-enable nets of each bank, ahead of their fan-out to
+the three macros, so that one set of cells would serve all three. None was
+needed, because hold at the bank address and enable pins was 27 ps or more
+at FF (run B3), and 36 ps or more in its estimate after the tree with the
+gated clocks (run G3), so the block has no delay cell at the SRAM inputs. The data pins are behind
 the depth of the aligner and the parity trees. Hold repair uses the kit's
 ``HB1xp67`` to ``HB4xp67`` delay cells, which are barred from all other
 repair. It pads no end that already meets its margin, because such padding
@@ -1493,29 +1524,36 @@ gets a small tree of its own.
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
+     - Release 1.1 (run S5)
+     - Release 1.0 (run S4)
    * - Clock skew
+     - 27.0 ps
      - 21.3 ps
-     - S4
    * - Skew at the port registers
+     - 16.8 ps
      - 10.1 ps
-     - S4
    * - Clock slew at TT
+     - 28.0 ps
      - 31.5 ps
-     - S4
    * - ``core_clk`` latency at SS
+     - 277 ps
      - 293 ps
-     - S4
    * - Clock tree buffers
-     - 397
-     - B6
-   * - Hold cells
+     - 497
+     - 397 (run B6)
+   * - Hold cells inserted by repair
+     - 868
      - 570
-     - S4
+   * - Delay cells in all, port buffers and scan inputs included
+     - 1,150
+     - 1,310
    * - Delay cells at the SRAM inputs
      - 0
-     - B3, B6
+     - 0 (10 hold cells on SRAM input paths)
+
+The 16 gated SRAM branches are balanced coarsely with the free tree, which
+raised the clock skew and the port skew by about 6 ps and added 100
+buffers. Both stay far inside the limits that sign-off holds them to.
 
 Timing budgets
 --------------
@@ -1560,11 +1598,11 @@ figures that rest on them are estimates.
      - 440
      - 405
      - Flop setup
-   * - ``alloc_stall`` to the SRAM read rows
+   * - ``alloc_stall`` to the SRAM read clock gates
      - 810
      - 440
      - 405
-     - 50 ps address setup
+     - AND gate, gate setup and the gate's clock lead
    * - Bundle flops to ``alloc_slot``
      - 810
      - 440
@@ -1597,7 +1635,7 @@ figures that rest on them are estimates.
      - Maximum delay with latency ignored, no hold check
 
 Sign-off timed the routed block with extracted parasitics in both modes at
-SS, TT and FF (run S4). The worst paths are listed below.
+SS, TT and FF (run S5). The worst paths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1608,25 +1646,36 @@ SS, TT and FF (run S4). The worst paths are listed below.
      - Path
    * - Setup
      - ``func``, SS
-     - +36.3 ps
+     - +53.3 ps
+     - ``alloc_stall`` to the enable of the read clock gate of bank 1
+   * - Setup
+     - ``func``, SS
+     - +53.5 ps
      - ``alloc_stall`` to the enable of a bundle clock gate
+   * - Setup
+     - ``func``, SS
+     - +77.2 ps (estimate)
+     - SRAM read data through the parity check to the parity status
+   * - Setup
+     - ``func``, SS
+     - +104.1 ps (estimate)
+     - Read pointer to an SRAM read address pin
    * - Hold
      - ``func``, FF
-     - +3.3 ps
+     - +5.3 ps
      - ``dec_slot`` to the input register
    * - Hold
      - ``shift``, FF
-     - +6.8 ps (estimate)
-     - Input register to an SRAM write data pin
+     - +9.5 ps
+     - Scan link between two head-buffer flops
 
 The worst setup path touches no SRAM arc, so the signed setup slack rests
-on no estimate. The worst setup path that ends at an SRAM pin has more
-slack, and so do the paths through the SRAM read, the parity check and the
-crossbar, and through parity generation and the aligner into the SRAM. The
-worst shift hold path ends at an SRAM pin and rests on its typical-only
-view. SLVT cells are 3.19% of all placed instances, fill included, and
-4.19% of the 51,426 logic cells, against the limit of 25% (the block's own
-check, run S4).
+on no estimate. The paths that start or end at an SRAM pin have more slack
+and rest on its typical-only view. Release 1.0 had +36.3 ps on the stall's
+path to a bundle gate, +3.3 ps of functional hold and +6.8 ps of shift hold
+into an SRAM write data pin (run S4). SLVT cells are 1.24% of all placed
+instances, fill included, and 1.50% of the 50,718 logic cells, against the
+limit of 25% (the block's own check, run S5).
 
 Reduced metal stack
 -------------------

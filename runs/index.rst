@@ -7,8 +7,11 @@ global router's count of tracks over capacity (three placement seeds where
 three figures are given). Area is the cell and macro area, and instances
 count every placed instance without fill. Runs P1 to P3 and A0 to A7 used
 ``LOOP_CANDIDATES`` = 8 and the working tree of the time. The B runs used
-the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
-"not timed", "not run" or "not read", that figure was not taken in the run.
+the RTL of the commit that set ``LOOP_CANDIDATES`` to 4, and the G runs the
+RTL of release 1.1 with the gated SRAM clocks. Where a cell says "not
+timed", "not run" or "not read", that figure was not taken in the run, and
+"(GR)" or "(tree)" marks a figure read at the global route or after the
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +207,46 @@ the RTL of the commit that set ``LOOP_CANDIDATES`` to 4. Where a cell says
      - 0
      - 9,709
      - 54,634
+   * - G1
+     - gated SRAM clocks, 41,763 cells
+     - global route, 2 tracks of overflow after repair
+     - +8.4 (GR)
+     - 0
+     - not timed after repair
+     - 2
+     - not routed
+     - 9,752 (tree)
+     - 53,793 (tree)
+   * - G2
+     - as G1, routability target 0.7
+     - global route, stopped
+     - +14.5 (GR)
+     - 0
+     - not timed after repair
+     - 10
+     - not routed
+     - 9,705 (tree)
+     - 53,372 (tree)
+   * - G3
+     - as G1, placement density 0.55
+     - sign-off, FAIL on the views and the record, OPEN
+     - +53.3
+     - 0
+     - +5.3 (func FF), +9.5 (shift FF)
+     - 0
+     - 0
+     - 9,693
+     - 53,926
+   * - S5
+     - release 1.1 candidate, clean checkout
+     - sign-off OPEN, recorded
+     - +53.3
+     - 0
+     - +5.3 (func FF), +9.5 (shift FF)
+     - 0
+     - 0
+     - 9,693
+     - 53,926
 
 Records
 -------
@@ -223,6 +266,7 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S4)*
 * *Formal search on the surviving mutants* (F1, F2)
 * *Release 1.0 (R1)*
+* *Release 1.1: SRAM clock gating* (G1 to G3, S5)
 
-The picture ``route.png`` shows the routed layout of run S4, and
+The picture ``route.png`` shows the routed layout of run S5, and
 ``floorplan.png`` its placed floorplan.

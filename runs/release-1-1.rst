@@ -17,4 +17,187 @@ of the cycles and ``alloc_stall`` in 7.8%, and slot 7 of the bundle is valid
 in about 60%. More than half of the write clock edges and a share of the
 read clock edges therefore do no useful access. Release 1.1 gates both
 clocks of each bank (specification, SRAM clocking) and aims at 120 mW or
-less on the same workload.
+less on the same workload. The plan was reviewed before the RTL changed
+(design review, SRAM clock gating).
+
+Change
+------
+
+Each bank has a write gate, enabled by its write enable, and a read gate,
+enabled when stage X will take a lane from the bank and no stall holds it.
+``ren_in`` carries the first of these, and ``wen_in`` stays the write
+enable. The stall meets the early read enable at the gate and no longer
+steers the read rows, so during a stall the macros are not clocked and
+hold the words of their last read, and each bank's read-row register runs
+on its read clock. The twelve runs of the released testbench pass on the
+RTL and both netlists. A new bench (``tb/uoq_sram_clock_tb.sv``) judges
+every edge of the 48 macro clock pins against the specification and fails
+on RTL whose read gates ignore the stall.
+
+The 16 gates are placed beside their banks' clock pins after global
+placement. The tree builder clocks each gate early by the delay of the gate
+and the buffer behind it, so the macro pins stay within the clock stage's
+25 ps window around the registers' mean arrival (SS -1.9 to +21.6 ps, FF
+-2.5 to +13.6 ps), and hold at the SRAM address and enable pins was 36 ps
+or more in the clock stage's estimate, against 20.5 ps in R1. No delay cell
+sits at an SRAM input.
+
+Runs
+----
+
+G1 placed the gated RTL with the flow of release 1.0. After the tree the
+macro pins lay within the window, and the stall's path to the read gates
+had +18.1 ps in the clock stage's estimate, as its path to the bundle
+gates had in R1. The repaired global route kept two tracks of overflow on
+two gcell edges above the south edge, between the read words of the banks
+and the bundle:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+           comment: capacity:20 usage:21 congestion:1
+           bbox = (68.4000, 17.1000) - (68.9700, 17.6700) on Layer -
+   route: 2 tracks of global route overflow after repair
+
+Three more rounds of incremental routing, and a whole new global route on
+the repaired placement, each left the same two tracks. The placed cells
+there filled 54% to 64% of a 6.6 um window against a target density of
+0.60. G2 tightened the placer's routability target from 0.8 to 0.7, which
+gave 10 tracks. G3 placed at a target density of 0.55, so that the
+crossbar band spread into the free core. Its first global route had one
+track of overflow and its repaired one none, and it routed with no
+violation. The trials of more routing rounds were not kept in the flow.
+
+Power and activity
+------------------
+
+The table is the output of ``make sram_activity`` on sign-off's activity
+file of S5, one macro per bank (the three macros of a bank are equal). The
+columns are the shares of cycles with an edge on ``wclk``, with ``wen_in``
+high, with an edge on ``rclk``, and with ``ren_in`` high, which is when
+stage X takes the bank's words. A read edge is missing from a used cycle
+only during a stall, where the held words are used again.
+
+.. code-block:: text
+
+   macro                                        wclk   wen_in     rclk     used
+   g_bank[0].u_bank.g_word[0].u_sram.u_macro   48.58%   48.58%   68.64%   74.33%
+   g_bank[1].u_bank.g_word[0].u_sram.u_macro   48.49%   48.49%   69.06%   74.54%
+   g_bank[2].u_bank.g_word[0].u_sram.u_macro   48.34%   48.34%   68.66%   74.21%
+   g_bank[3].u_bank.g_word[0].u_sram.u_macro   48.15%   48.15%   68.64%   75.59%
+   g_bank[4].u_bank.g_word[0].u_sram.u_macro   48.01%   48.01%   68.57%   75.54%
+   g_bank[5].u_bank.g_word[0].u_sram.u_macro   47.89%   47.89%   68.42%   75.45%
+   g_bank[6].u_bank.g_word[0].u_sram.u_macro   47.78%   47.77%   67.38%   73.10%
+   g_bank[7].u_bank.g_word[0].u_sram.u_macro   47.54%   47.54%   67.54%   73.22%
+   mean                                       48.10%   48.10%   68.36%   74.50%
+   PASS sram activity: no macro clock edge without a write or a used read in 24 macros
+
+The check fails on R1's activity file, where both clocks have an edge in
+every cycle, and CI sees it fail on a written activity with the write clock
+of one macro in every cycle. Its first form read the used reads from the
+read gate's enable, whose high share is weighted by time because the
+workload drives ``alloc_stall`` within the cycle, and it failed G3 by 0.1
+point. It now reads ``ren_in``, which comes from flops alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1
+     - S5
+   * - power on the workload
+     - 150.4 mW
+     - 106.5 mW
+   * - SRAM macros, with 1.0 mW each from the limits
+     - 132.4 mW
+     - 89.0 mW
+   * - SRAM internal power, all 24
+     - 103.4 mW
+     - 60.3 mW
+   * - other cells (internal, switching, leakage)
+     - 18.0 mW
+     - 17.5 mW
+   * - workload energy
+     - 791.9 nJ
+     - 560.9 nJ
+   * - cycles with a write clock edge, a read clock edge
+     - 100%, 100%
+     - 48.1%, 68.4%
+
+The figures rest on the macro's stated power and typical-only view, so
+they are estimates. The 49 clock gates take 0.05 mW.
+
+Timing and layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1
+     - S5
+   * - setup at SS, worst path
+     - +36.3 ps (``alloc_stall`` to a bundle gate)
+     - +53.3 ps (``alloc_stall`` to the read gate of bank 1)
+   * - hold at FF, func and shift
+     - +3.3 ps, +6.8 ps
+     - +5.3 ps, +9.5 ps
+   * - ``core_clk`` insertion at SS, TT, FF
+     - 293, 212, 167 ps
+     - 277, 201, 158 ps
+   * - clock skew, port skew, clock slew at TT
+     - 21.3, 10.1, 31.5 ps
+     - 27.0, 16.8, 28.0 ps
+   * - clock tree buffers
+     - 397
+     - 497
+   * - synthesized cells, placed cells, instances without fill
+     - 42,397, 51,426, 54,634
+     - 41,763, 50,718, 53,926
+   * - static drop, worst rail
+     - 1.42%
+     - 1.30%
+   * - DRC, router violations
+     - pass, 0
+     - pass, 0
+
+The worst setup path is now the stall's path to a read gate, whose clock
+leads the registers by the gate's own branch. Setup gained 17 ps over R1
+and the worst hold 2 ps. The clock skew and the port skew grew by 5.7 and
+6.7 ps, because the 16 gated branches are balanced coarsely with the free
+tree, and both stay far inside sign-off's limits. The tree has 100 more
+buffers, for the 16 new branches and the balancing of their gates.
+
+Sign-off from a clean checkout (S5)
+-----------------------------------
+
+S5 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of the
+release candidate with an empty build folder. It rebuilt the flow from
+synthesis to GDS and the hand-off views, ran the whole sign-off, recorded
+its figures in ``runs/signoff.csv``, and ran the block's own checks, which
+all passed. Every figure equals that of G3 apart from the mutant count.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
+           proved equivalent, 1 set aside)
+   PASS  goals        5 of 5 items passed
+   SIGNOFF OPEN uoq (not signed off): 27 passed; open: mutants;
+   not applicable: lock, frozen, antenna, levels, faults, record
+
+The same six mutants survive the bench as in release 1.0, renumbered 1,
+15, 17, 20, 22 and 23, because the new read control adds one mutant at row
+19, which sign-off proves equivalent. In S5 sign-off's analysis set row 20
+aside as a change that no output uses and drew another, which the bench
+catches (25 of 30). In G3, and in the function checks run on the RTL alone,
+the same analysis did not finish in its time and row 20 stayed a survivor
+(24 of 30). Either count misses the bar of 85%, which stays open as a fault
+of the sign-off command's proof. The lock check is not applicable in a
+clone outside the project's folder, where the locked files cannot be
+found, and was run in the project (LOCK PASS).

@@ -3,16 +3,16 @@ uoq,bench_empty_latency_cycles,4
 uoq,bench_replay_ops_per_cycle,8
 uoq,bench_smt_mixed_ops_per_cycle,6.333
 uoq,bench_stream_ops_per_cycle,8
-uoq,cell_area_um2,7257.38
+uoq,cell_area_um2,7241.43
 uoq,core_area_um2,18360.4
 uoq,die_area_um2,19871.1
-uoq,excepted_endpoints,3154
+uoq,excepted_endpoints,3002
 uoq,exceptions,15
-uoq,hold_slack_ns,0.003292
+uoq,hold_slack_ns,0.005336
 uoq,max_delays_ns,1.25
 uoq,period_ns,1.25
-uoq,power_mw,150.356
-uoq,setup_slack_ns,0.036252
-uoq,synth_cells,42397
-uoq,timed_endpoints,31433
-uoq,wire_length_um,674037
+uoq,power_mw,106.484
+uoq,setup_slack_ns,0.053345
+uoq,synth_cells,41763
+uoq,timed_endpoints,31513
+uoq,wire_length_um,671952
