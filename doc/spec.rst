@@ -914,9 +914,9 @@ the block, 405 ps after the setup uncertainty, for the port buffer, the
 stall's buffer tree to the macro columns, the AND gate and the gate's enable
 setup, less the lead of the gate's clock (see Placement and clock tree).
 This is the window in which the stall reaches the bundle gates, and in
-release 1.0 its read rows. Should the stall not reach the eight read gates
-in time, the read gate is enabled by ``used[b]`` alone and the stall again
-steers the read rows, as in release 1.0.
+release 1.0 its read rows. The stall reaches the eight read gates with
++53.3 ps at SS after routing, the worst setup path of the block, and the
+bundle gates with +53.5 ps (run S5).
 
 The 40 read-row multiplexers leave the stall net, and the eight read
 gates join it.
@@ -924,9 +924,15 @@ gates join it.
 Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 16 SRAM clock gates are placed in the macro columns beside the clock
-pins of their bank, at the pins' mean height, by the placement stage after
-global placement. Each drives the three clock pins of its bank, and the
+The 16 SRAM clock gates are fixed at the macro columns before global
+placement, on the free sites nearest their bank's clock pins and at the
+pins' mean height. The gates of the inner columns' banks sit at the
+column's face beside their pins. The channel strip beside an outer column
+holds no gate between its end caps, so the gates of the outer columns'
+banks sit at the face of the inner column, about 17 um across it from their
+pins. Left free, legalization moved the outer gates out of the blocked
+channel, and timing repair drew the read gates up to 25 um toward the
+stall (run G3). Each gate drives the three clock pins of its bank, and the
 read gate also the five read-row flops, through one clock buffer that the
 tree builder adds behind the gate.
 

@@ -25,9 +25,9 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven \
     -routability_target_rc_metric $::env(GPL_ROUTABILITY_TARGET_RC)
 }
+source flow/sram_gates.tcl
 global_placement {*}$placement_options
 
-source flow/sram_gates.tcl
 source flow/scan_stitch.tcl
 
 # port buffers and electrical repair
