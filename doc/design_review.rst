@@ -301,7 +301,7 @@ findings concern the clock structure, the timing budgets and the document.
        the macros. The read gate's early clock shortens the stall's window
        to the gate instead, as for the bundle gates.
      - Clock stage reports of the SRAM clock pins and the SRAM input hold
-       (run G1), hold at FF and setup at SS in sign-off (run S5)
+       (run G1), hold at FF and setup at SS in sign-off (run S6)
    * - RV2
      - The 25 ps window lets a write gate's pins lag by 20 ps at FF, which
        would take the worst shift hold path, +6.8 ps into an SRAM write data
@@ -311,7 +311,7 @@ findings concern the clock structure, the timing budgets and the document.
        pins' arrival is reported against release 1.0, and hold repair after
        the tree meets what remains.
      - Clock stage report of the SRAM clock pins (run G1), shift hold at FF
-       in sign-off (run S5)
+       in sign-off (run S6)
    * - RV3
      - The clock tree section still put the SRAM clock pins on the core
        clock net and the read rows on the stall's port path, and a tie cell
@@ -328,7 +328,7 @@ findings concern the clock structure, the timing budgets and the document.
      - minor
      - The row names the read gates, with the AND gate and the gate's
        enable setup.
-     - The clock stage's stall report and sign-off setup at SS (run S5)
+     - The clock stage's stall report and sign-off setup at SS (run S6)
    * - RV5
      - The read table gave no read edge at the first edge of a core reset
        and none for a flushed thread, without saying what masks the choice
@@ -344,7 +344,7 @@ findings concern the clock structure, the timing budgets and the document.
        the count before the 16 new gates.
      - minor
      - Corrected to 7,176.
-     - Scan shift check through every chain (run S5)
+     - Scan shift check through every chain (run S6)
 
 The gating replaces the fix of DR8. A stalled bank is no longer read
 again, because its read clock has no edge, and the macro model keeps its

@@ -4,7 +4,7 @@ Azogues-UOQ integration notes
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. The block holds
-53,926 instances without fill (run S5), of which 24 are
+54,321 instances without fill (run S6), of which 24 are
 ``fakeregfile_32x46`` macros. The ports and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
@@ -129,11 +129,11 @@ committed abstract.
      - 169.106, 172.146
      - 170.13, 173.17
 
-The static drop inside the block is 1.30% of the supply at the typical
-corner, against the block's share of 2.5% per rail (run S5, with every strap
+The static drop inside the block is 1.42% of the supply at the typical
+corner, against the block's share of 2.5% per rail (run S6, with every strap
 fed over its whole length). The drops of the levels add, so the chip budget
 must allow for it. The power on the sustained workload at 800 MHz and TT is
-106.5 mW, of which the 24 SRAMs take 89.0 mW (run S5), down from 150.4 mW
+107.0 mW, of which the 24 SRAMs take 89.0 mW (run S6), down from 150.4 mW
 and 132.4 mW in release 1.0, since each SRAM clock now has an edge only for
 an access that is used. Both figures rest on the SRAM's typical-only view
 and its stated power, so they are estimates.
@@ -168,16 +168,16 @@ arrival at the block's registers, from the pin, as sign-off measured it.
      - At TT
      - At FF
    * - ``core_clk``
-     - 277 ps
-     - 201 ps
-     - 158 ps
+     - 301 ps
+     - 218 ps
+     - 171 ps
    * - ``cfg_clk``
-     - 124 ps
-     - 85 ps
-     - 64 ps
+     - 129 ps
+     - 89 ps
+     - 67 ps
 
-In run S5 the clock skew inside the block was 27.0 ps and the skew at the
-port registers 16.8 ps. Release 1.0 had 293, 212 and 167 ps of ``core_clk``
+In run S6 the clock skew inside the block was 19.8 ps and the skew at the
+port registers 7.3 ps. Release 1.0 had 293, 212 and 167 ps of ``core_clk``
 insertion, 21.3 ps of skew and 10.1 ps at the port registers (run S4).
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
@@ -197,7 +197,7 @@ Timing model
 
 The committed timing models (``views/``) describe the functional mode.
 The table gives, for each port group, the worst input constraints and the
-range of the clock-to-output delay, read from the models of run S5 by
+range of the clock-to-output delay, read from the models of run S6 by
 ``scripts/liberty_ports.py``. Constraints are taken at 10 ps of clock and
 data transition, and delays at 10 ps of clock transition into the 5 fF port
 load. They count from the block's clock pin, so they hold the insertion
@@ -216,48 +216,48 @@ edge at the pin.
    * - ``dec_slot``, ``dec_thread`` (inputs)
      - ``core_clk``
      - SS / TT / FF
-     - 261.8 / 171.0 / 120.1
-     - 214.6 / 156.8 / 124.9
+     - 176.2 / 106.2 / 72.0
+     - 228.6 / 170.9 / 139.0
      -
    * - ``dec_ready``, ``dec_power_down`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 451.8 to 546.1 / 322.7 to 389.9 / 247.7 to 298.3
+     - 491.4 to 588.9 / 349.1 to 418.4 / 267.4 to 318.9
    * - ``redirect_valid``, ``redirect_thread``
      - ``core_clk``
      - SS / TT / FF
-     - -52.1 / -49.6 / -47.4
-     - 166.1 / 130.5 / 109.6
+     - -57.3 / -57.5 / -55.4
+     - 174.7 / 139.5 / 118.7
      -
    * - ``alloc_stall`` (input)
      - ``core_clk``
      - SS / TT / FF
-     - 56.9 / 33.7 / 21.9
-     - 142.9 / 114.7 / 98.6
+     - 41.6 / 27.7 / 21.0
+     - 186.3 / 136.3 / 107.5
      -
    * - ``alloc_slot`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 373.3 to 536.7 / 265.6 to 371.3 / 203.5 to 285.4
+     - 394.8 to 556.8 / 283.5 to 389.0 / 219.6 to 296.6
    * - ``reg_*`` (inputs)
      - ``cfg_clk``
      - SS / TT / FF
-     - 542.6 / 364.0 / 264.5
-     - 1.8 / 8.6 / 9.5
+     - 321.5 / 210.5 / 149.7
+     - -10.1 / 0.4 / 4.5
      -
    * - ``reg_ack``, ``reg_rdata`` (outputs)
      - ``cfg_clk``
      - SS / TT / FF
      -
      -
-     - 226.6 to 417.9 / 158.0 to 275.9 / 118.7 to 196.8
+     - 232.4 to 449.5 / 162.7 to 297.1 / 122.4 to 211.7
 
 The hold times of the ``core_clk`` inputs are large because they count from
-the pin, ahead of about 280 ps of insertion at SS. The scan ports carry no
+the pin, ahead of about 300 ps of insertion at SS. The scan ports carry no
 arcs in these models, since scan shift is a test mode. Their budgets are in
 the table of port timing below.
 
@@ -342,8 +342,8 @@ FF against the input budget of the port.
 Known limitations
 -----------------
 
-* The block is not signed off. Its sign-off (run S5) ends in SIGNOFF OPEN
-  with one open item, the mutant bar: the testbench catches 24 of 30
+* The block is not signed off. Its sign-off (run S6) ends in SIGNOFF OPEN
+  with one open item, the mutant bar: the testbench catches 24 or 25 of 30
   mutants over all modules, against the 85% needed, and 20 of 20 in
   control logic. A formal search proves two of the six survivors equal at
   the ports, where the sign-off's own proof ends undecided, and leaves four
@@ -355,7 +355,7 @@ Known limitations
 * The SRAM macros have a typical-only timing view, derated by 10% at SS and
   FF, and no layout. Timing through them, the power and the drop figures are
   estimates, and the GDS holds an empty cell for each macro.
-* The block holds 53,926 placed instances, against the 48,000 planned.
+* The block holds 54,321 placed instances, against the 48,000 planned.
 * The weaknesses listed in the Azogues-UOQ design review, section Listed
   weaknesses, are logic that the block carries without use at its ports.
 

@@ -915,8 +915,8 @@ stall's buffer tree to the macro columns, the AND gate and the gate's enable
 setup, less the lead of the gate's clock (see Placement and clock tree).
 This is the window in which the stall reaches the bundle gates, and in
 release 1.0 its read rows. The stall reaches the eight read gates with
-+53.3 ps at SS after routing, the worst setup path of the block, and the
-bundle gates with +53.5 ps (run S5).
++41.8 ps at SS after routing, and the bundle gates with +40.8 ps, the worst
+setup path of the block (run S6).
 
 The 40 read-row multiplexers leave the stall net, and the eight read
 gates join it.
@@ -960,7 +960,7 @@ is at most 120 mW for the block on the same workload.
 
    * - On the workload
      - Release 1.0 (run R1)
-     - Release 1.1 (run S5)
+     - Release 1.1 (run S6)
    * - Cycles with a write clock edge
      - 100%
      - 48.1%
@@ -975,7 +975,7 @@ is at most 120 mW for the block on the same workload.
      - 60.3 mW
    * - Block
      - 150.4 mW
-     - 106.5 mW
+     - 107.0 mW
 
 The shares are the means over the 24 macros from the workload's activity
 (``make sram_activity``). A read edge is missing from a cycle whose words
@@ -1031,7 +1031,7 @@ first flop of a chain can be clocked about 25 ps after the mean, and shift
 hold at FF failed by 16.3 ps without the cell (run B4). With it, shift hold
 at FF had +11.3 ps at sign-off (run S3). The worst shift hold path ended at
 an SRAM in release 1.0 (+6.8 ps, run S4), and is a scan link between two
-head-buffer flops in release 1.1 (+9.5 ps, run S5).
+input-register flops in release 1.1 (+7.6 ps, run S6).
 
 Size
 ----
@@ -1088,7 +1088,7 @@ candidates (run S1).
      -
      - 7,127
 
-Synthesis gives 41,763 cells (run S5). These are the 7,127 flops, 49 clock
+Synthesis gives 41,763 cells (run S6). These are the 7,127 flops, 49 clock
 gates and about 34,600 combinational cells, and the 24 SRAM macros come in
 addition. The placed total adds the cells of the physical design. Release
 1.0 synthesized to 42,397 cells (run S1), and the SRAM clock gating took
@@ -1103,7 +1103,7 @@ the banks read.
      - Basis
    * - Synthesized cells
      - 41,763
-     - Run S5
+     - Run S6
    * - SRAM macros
      - 24
      -
@@ -1114,26 +1114,26 @@ the banks read.
      - About 2,400
      - One for each signal port bit
    * - Clock tree buffers
-     - 497
-     - Run S5
+     - 518
+     - Run S6
    * - Hold cells
-     - 868
-     - Run S5
+     - 733
+     - Run S6
    * - Scan input delay cells
      - 17
      - One for each ``scan_in`` port (see Scan)
    * - SRAM input delay cells
      - 0
-     - Runs B3, B6 and S5 (see Clock tree)
+     - Runs B3, B6 and S6 (see Clock tree)
    * - Timing and electrical repair
-     - About 5,200
+     - About 5,700
      - Remainder of the total
    * - Total without fill
-     - 53,926
-     - Run S5
+     - 54,321
+     - Run S6
 
-Without taps, macros and fill the placed design holds 50,718 cells (run
-S5), and release 1.0 held 51,426 and 54,634 instances (run S4).
+Without taps, macros and fill the placed design holds 51,113 cells (run
+S6), and release 1.0 held 51,426 and 54,634 instances (run S4).
 Run B6 held 3,463 hold cells and 57,775 instances, before hold repair
 stopped padding and the chains were stitched again by clock branch.
 
@@ -1173,8 +1173,8 @@ candidates come nearest 48,000 placed instances, so the top module sets
 ``LOOP_CANDIDATES`` to 4.
 
 The size was planned at about 33,000 synthesized cells and 48,000 placed
-instances. The block has about 41,800 synthesized cells, 50,718 placed cells
-without taps or fill and 53,926 instances with taps (run S5), because the
+instances. The block has about 41,800 synthesized cells, 51,113 placed cells
+without taps or fill and 54,321 instances with taps (run S6), because the
 detector's parallel compares and the head-buffer crossbar are larger than
 estimated. The planned size is therefore corrected to about 55,000 placed
 instances, within the ceiling of 96,000 cells of the
@@ -1471,8 +1471,8 @@ layers to signals.
 
 The layout flow estimates the static drop at TT, with 5.4 mW a macro, at
 1.29% on VDD and 1.06% on VSS (run B6). The sign-off ir check, with every
-strap fed over its whole length, finds 1.30% on the worst rail (run S5),
-and found 1.42% before the SRAM clocks were gated (run S4). Both rest on
+strap fed over its whole length, finds 1.42% on the worst rail (run S6),
+as it did before the SRAM clocks were gated (run S4). Both rest on
 the SRAM's stated power, so they are estimates.
 
 Clock tree
@@ -1498,20 +1498,20 @@ tree was built had left them up to 72 ps from the mean (run B2).
 
    * - Corner
      - SRAM clock pins against the register mean, release 1.0 (run B3)
-     - The same behind the gates (run G3)
+     - The same behind the gates (run S6)
    * - SS
      - -17 to +4 ps
-     - -1.9 to +21.6 ps
+     - -8.7 to +11.3 ps
    * - FF
      - -8 to +6 ps
-     - -2.5 to +13.6 ps
+     - -6.2 to +7.5 ps
 
 The clock stage can put delay cells on the five read-row, five write-row,
 write-enable and read-enable nets of each bank, ahead of their fan-out to
 the three macros, so that one set of cells would serve all three. None was
 needed, because hold at the bank address and enable pins was 27 ps or more
-at FF (run B3), and 36 ps or more in its estimate after the tree with the
-gated clocks (run G3), so the block has no delay cell at the SRAM inputs. The data pins are behind
+at FF (run B3), and 28 ps or more in its estimate after the tree with the
+gated clocks (run S6), so the block has no delay cell at the SRAM inputs. The data pins are behind
 the depth of the aligner and the parity trees. Hold repair uses the kit's
 ``HB1xp67`` to ``HB4xp67`` delay cells, which are barred from all other
 repair. It pads no end that already meets its margin, because such padding
@@ -1530,36 +1530,36 @@ gets a small tree of its own.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (run S5)
+     - Release 1.1 (run S6)
      - Release 1.0 (run S4)
    * - Clock skew
-     - 27.0 ps
+     - 19.8 ps
      - 21.3 ps
    * - Skew at the port registers
-     - 16.8 ps
+     - 7.3 ps
      - 10.1 ps
    * - Clock slew at TT
-     - 28.0 ps
+     - 26.2 ps
      - 31.5 ps
    * - ``core_clk`` latency at SS
-     - 277 ps
+     - 301 ps
      - 293 ps
    * - Clock tree buffers
-     - 497
+     - 518
      - 397 (run B6)
    * - Hold cells inserted by repair
-     - 868
+     - 733
      - 570
    * - Delay cells in all, port buffers and scan inputs included
-     - 1,150
+     - 1,116
      - 1,310
    * - Delay cells at the SRAM inputs
      - 0
      - 0 (10 hold cells on SRAM input paths)
 
-The 16 gated SRAM branches are balanced coarsely with the free tree, which
-raised the clock skew and the port skew by about 6 ps and added 100
-buffers. Both stay far inside the limits that sign-off holds them to.
+The 16 gated SRAM branches and the balancing of their gates added about
+120 buffers to the tree and 8 ps of insertion delay at SS. The SRAM input
+paths need no hold cell any more, where release 1.0 had 10.
 
 Timing budgets
 --------------
@@ -1641,7 +1641,7 @@ figures that rest on them are estimates.
      - Maximum delay with latency ignored, no hold check
 
 Sign-off timed the routed block with extracted parasitics in both modes at
-SS, TT and FF (run S5). The worst paths are listed below.
+SS, TT and FF (run S6). The worst paths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1652,36 +1652,36 @@ SS, TT and FF (run S5). The worst paths are listed below.
      - Path
    * - Setup
      - ``func``, SS
-     - +53.3 ps
-     - ``alloc_stall`` to the enable of the read clock gate of bank 1
-   * - Setup
-     - ``func``, SS
-     - +53.5 ps
+     - +40.8 ps
      - ``alloc_stall`` to the enable of a bundle clock gate
    * - Setup
      - ``func``, SS
-     - +77.2 ps (estimate)
+     - +41.8 ps
+     - ``alloc_stall`` to the enable of the read clock gate of bank 0
+   * - Setup
+     - ``func``, SS
+     - +137.5 ps (estimate)
      - SRAM read data through the parity check to the parity status
    * - Setup
      - ``func``, SS
-     - +104.1 ps (estimate)
+     - +150.4 ps (estimate)
      - Read pointer to an SRAM read address pin
    * - Hold
      - ``func``, FF
-     - +5.3 ps
+     - +4.6 ps
      - ``dec_slot`` to the input register
    * - Hold
      - ``shift``, FF
-     - +9.5 ps
-     - Scan link between two head-buffer flops
+     - +7.6 ps
+     - Scan link between two input-register flops
 
 The worst setup path touches no SRAM arc, so the signed setup slack rests
 on no estimate. The paths that start or end at an SRAM pin have more slack
 and rest on its typical-only view. Release 1.0 had +36.3 ps on the stall's
 path to a bundle gate, +3.3 ps of functional hold and +6.8 ps of shift hold
-into an SRAM write data pin (run S4). SLVT cells are 1.24% of all placed
-instances, fill included, and 1.50% of the 50,718 logic cells, against the
-limit of 25% (the block's own check, run S5).
+into an SRAM write data pin (run S4). SLVT cells are 3.22% of all placed
+instances, fill included, and 3.64% of the 51,113 logic cells, against the
+limit of 25% (the block's own check, run S6).
 
 Reduced metal stack
 -------------------

@@ -238,8 +238,8 @@ clock tree.
      - 9,693
      - 53,926
    * - S5
-     - release 1.1 candidate, clean checkout
-     - sign-off OPEN, recorded
+     - as G3, clean checkout
+     - sign-off OPEN, recorded, SRAM gates moved by repair
      - +53.3
      - 0
      - +5.3 (func FF), +9.5 (shift FF)
@@ -247,6 +247,26 @@ clock tree.
      - 0
      - 9,693
      - 53,926
+   * - G4
+     - as G3, SRAM gates fixed beside their banks
+     - detailed route
+     - +24.4 (GR)
+     - 0
+     - +2.6 (GR)
+     - 0
+     - 0
+     - 9,708 (tree)
+     - 53,266 (tree)
+   * - S6
+     - release 1.1, clean checkout
+     - sign-off OPEN, recorded
+     - +40.8
+     - 0
+     - +4.6 (func FF), +7.6 (shift FF)
+     - 0
+     - 0
+     - 9,747
+     - 54,321
 
 Records
 -------
@@ -266,7 +286,7 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S4)*
 * *Formal search on the surviving mutants* (F1, F2)
 * *Release 1.0 (R1)*
-* *Release 1.1: SRAM clock gating* (G1 to G3, S5)
+* *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6)
 
-The picture ``route.png`` shows the routed layout of run S5, and
+The picture ``route.png`` shows the routed layout of run S6, and
 ``floorplan.png`` its placed floorplan.

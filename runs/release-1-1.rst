@@ -34,13 +34,13 @@ RTL and both netlists. A new bench (``tb/uoq_sram_clock_tb.sv``) judges
 every edge of the 48 macro clock pins against the specification and fails
 on RTL whose read gates ignore the stall.
 
-The 16 gates are placed beside their banks' clock pins after global
-placement. The tree builder clocks each gate early by the delay of the gate
-and the buffer behind it, so the macro pins stay within the clock stage's
-25 ps window around the registers' mean arrival (SS -1.9 to +21.6 ps, FF
--2.5 to +13.6 ps), and hold at the SRAM address and enable pins was 36 ps
-or more in the clock stage's estimate, against 20.5 ps in R1. No delay cell
-sits at an SRAM input.
+The 16 gates are fixed beside their banks' clock pins before global
+placement (from G4 on). The tree builder clocks each gate early by the
+delay of the gate and the buffer behind it, so the macro pins stay within
+the clock stage's 25 ps window around the registers' mean arrival (SS -8.7
+to +11.3 ps, FF -6.2 to +7.5 ps in S6), and hold at the SRAM address and
+enable pins was 28 ps or more in the clock stage's estimate, against 20.5
+ps in R1. No delay cell sits at an SRAM input.
 
 Runs
 ----
@@ -68,11 +68,35 @@ crossbar band spread into the free core. Its first global route had one
 track of overflow and its repaired one none, and it routed with no
 violation. The trials of more routing rounds were not kept in the flow.
 
+The gates of G3 did not stay where they were put after global placement.
+In S5, its clean-checkout repeat, the gates of the outer columns' banks
+stood at the inner column's face, 17 um from their pins, and the read gates
+up to 25 um further in, toward the stall:
+
+.. code-block:: text
+
+   sram gates: g_bank\[0\].u_bank.u_read_gate.u_cell     3 pins, at 10.616 91.308
+   final layout: g_bank[0].u_bank.u_read_gate.u_cell at 47.142 83.430
+
+The channel strips lie under the placement blockage of the outer columns,
+so legalization moved the gates out of them, and timing repair then drew
+the read gates, which end the stall's paths, toward the stall's buffers.
+The strip also turned out to hold no gate at all, since its rows keep 1.03
+um between two end caps of 0.11 um each. G4 fixes every gate on the free
+site nearest its bank's clock pins before global placement, where the
+placer can see them. The gates of the inner columns' banks sit at the
+column's face beside their pins, and those of the outer columns' banks at
+the inner column's face. The stall's path to the read gates had +18.5 ps
+after the tree, as in G1, the first global route 4 tracks of overflow and
+the repaired one none, and the layout routed with no violation. With the
+gates fixed further from the stall, setup at SS came to +40.8 ps in S6,
+against +53.3 ps with the gates drawn inward in S5 and +36.3 ps in R1.
+
 Power and activity
 ------------------
 
 The table is the output of ``make sram_activity`` on sign-off's activity
-file of S5, one macro per bank (the three macros of a bank are equal). The
+file of S6 (S5's is the same), one macro per bank (the three macros of a bank are equal). The
 columns are the shares of cycles with an edge on ``wclk``, with ``wen_in``
 high, with an edge on ``rclk``, and with ``ren_in`` high, which is when
 stage X takes the bank's words. A read edge is missing from a used cycle
@@ -104,10 +128,10 @@ point. It now reads ``ren_in``, which comes from flops alone.
 
    * - Figure
      - R1
-     - S5
+     - S6
    * - power on the workload
      - 150.4 mW
-     - 106.5 mW
+     - 107.0 mW
    * - SRAM macros, with 1.0 mW each from the limits
      - 132.4 mW
      - 89.0 mW
@@ -116,10 +140,10 @@ point. It now reads ``ren_in``, which comes from flops alone.
      - 60.3 mW
    * - other cells (internal, switching, leakage)
      - 18.0 mW
-     - 17.5 mW
+     - 18.0 mW
    * - workload energy
      - 791.9 nJ
-     - 560.9 nJ
+     - 563.3 nJ
    * - cycles with a write clock edge, a read clock edge
      - 100%, 100%
      - 48.1%, 68.4%
@@ -135,51 +159,59 @@ Timing and layout
 
    * - Figure
      - R1
-     - S5
+     - S6
    * - setup at SS, worst path
      - +36.3 ps (``alloc_stall`` to a bundle gate)
-     - +53.3 ps (``alloc_stall`` to the read gate of bank 1)
+     - +40.8 ps (``alloc_stall`` to a bundle gate), +41.8 ps to a read
+       gate
    * - hold at FF, func and shift
      - +3.3 ps, +6.8 ps
-     - +5.3 ps, +9.5 ps
+     - +4.6 ps, +7.6 ps
    * - ``core_clk`` insertion at SS, TT, FF
      - 293, 212, 167 ps
-     - 277, 201, 158 ps
+     - 301, 218, 171 ps
    * - clock skew, port skew, clock slew at TT
      - 21.3, 10.1, 31.5 ps
-     - 27.0, 16.8, 28.0 ps
+     - 19.8, 7.3, 26.2 ps
    * - clock tree buffers
      - 397
-     - 497
+     - 518
+   * - hold cells by repair, delay cells in all, on SRAM input paths
+     - 570, 1,310, 10
+     - 733, 1,116, 0
    * - synthesized cells, placed cells, instances without fill
      - 42,397, 51,426, 54,634
-     - 41,763, 50,718, 53,926
+     - 41,763, 51,113, 54,321
    * - static drop, worst rail
      - 1.42%
-     - 1.30%
+     - 1.42%
+   * - SLVT share of all instances
+     - 3.19%
+     - 3.22%
    * - DRC, router violations
      - pass, 0
      - pass, 0
 
-The worst setup path is now the stall's path to a read gate, whose clock
-leads the registers by the gate's own branch. Setup gained 17 ps over R1
-and the worst hold 2 ps. The clock skew and the port skew grew by 5.7 and
-6.7 ps, because the 16 gated branches are balanced coarsely with the free
-tree, and both stay far inside sign-off's limits. The tree has 100 more
-buffers, for the 16 new branches and the balancing of their gates.
+The worst setup paths remain the stall's, now to the bundle gates and the
+read gates alike, whose clocks lead the registers by their gated branches.
+Every target of release 1.0 stays met. The tree has about 120 more
+buffers, for the 16 gated branches and the balancing of their gates, and
+8 ps more insertion at SS.
 
-Sign-off from a clean checkout (S5)
------------------------------------
+Sign-off from a clean checkout (S5, S6)
+---------------------------------------
 
-S5 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of the
-release candidate with an empty build folder. It rebuilt the flow from
-synthesis to GDS and the hand-off views, ran the whole sign-off, recorded
-its figures in ``runs/signoff.csv``, and ran the block's own checks, which
-all passed. Every figure equals that of G3 apart from the mutant count.
+S5 and S6 are ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with
+an empty build folder, S5 of the layout of G3 and S6 of the layout of G4,
+which is release 1.1. Each rebuilt the flow from synthesis to GDS and the
+hand-off views, ran the whole sign-off, recorded its figures in
+``runs/signoff.csv``, and ran the block's own checks, which all passed.
+S5's figures equal those of G3 apart from the mutant count. S6 gave:
 
 .. code-block:: text
 
    PASS  rebuilt      4 of 4 items passed
+   PASS  clocks       16 of 16 items passed
    PASS  slack        36 of 36 items passed
    PASS  power        4 of 4 items passed
    PASS  drc          3 of 3 items passed
@@ -193,11 +225,24 @@ all passed. Every figure equals that of G3 apart from the mutant count.
 
 The same six mutants survive the bench as in release 1.0, renumbered 1,
 15, 17, 20, 22 and 23, because the new read control adds one mutant at row
-19, which sign-off proves equivalent. In S5 sign-off's analysis set row 20
-aside as a change that no output uses and drew another, which the bench
+19, which sign-off proves equivalent. In S5 and S6 sign-off's analysis set
+row 20 aside as a change that no output uses and drew another, which the bench
 catches (25 of 30). In G3, and in the function checks run on the RTL alone,
 the same analysis did not finish in its time and row 20 stayed a survivor
 (24 of 30). Either count misses the bar of 85%, which stays open as a fault
 of the sign-off command's proof. The lock check is not applicable in a
 clone outside the project's folder, where the locked files cannot be
 found, and was run in the project (LOCK PASS).
+
+Not checked
+-----------
+
+The SRAM clock bench runs on the RTL alone, since it reaches the macros by
+their RTL names. On the netlists the released testbench runs through
+sign-off's gate-level simulation, and the activity check reads the
+workload on the routed netlist. The activity check reads shares of whole
+cycles, so an edge without a write in one cycle and a write without an
+edge in another would cancel within its tolerance of 0.1 point; the bench
+judges each edge on the RTL. Power, drop and the timing of paths through
+the SRAMs rest on the SRAM's typical-only view and stated power, so they
+are estimates.
