@@ -267,6 +267,16 @@ clock tree.
      - 0
      - 9,747
      - 54,321
+   * - R2
+     - release 1.1, clean checkout
+     - sign-off OPEN, release FAIL
+     - +40.8
+     - 0
+     - +4.6 (func FF), +7.6 (shift FF)
+     - 0
+     - 0
+     - 9,747
+     - 54,321
 
 Records
 -------
@@ -286,7 +296,7 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S4)*
 * *Formal search on the surviving mutants* (F1, F2)
 * *Release 1.0 (R1)*
-* *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6)
+* *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
 
 The picture ``route.png`` shows the routed layout of run S6, and
 ``floorplan.png`` its placed floorplan.

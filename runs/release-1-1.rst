@@ -234,6 +234,36 @@ of the sign-off command's proof. The lock check is not applicable in a
 clone outside the project's folder, where the locked files cannot be
 found, and was run in the project (LOCK PASS).
 
+Release 1.1 (R2)
+----------------
+
+R2 is release 1.1, commit d090871, built and judged from a fresh clone in
+the project's parent folder with an empty build folder. ``make signoff``
+rebuilt the flow and the views and ran the whole sign-off and the block's
+own checks, which all passed. ``signoff run signoff/uoq.toml --release``
+followed on the same build.
+
+.. code-block:: text
+
+   make signoff:
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
+           proved equivalent, 1 set aside)
+   SIGNOFF OPEN uoq (not signed off): 29 passed; open: mutants;
+   not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/uoq.toml --release:
+   FAIL  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others
+           proved equivalent)
+   SIGNOFF FAIL uoq (not signed off): 29 passed; failed: mutants;
+   not applicable: frozen, antenna, levels, faults
+
+Every figure of R2 equals that of S6. The lock and record checks passed,
+the release run failed on the mutant item alone, since a release allows
+nothing open, and in that run sign-off's analysis of row 20 did not finish
+in its time (24 of 30). The block is not signed off.
+
 Not checked
 -----------
 
