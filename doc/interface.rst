@@ -240,8 +240,11 @@ bundle when its lock is taken.
 
 Under SMT each bundle serves one thread. A thread that can fill all eight
 slots is chosen ahead of one that cannot, and two such threads alternate. A
-thread that has ops but cannot fill eight slots waits at most 2 cycles before
-it is served.
+thread that has ops but cannot fill eight slots is served after at most N
+cycles of waiting, where N is the wait bound in ``SMT_WAIT_BOUND`` (0 acts as
+1). Stall cycles are not counted. With thread 0 replaying and thread 1 decoded
+at one op a cycle, the block delivers (9N + 1) / (N + 1) ops a cycle in all:
+6.33 at the reset value of 2, and 8 at N = 7.
 
 Loop stream detection
 ---------------------
@@ -353,7 +356,7 @@ Registers
 ---------
 
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
-Addresses 6 to 15 read 0 and ignore writes, and their accesses are
+Addresses 7 to 15 read 0 and ignore writes, and their accesses are
 acknowledged as usual.
 
 .. list-table::
@@ -449,6 +452,12 @@ acknowledged as usual.
      - 22:16
      - 0
      - Locked body length of thread 1, 0 when not locked
+   * - 6
+     - ``SMT_WAIT_BOUND``
+     - read, write
+     - 2:0
+     - 2
+     - Wait bound N of the thread choice in SMT mode. A thread with ops is chosen after at most N cycles of waiting. 0 acts as 1
 
 Register port
 -------------
@@ -538,6 +547,10 @@ Where requests meet
      - The order is free: the branch is judged by the old or the new value
    * - Write to ``SMT_MODE`` during traffic
      - The change waits until both threads are empty and unlocked
+   * - Write to ``SMT_WAIT_BOUND`` while a thread waits
+     - The wait states loaded at the edge after the register changes use the new bound. No wait across the write exceeds the larger of the old and the new effective bound, and a thread whose count already reaches a lower new bound is chosen within one more cycle
+   * - Write to ``SMT_WAIT_BOUND`` during a stall
+     - The bound changes. Wait counts hold during the stall and are judged by the new bound at the first edge without a stall
    * - Core reset and a register access
      - The access is performed once after the core reset ends
    * - Register-port reset and a register access

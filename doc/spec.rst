@@ -231,23 +231,94 @@ for a fill. It can fill a bundle when all eight entries of its window are
 ready or the window reaches the end of a locked body. When both threads have
 ops, the choice is made in this order:
 
-#. a thread that has waited two cycles,
+#. a thread that is due, that is, one that has waited the wait bound,
 #. a thread that can fill a bundle, over one that cannot,
 #. the thread that was not chosen last.
 
-A thread with ops is therefore served after at most two cycles of waiting.
 The choice uses the ready bits by bank, before they are rotated into lane
 order, so that it does not wait for the rotation.
+
+Wait bound
+^^^^^^^^^^
+
+The wait bound N is the field ``SMT_WAIT_BOUND`` (register 6, bits 2:0),
+which software sets from 0 to 7. Its reset value is 2, the fixed bound of
+release 1.1, so that software that never writes the register sees the same
+choice and the same latency of the slower thread as before. A value of 0 acts
+as 1, because one of two threads with ops must wait in every cycle. The
+register reads back as written.
+
+Each thread keeps a wait count of three bits. At every edge without a stall,
+the count of a thread that had ops and was not chosen grows by one and
+saturates at 7, and every other count returns to 0. The count also returns to
+0 at the restart of the thread (core reset, SMT mode change, or a flush of the
+thread), during a stall too. During a stall without a restart it holds, so
+stall cycles are not counted.
+
+The thread's wait state (``waited``) is loaded at the same edge with 2 (due)
+when the new count is at least the effective bound, with 1 when the new count
+is not 0 but below the bound, and with 0 when the count returns to 0. A
+thread is due in a cycle when its wait state is 2 and it has ops. The choice
+therefore reads the due condition from flops, and its path from
+``alloc_stall`` to the bundle and read gates is the one of release 1.1. With
+the bound at 2, the wait state takes exactly the values of release 1.1's
+counter.
+
+Two threads are never due in the same cycle, because a count grows only in a
+cycle in which the other thread is chosen. A thread with ops is therefore
+chosen after at most max(N, 1) waiting cycles, not counting stall cycles.
+
+A write of the bound takes effect at the edge after the register is loaded:
+the wait states loaded at that edge use the old bound and later ones the new
+one. A thread that is due stays due and is chosen. A thread whose count
+already reaches a lower new bound becomes due at the next edge, so it waits
+one more cycle at most. No wait across the write exceeds the larger of the
+old and new effective bounds. In single-thread mode thread 1 has no ops, so
+thread 0 never waits and the bound has no effect.
+
+A core reset loads the bound with 2 and clears both counts and wait states,
+so in the first cycle out of reset neither thread is due and the bound is 2.
+A register-port reset alone leaves the bound, the counts and the wait states
+as they are. A write of the bound that meets a core reset is performed once
+after the reset ends, like any register access.
+
+Throughput
+^^^^^^^^^^
 
 The read side delivers eight ops a cycle to a single thread that is decoded at
 that rate or replays, and to two threads that can each fill bundles, which
 then alternate. A thread that cannot fill bundles takes read cycles from the
 other. With thread 0 replaying and thread 1 decoded at one op a cycle, thread
-1 is served in every third cycle with the three ops that arrived meanwhile.
-Thread 0 then gets two bundles of 8 ops in three cycles, which is 16 / 3 =
-5.33 ops a cycle, and allocation receives (16 + 3) / 3 = 6.33 ops a cycle in
-all. Strict alternation would give thread 0 only 4 ops a cycle and allocation
-5 (Azogues-UOQ design review, DR6).
+1 is chosen every N + 1 cycles with the N + 1 ops that arrived meanwhile, and
+thread 0 gets N bundles of 8 ops in that time. Allocation then receives
+(9N + 1) / (N + 1) ops a cycle in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - 1
+     - 2 (reset)
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Ops a cycle
+     - 5.00
+     - 6.33
+     - 7.00
+     - 7.40
+     - 7.67
+     - 7.86
+     - 8.00
+
+Thread 1 then waits up to N cycles for each bundle. At N = 7 its eight ops
+also fill a bundle, so the block delivers 8 ops a cycle in this case as well.
+The testbench measures the case at the reset value
+(``smt_mixed_ops_per_cycle``) and at N = 7
+(``smt_mixed_bound7_ops_per_cycle``). Strict alternation would give thread 0
+only 4 ops a cycle and allocation 5 (Azogues-UOQ design review, DR6).
 
 Rows and crossbar
 ~~~~~~~~~~~~~~~~~
