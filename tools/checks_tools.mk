@@ -6,3 +6,6 @@ SIM_THREADS ?= 4
 # register at X and leave the exit status of the simulator.
 rtl_sim = poppy sim --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) $(3) > $(1) 2>&1
 netlist_sim = poppy sim --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS) -nospecify $(3) > $(1) 2>&1
+
+# $(call sim_define,NAMES) defines each name as a text macro of the sources
+sim_define = $(addprefix +define+,$(1))

@@ -18,3 +18,7 @@ export HOLD_REPAIR_TCL
 # the router's overflow message, read by the route stage
 ROUTE_OVERFLOW_TCL ?= tools/route_overflow.tcl
 export ROUTE_OVERFLOW_TCL
+
+# repair of the ECO on its extracted routes, as a hook of the ECO stage
+ECO_REPAIR_TCL ?= tools/eco_repair.tcl
+export ECO_REPAIR_TCL
