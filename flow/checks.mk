@@ -8,7 +8,7 @@ CHECK_SCAN ?= $(PNR_DIR)/$(if $(filter 3_place,$(CHECK_STAGE)),3_place,5_cts).sc
 
 .PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
 
-checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock
+checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock sram_clock_netlist
 checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad sram_activity_bad sram_clock_bad
 
 # cell models of every Vt, renamed from the kit's RVT models, which are
@@ -114,23 +114,36 @@ check_slvt_bad: scripts/check_slvt.tcl tests/cases/slvt_bad.def
 
 # SRAM clock gating
 #
-# $(call sram_clock_run,DIR,FILES) runs mixed traffic with stalls, locks,
-# redirects, both resets and a scan window, and judges every edge of the
-# 48 SRAM clock pins.
+# $(call sram_clock_run,DIR,SIMULATION,FILES) runs mixed traffic with stalls,
+# locks, redirects, both resets and a scan window, and judges every edge of
+# the 48 SRAM clock pins. SIMULATION is rtl_sim or netlist_sim.
 SRAM_CLOCK_NAMES := write_enable write_edge read_enable read_edge stall read_hold core_reset scan_shift bank clock_edges traffic
 
-.PHONY: sram_clock sram_clock_bad
+.PHONY: sram_clock sram_clock_netlist sram_clock_bad
 
 define sram_clock_run
 mkdir -p $(1); \
-sim=0; $(call rtl_sim,$(1)/sim.log,uoq_sram_clock_tb,$(2) tb/uoq_sram_clock_tb.sv) || sim=$$?; \
+sim=0; $(call $(2),$(1)/sim.log,uoq_sram_clock_tb,$(3) tb/uoq_sram_clock_tb.sv) || sim=$$?; \
 tclsh scripts/sim_verdict.tcl $(1)/sim.log $$sim sram_clock $(foreach name,$(SRAM_CLOCK_NAMES),"sram_clock $(name)") \
   | tee $(1)/verdict.txt; \
 test $${PIPESTATUS[0]} -eq 0
 endef
 
 sram_clock: $(RTL_FILES) $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_sram_clock_tb.sv
-	@$(call sram_clock_run,$(CHECKS_DIR)/sram_clock,$(XCHECK_RTL_MODELS) $(RTL_FILES))
+	@$(call sram_clock_run,$(CHECKS_DIR)/sram_clock,rtl_sim,$(XCHECK_RTL_MODELS) $(RTL_FILES))
+
+# The bench reaches the macros of a netlist by their flat names. A netlist
+# whose flops are scan flops shifts the reset synchronizer during the scan
+# window, so the bench then counts that reset from the first edge after it.
+SRAM_CLOCK_NETLIST ?= $(CHECK_NETLIST)
+SRAM_CLOCK_NETLIST_DIR = $(CHECKS_DIR)/sram_clock_netlist/$(basename $(notdir $(SRAM_CLOCK_NETLIST)))
+SRAM_CLOCK_SCAN_FLOPS = $(shell grep -s -m 1 -lE '^\s*SDF[HL]x' $(SRAM_CLOCK_NETLIST))
+SRAM_CLOCK_DEFINES = NETLIST $(if $(SRAM_CLOCK_SCAN_FLOPS),SCAN_FLOPS)
+
+sram_clock_netlist: $(SRAM_CLOCK_NETLIST) $(CELL_MODELS) tb/fakeregfile_32x46.sv tb/uoq_sram_clock_tb.sv
+	@echo "sram_clock on $(SRAM_CLOCK_NETLIST), $(if $(SRAM_CLOCK_SCAN_FLOPS),with,without) scan flops"
+	@$(call sram_clock_run,$(SRAM_CLOCK_NETLIST_DIR),netlist_sim,$(call sim_define,$(SRAM_CLOCK_DEFINES)) \
+	  $(addprefix -v ,$(CELL_MODELS)) tb/fakeregfile_32x46.sv $(SRAM_CLOCK_NETLIST))
 
 # The check must fail on RTL whose read gates ignore the stall, and name the
 # stall rule.
@@ -140,9 +153,10 @@ sram_clock_bad: $(RTL_FILES) $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_sram_clock_tb.
 	rm -rf $(SRAM_CLOCK_BAD_DIR) && mkdir -p $(SRAM_CLOCK_BAD_DIR)
 	cp -r rtl $(SRAM_CLOCK_BAD_DIR)/rtl
 	patch -p1 -d $(SRAM_CLOCK_BAD_DIR) < tests/cases/sram_read_gate_ignores_stall.patch
-	! { $(call sram_clock_run,$(SRAM_CLOCK_BAD_DIR),$(XCHECK_RTL_MODELS) $(addprefix $(SRAM_CLOCK_BAD_DIR)/,$(RTL_FILES))); } \
+	! { $(call sram_clock_run,$(SRAM_CLOCK_BAD_DIR),rtl_sim,$(XCHECK_RTL_MODELS) $(addprefix $(SRAM_CLOCK_BAD_DIR)/,$(RTL_FILES))); } \
 	  > $(SRAM_CLOCK_BAD_DIR)/result.txt
 	cat $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^FAIL sram_clock stall: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^PASS sram_clock read_enable: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^PASS sram_clock traffic: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
+

@@ -170,6 +170,44 @@ module uoq_sram_clock_tb;
     end
   endtask
 
+`ifdef NETLIST
+  // A flat netlist keeps each macro's hierarchical name as one escaped
+  // identifier, which a generate loop cannot build, so the 24 macros are
+  // listed.
+  `define MACRO_PINS(index, macro) \
+    assign write_clock[index] = macro .wclk; \
+    assign read_clock[index] = macro .rclk; \
+    assign write_enable[index] = macro .wen_in; \
+    assign read_enable[index] = macro .ren_in; \
+    assign read_data[index] = macro .rdata_out;
+
+  `MACRO_PINS( 0, dut.\g_bank[0].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS( 1, dut.\g_bank[0].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS( 2, dut.\g_bank[0].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS( 3, dut.\g_bank[1].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS( 4, dut.\g_bank[1].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS( 5, dut.\g_bank[1].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS( 6, dut.\g_bank[2].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS( 7, dut.\g_bank[2].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS( 8, dut.\g_bank[2].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS( 9, dut.\g_bank[3].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS(10, dut.\g_bank[3].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS(11, dut.\g_bank[3].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS(12, dut.\g_bank[4].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS(13, dut.\g_bank[4].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS(14, dut.\g_bank[4].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS(15, dut.\g_bank[5].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS(16, dut.\g_bank[5].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS(17, dut.\g_bank[5].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS(18, dut.\g_bank[6].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS(19, dut.\g_bank[6].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS(20, dut.\g_bank[6].u_bank.g_word[2].u_sram.u_macro )
+  `MACRO_PINS(21, dut.\g_bank[7].u_bank.g_word[0].u_sram.u_macro )
+  `MACRO_PINS(22, dut.\g_bank[7].u_bank.g_word[1].u_sram.u_macro )
+  `MACRO_PINS(23, dut.\g_bank[7].u_bank.g_word[2].u_sram.u_macro )
+
+  `undef MACRO_PINS
+`else
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       localparam int M = WORDS * b + w;
@@ -179,11 +217,14 @@ module uoq_sram_clock_tb;
       assign write_enable[M] = dut.g_bank[b].u_bank.g_word[w].u_sram.u_macro.wen_in;
       assign read_enable[M] = dut.g_bank[b].u_bank.g_word[w].u_sram.u_macro.ren_in;
       assign read_data[M] = dut.g_bank[b].u_bank.g_word[w].u_sram.u_macro.rdata_out;
-
-      always @(write_clock[M]) clock_change(M, 1'b0, write_clock[M]);
-      always @(read_clock[M]) clock_change(M, 1'b1, read_clock[M]);
-      always @(read_data[M]) data_change(M);
     end
+  end
+`endif
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    always @(write_clock[m]) clock_change(m, 1'b0, write_clock[m]);
+    always @(read_clock[m]) clock_change(m, 1'b1, read_clock[m]);
+    always @(read_data[m]) data_change(m);
   end
 
   // Inputs are sampled just ahead of each rise, where they hold the values
@@ -210,6 +251,15 @@ module uoq_sram_clock_tb;
   int assert_edge = -100;
   int release_edge = -100;
   bit reset_low = 1'b0;
+
+  // Scan flops load their scan input while scan_en is high, those of the
+  // reset synchronizer too, so on a netlist with scan flops a reset counts
+  // from the first edge after the shift.
+`ifdef SCAN_FLOPS
+  localparam bit SHIFT_LOSES_RESET = 1'b1;
+`else
+  localparam bit SHIFT_LOSES_RESET = 1'b0;
+`endif
 
   // shares and activity
   int functional_cycles = 0;
@@ -240,7 +290,9 @@ module uoq_sram_clock_tb;
     if (!sampled) return;
     edge_number = core_edges;
 
-    if (sampled_reset_n === 1'b0 && !reset_low) begin
+    if (SHIFT_LOSES_RESET && sampled_scan_en !== 1'b0) begin
+      reset_low = 1'b0;
+    end else if (sampled_reset_n === 1'b0 && !reset_low) begin
       reset_low = 1'b1;
       assert_edge = edge_number;
       release_edge = 1 << 30;
@@ -601,7 +653,8 @@ module uoq_sram_clock_tb;
     while (core_edges < 2400) @(negedge core_clk);
 
     // Scan shift, with the core reset asserted before scan_en falls, so
-    // that the logic is in reset when functional clocking resumes.
+    // that the logic is in reset when functional clocking resumes, or with
+    // scan flops from the third edge after.
     traffic = 1'b0;
     quiet_inputs();
     repeat (4) @(negedge core_clk);
