@@ -19,11 +19,13 @@ timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(PNR_
 route_image: $(PNR_DIR)/route.png
 floorplan_image: $(PNR_DIR)/floorplan.png
 
+ifndef ECO_FINAL
 $(PNR_DIR)/5_cts.odb $(PNR_DIR)/5_cts.scan &: $(PNR_DIR)/3_place.odb $(PNR_CTS_SCRIPTS) $(SDC_FILES)
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/5_cts.log,flow/5_cts.tcl)
 
 $(PNR_DIR)/6_route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/5_cts.odb $(PNR_ROUTE_SCRIPTS) $(SDC_FILES)
 	$(PNR_ENV) PNR_THREADS=$(PNR_THREADS) $(call pnr_run,$(PNR_DIR)/logs/6_route.log,flow/6_route.tcl)
+endif
 
 # A fakeregfile has no layout, so its cell may stay empty. The streamed GDS
 # must carry nothing above M7.
@@ -132,14 +134,18 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
 	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/floorplan_image.log,flow/floorplan_image.tcl)
 
-# The whole flow from synthesis to GDS, then sign-off of the block.
+# The whole flow from synthesis to GDS with the ECO, then sign-off of the
+# block. The floorplan is the start's, and the rest is judged on the patched
+# layout.
 SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
 # the sign-off command, then the block's own checks on the routed design
-signoff: platform synth handoff route_image floorplan_image
+signoff: platform synth eco floorplan_image
+	$(MAKE) $(ECO_MAKE) handoff route_image
 	status=0; \
 	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
-	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	$(MAKE) $(ECO_MAKE) check_gds_layers check_lef || status=1; \
+	$(MAKE) $(ECO_MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
 	$(MAKE) sram_activity || status=1; \
 	exit $$status

@@ -26,12 +26,16 @@ groute_probe: $(PNR_DIR)/reports/4_groute_probe.rpt
 place_image: $(PNR_DIR)/place.png
 ir_estimate: $(PNR_DIR)/reports/ir_estimate.rpt
 
+# Stages up to routing build the start of the ECO. Run on the patched
+# layout (ECO_FINAL), make takes their results as they are.
+ifndef ECO_FINAL
 $(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_FLOORPLAN_SCRIPTS) $(PLATFORM_STAMP)
 	mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/1_floorplan.log,flow/1_floorplan.tcl)
 
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_floorplan.odb $(PNR_PLACE_SCRIPTS) $(SDC_FILES)
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/3_place.log,flow/3_place.tcl)
+endif
 
 $(PNR_DIR)/reports/4_groute_probe.rpt: $(PNR_DIR)/3_place.odb flow/4_groute_probe.tcl flow/settings/groute.tcl
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/4_groute_probe.log,flow/4_groute_probe.tcl)
