@@ -24,7 +24,7 @@ import random
 import re
 import sys
 
-WORDS = 4096
+WORDS = int(os.environ.get("ECO_WORDS", "16384"))
 MASK = (1 << WORDS) - 1
 # nets with fewer ones or zeros than this are known by their gates
 SPARSE = 24
@@ -182,15 +182,31 @@ def point_name(instance, cell):
 
 
 def source_value(origin):
-    """Random words of a point or port: half of them even, a quarter mostly
-    ones and a quarter mostly zeros, so that wide AND and OR terms toggle."""
+    """Random words of a point or port: a quarter of them even, an eighth
+    mostly ones and an eighth mostly zeros, so that wide AND and OR terms
+    toggle, and a quarter each nearly always zero and nearly always one, so
+    that conditions on many registers at once (an empty queue) occur too."""
     draw = random.Random(repr(origin))
-    half = WORDS // 2
     quarter = WORDS // 4
-    even = draw.getrandbits(half)
-    ones = draw.getrandbits(quarter) | draw.getrandbits(quarter) | draw.getrandbits(quarter)
-    zeros = draw.getrandbits(quarter) & draw.getrandbits(quarter) & draw.getrandbits(quarter)
-    return even | (ones << half) | (zeros << (half + quarter))
+    eighth = WORDS // 8
+
+    def biased(width, terms, ones):
+        value = draw.getrandbits(width)
+        for _ in range(terms - 1):
+            value = value | draw.getrandbits(width) if ones else value & draw.getrandbits(width)
+        return value
+
+    parts = [(draw.getrandbits(quarter), quarter),
+             (biased(eighth, 3, True), eighth),
+             (biased(eighth, 3, False), eighth),
+             (biased(quarter, 8, False), quarter),
+             (biased(quarter, 8, True), quarter)]
+    value = 0
+    shift = 0
+    for part, width in parts:
+        value |= part << shift
+        shift += width
+    return value
 
 
 class Netlist:
