@@ -357,3 +357,125 @@ The reviewer's power estimate put the block at 100 to 117 mW for a read
 rate of 0.55 to 0.88, and at 119.5 mW if every bank were read in every
 cycle without a stall. The measured figures are in the run record of
 release 1.1.
+
+SMT wait bound
+--------------
+
+The plan of release 1.2, which makes the thread choice's wait bound a
+register field (specification, Wait bound), was reviewed in the same way by
+one reviewer who had no part in it and was given only the requirements, the
+specification and the interface. The reviewer worked writes of the field
+while a thread had waited N - 1 cycles and with N below the current count,
+two threads that cannot fill, a lock and a flush of a due thread, SMT mode
+changes, stalls before, during and after a thread becomes due, N of 0, 1 and
+7, the mixed-case throughput, and each reset. The throughput table, the
+longest wait, the alternation of two threads that cannot fill and the
+behaviour at the reset value held. The findings concern rules that the plan
+stated twice or not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WB1
+     - At N = 2 a thread becomes due after two waits, N = 7 is written, and
+       the next edge has a stall. If the wait state were loaded at that edge
+       it would fall back to 1 and the thread would wait five more cycles,
+       while the plan said a due thread stays due. The plan did not say
+       whether the wait state holds at a stall edge.
+     - moderate
+     - The count and the wait state both hold at an edge with a stall, as
+       the RTL does, and a new bound first acts at the next edge without a
+       stall.
+     - Wait bound bench, run ``stall_write``
+   * - WB2
+     - N = 7 is lowered to 1 while a thread has waited 3 cycles. The
+       specification said the edge after the load uses the old bound and
+       the interface said it uses the new one, which differ by one cycle,
+       and neither edge is visible at the ports.
+     - moderate
+     - One rule in the specification: the edge that loads the register uses
+       the old bound and every later edge the new one. The interface gives
+       the port view: a wait that overlaps the write's handshake lasts at
+       most the larger bound, one that starts after ``reg_ack`` at most the
+       new one.
+     - Wait bound bench, runs ``raise``, ``lower`` and ``stall_write``;
+       released bench's starvation check
+   * - WB3
+     - At N = 2 a thread locks, waits two cycles for its fill, is chosen
+       for the fill, which gives an empty bundle, and loses the next tie, so
+       it goes four cycles without a bundle, against "served after at most
+       N cycles" in the interface.
+     - moderate
+     - The interface states that the first choice after a lock is a fill
+       that gives an empty bundle, so a thread can go M + 2 choices without
+       a bundle across its lock. The function is that of release 1.1.
+     - Released bench, runs ``smt`` and ``bodies``; wait bound bench, runs
+       ``random``
+   * - WB4
+     - A write of the field is performed in the core domain one cycle
+       before a core reset, whose first edge loads 2. The acknowledge
+       rises during or after the reset, and a read returns 2, while both
+       documents said the access is performed once after the reset.
+     - moderate
+     - Both outcomes are stated, for every register: an access performed
+       before the first reset edge is not repeated and its value is
+       replaced by the reset value, and any other access is performed once
+       after the reset.
+     - Wait bound bench, run ``core_reset``; released bench, run
+       ``core_reset``
+   * - WB5
+     - A write of N = 5 is in the core synchronizer when the port reset
+       arrives and is still performed, while the plan said a port reset
+       leaves the bound as it is.
+     - minor
+     - The plan refers to the interface's rule that such a write may or may
+       not be performed.
+     - Wait bound bench, run ``cfg_reset``
+   * - WB6
+     - At N = 0 the formula (9N + 1) / (N + 1) gives 1 op a cycle and the
+       wait 0, while the block acts as N = 1 (5 ops a cycle, waits of one).
+     - minor
+     - Formula and waits use the effective bound M = max(N, 1), and the
+       table has a column for 0 or 1.
+     - Wait bound bench, run ``bound0``
+   * - WB7
+     - The six count flops, which the stall holds, and the three register
+       flops are missing from the specification's counts of stall loads,
+       flops by unit and scan enable loads, and the claim that the stall's
+       paths keep their timing rests on no run.
+     - minor
+     - The counts are updated, and the stall's paths to the bundle and read
+       gates are kept by the ECO stage and timed by sign-off.
+     - ECO stage report and sign-off timing (run S7)
+   * - WB8
+     - Thread 1's read pointer in single-thread mode is not defined, so
+       whether it can have ops there, and wait, was open.
+     - minor
+     - Thread 1 has no ops unless SMT mode is in effect, which the RTL
+       gives by masking it.
+     - Wait bound bench, run ``single``
+   * - WB9
+     - After a mode change two threads that can fill meet with both counts
+       at 0, and the last-chosen record that decides between them had no
+       stated value after a reset, a mode change or a flush.
+     - minor
+     - A core reset records thread 0 as chosen last, and a mode change or a
+       flush leaves the record.
+     - Released bench's alternation check (run ``smt``) and the wait bound
+       bench's (run ``bound7``). Which thread goes first after a core reset
+       is not tested on its own.
+
+The testbench written from the fixed plan added four points to the
+interface, which now gives them: when an op counts as ready for the choice
+and when a choice reaches the bundle, that a thread which cannot fill is
+chosen only once it is due (the lower bound that the throughput rests on),
+that the edge at which a write of the field acts can only be bounded by the
+handshake, and that the state in the first cycle after a core reset can only
+be seen through the read-back and through the behaviour once SMT mode is set
+again, because a core reset also returns the block to single-thread mode.

@@ -240,11 +240,22 @@ bundle when its lock is taken.
 
 Under SMT each bundle serves one thread. A thread that can fill all eight
 slots is chosen ahead of one that cannot, and two such threads alternate. A
-thread that has ops but cannot fill eight slots is served after at most N
-cycles of waiting, where N is the wait bound in ``SMT_WAIT_BOUND`` (0 acts as
-1). Stall cycles are not counted. With thread 0 replaying and thread 1 decoded
-at one op a cycle, the block delivers (9N + 1) / (N + 1) ops a cycle in all:
-6.33 at the reset value of 2, and 8 at N = 7.
+thread that has ops but cannot fill eight slots is chosen once it has waited
+M = max(N, 1) choices, and not before, where N is the wait bound in
+``SMT_WAIT_BOUND``. Choices are made in cycles without a stall. An op that
+transfers at edge c can be chosen in cycle c + 2 and later, and a choice in
+cycle k loads the bundle at edge k + 1. Thread 1 has no ops in single-thread
+mode. The first choice of a thread after its lock fills its head buffer and
+gives an empty bundle, so across its lock a thread can go M + 2 choices
+without a bundle. When both threads can fill, the thread not chosen last goes
+first, and after a core reset that is thread 1. With thread 0 replaying and
+thread 1 decoded at one op a cycle, the block delivers (9M + 1) / (M + 1) ops
+a cycle in all: 6.33 at the reset value of 2, and 8 at N = 7.
+
+A write of ``SMT_WAIT_BOUND`` is in effect from some edge between the rise of
+``reg_req`` and the rise of ``reg_ack``. A wait that overlaps that window
+lasts at most the larger of the old and the new effective bound, and a wait
+that starts after ``reg_ack`` rises lasts at most the new one.
 
 Loop stream detection
 ---------------------
@@ -497,8 +508,11 @@ logic is reset. After the core reset ends, ``dec_ready`` is high in the first
 cycle in which the logic is out of reset. While the core logic is in reset,
 every bundle slot is invalid, ``dec_power_down`` is low, and
 ``alloc_stall``, redirects and transfers have no effect. A register access
-that is in progress, or that starts during the core reset, is held and
-performed exactly once after the core reset ends.
+that starts during the core reset, or that is in progress and not yet
+performed in the core domain, is held and performed exactly once after the
+core reset ends. An access that the core domain performed before the first
+reset edge is not repeated, so a write of it is overwritten by the reset
+value, although ``reg_ack`` may rise only during or after the reset.
 
 A register-port reset alone (``cfg_rst_n`` low) clears the handshake on both
 sides of the port and leaves the queue and the registers as they are.
@@ -548,11 +562,13 @@ Where requests meet
    * - Write to ``SMT_MODE`` during traffic
      - The change waits until both threads are empty and unlocked
    * - Write to ``SMT_WAIT_BOUND`` while a thread waits
-     - The wait states loaded at the edge after the register changes use the new bound. No wait across the write exceeds the larger of the old and the new effective bound, and a thread whose count already reaches a lower new bound is chosen within one more cycle
+     - The order is free within the write's window: the wait lasts at most the larger of the old and the new effective bound, and a thread that has already waited a lower new bound is chosen within one more choice
    * - Write to ``SMT_WAIT_BOUND`` during a stall
-     - The bound changes. Wait counts hold during the stall and are judged by the new bound at the first edge without a stall
+     - The bound changes. Waits hold during the stall and are judged by the new bound at the first edge without a stall
+   * - Write to ``SMT_WAIT_BOUND`` and a core reset
+     - The order is free: the write is performed before the reset, whose value 2 then stands, or once after it
    * - Core reset and a register access
-     - The access is performed once after the core reset ends
+     - The access is performed once after the core reset ends, unless the core domain performed it before the first reset edge, in which case a written value is replaced by the reset value
    * - Register-port reset and a register access
      - The access is performed at most once. The first access after the reset is performed exactly once
    * - Core reset and a redirect, stall or transfer

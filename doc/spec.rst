@@ -245,42 +245,49 @@ The wait bound N is the field ``SMT_WAIT_BOUND`` (register 6, bits 2:0),
 which software sets from 0 to 7. Its reset value is 2, the fixed bound of
 release 1.1, so that software that never writes the register sees the same
 choice and the same latency of the slower thread as before. A value of 0 acts
-as 1, because one of two threads with ops must wait in every cycle. The
-register reads back as written.
+as 1, because one of two threads with ops must wait in every cycle, and the
+effective bound is M = max(N, 1). The register reads back as written.
 
-Each thread keeps a wait count of three bits. At every edge without a stall,
-the count of a thread that had ops and was not chosen grows by one and
-saturates at 7, and every other count returns to 0. The count also returns to
-0 at the restart of the thread (core reset, SMT mode change, or a flush of the
-thread), during a stall too. During a stall without a restart it holds, so
-stall cycles are not counted.
+Each thread keeps a wait count of three bits and a wait state (``waited``)
+of two bits: 0 idle, 1 waiting, 2 due. At every edge without a stall, a
+thread that had ops and was not chosen takes its count plus one, saturated
+at 7, and the wait state 2 if that count is at least M, else 1. Every other
+thread takes count 0 and wait state 0. At an edge with a stall both hold,
+so stall cycles are not counted and a new bound first acts at the next edge
+without a stall. At the restart of a thread (core reset, SMT mode change or
+a flush of the thread) both return to 0, during a stall too. A thread is due
+in a cycle when its wait state is 2 and it has ops. The choice therefore
+reads the due condition from flops, and its path from ``alloc_stall`` to the
+bundle and read gates is the one of release 1.1. With the bound at 2 the
+wait state takes exactly the values of release 1.1's counter.
 
-The thread's wait state (``waited``) is loaded at the same edge with 2 (due)
-when the new count is at least the effective bound, with 1 when the new count
-is not 0 but below the bound, and with 0 when the count returns to 0. A
-thread is due in a cycle when its wait state is 2 and it has ops. The choice
-therefore reads the due condition from flops, and its path from
-``alloc_stall`` to the bundle and read gates is the one of release 1.1. With
-the bound at 2, the wait state takes exactly the values of release 1.1's
-counter.
+Thread 1 has no ops unless SMT mode is in effect, so in single-thread mode
+thread 0 never waits and the bound has no effect. Two threads are never due
+in the same cycle, because a count grows only in a cycle in which the other
+thread is chosen. A thread with ops is therefore chosen after at most M
+waiting cycles, not counting stall cycles.
 
-Two threads are never due in the same cycle, because a count grows only in a
-cycle in which the other thread is chosen. A thread with ops is therefore
-chosen after at most max(N, 1) waiting cycles, not counting stall cycles.
+The first choice of a thread after its lock is a fill of the head buffer,
+which counts as a choice of that thread and puts no op into the bundle
+(Head buffer). Across its lock a thread can therefore go M + 2 cycles
+without a bundle. When both threads can fill and neither is due, the thread
+not chosen last goes first. A core reset records thread 0 as chosen last, so
+thread 1 goes first in that case, and an SMT mode change or a flush leaves
+the record as it is.
 
-A write of the bound takes effect at the edge after the register is loaded:
-the wait states loaded at that edge use the old bound and later ones the new
-one. A thread that is due stays due and is chosen. A thread whose count
-already reaches a lower new bound becomes due at the next edge, so it waits
-one more cycle at most. No wait across the write exceeds the larger of the
-old and new effective bounds. In single-thread mode thread 1 has no ops, so
-thread 0 never waits and the bound has no effect.
+The edge that loads the register still uses the old bound, and every later
+edge uses the new one. A thread that is due stays due and is chosen. A
+thread whose count already reaches a lower new bound becomes due at the next
+edge without a stall, so it waits one more cycle at most. No wait across the
+write exceeds the larger of the old and the new effective bound.
 
 A core reset loads the bound with 2 and clears both counts and wait states,
 so in the first cycle out of reset neither thread is due and the bound is 2.
-A register-port reset alone leaves the bound, the counts and the wait states
-as they are. A write of the bound that meets a core reset is performed once
-after the reset ends, like any register access.
+A register-port reset alone leaves the counts and the wait states as they
+are, and the bound too, except that a write whose request was raised before
+that reset may or may not be performed (interface, Resets). A write that
+meets a core reset is either performed before the first reset edge, and the
+reset value then stands, or performed once after the reset ends.
 
 Throughput
 ^^^^^^^^^^
@@ -289,15 +296,15 @@ The read side delivers eight ops a cycle to a single thread that is decoded at
 that rate or replays, and to two threads that can each fill bundles, which
 then alternate. A thread that cannot fill bundles takes read cycles from the
 other. With thread 0 replaying and thread 1 decoded at one op a cycle, thread
-1 is chosen every N + 1 cycles with the N + 1 ops that arrived meanwhile, and
-thread 0 gets N bundles of 8 ops in that time. Allocation then receives
-(9N + 1) / (N + 1) ops a cycle in all:
+1 is chosen every M + 1 cycles with the M + 1 ops that arrived meanwhile, and
+thread 0 gets M bundles of 8 ops in that time. Allocation then receives
+(9M + 1) / (M + 1) ops a cycle in all:
 
 .. list-table::
    :header-rows: 1
 
    * - N
-     - 1
+     - 0 or 1
      - 2 (reset)
      - 3
      - 4
@@ -313,7 +320,7 @@ thread 0 gets N bundles of 8 ops in that time. Allocation then receives
      - 7.86
      - 8.00
 
-Thread 1 then waits up to N cycles for each bundle. At N = 7 its eight ops
+Thread 1 then waits up to M cycles for each bundle. At N = 7 its eight ops
 also fill a bundle, so the block delivers 8 ops a cycle in this case as well.
 The testbench measures the case at the reset value
 (``smt_mixed_ops_per_cycle``) and at N = 7
@@ -1250,6 +1257,62 @@ detector's parallel compares and the head-buffer crossbar are larger than
 estimated. The planned size is therefore corrected to about 55,000 placed
 instances, within the ceiling of 96,000 cells of the
 specification's limits. No logic was added or removed to reach a number.
+
+Functional ECO
+--------------
+
+A change of function after hand-off is made on the routed layout of the
+release before it, so that the outline, the pins, the clock tree and nearly
+all placement and wiring stay, and the abstract that integration holds stays
+valid. The released RTL in ``rtl/`` and the layout scripts are not changed,
+so make rebuilds that layout (the start) at its pinned thread count. The RTL
+change and the edits of the testbench are patches in ``eco/``, which make
+applies to copies, and synthesis takes the patched RTL with the released
+synthesis script. Release 1.2 (the wait bound) is such an ECO on the start
+of release 1.1.
+
+The patch is computed by comparing the routed netlist of the start with the
+synthesized patched RTL. Registers, clock gates, macros and ports pair by
+name. Every other net is known by its values over 16,384 random words given to
+those points, the same in both netlists, so that logic that synthesis built
+differently but whose function the start already has is reused. A net whose
+values are nearly constant is known by its gates instead. The patch holds
+the new gates, the new registers, and each register, clock gate or macro
+input whose function changed. The equivalence check of sign-off proves the
+patched layout equal to the synthesized patched RTL, which these values only
+suggest.
+
+The ECO stage applies the patch to the routed database of the start:
+
+#. The fill is taken out.
+#. New gates and registers are created. Registers keep their names and come
+   in as scan flops. Their inputs are joined to the nets of the start found
+   by their drivers, and a port input to the net of the port's buffer tree
+   whose loads lie nearest.
+#. The paths from ``alloc_stall`` to the clock gates' enables and the
+   bundle registers are kept. New loads on one of their nets go to a copy of
+   the net's driver beside it.
+#. The changed register inputs are joined to their new logic, and gates of
+   the start that are left without loads are removed.
+#. Each new flop takes the clock leaf and the scan enable of the nearest flop
+   of the start on the same clock source, and enters that flop's chain after
+   it. The chain record is written anew.
+#. The new cells are placed on free sites near their neighbours, with every
+   cell of the start locked.
+#. The touched nets lose their wires and are routed again, globally and in
+   detail.
+#. The router's repair, on extracted parasitics, may size the new cells and
+   buffer the touched nets. The cells and other nets of the start are
+   untouchable, so only misses that the patch caused are repaired.
+#. The fill is laid again, the router mends what it left, and the database,
+   DEF, netlist, GDS and views are written.
+
+The stage reports the cells added, removed, resized and moved and the nets
+rerouted, and sign-off's [frozen] table holds the patched layout to the
+start: ports, pins, pin order, outline, placement and clock tree, with only
+the removed gates and the new registers excepted. A patch that cannot close
+in the frozen layout is shown by its paths and congestion and is not forced,
+since a new layout would be another release.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Release 1.0 (R1)
 ================
 
-R1 is release 1.0 of the block, the commit tagged ``v1.0`` (97718f5),
+R1 is release 1.0 of the block, commit 97718f5,
 built and judged from a fresh clone with an empty home folder and an empty
 build folder. ``make signoff`` rebuilt the flow from synthesis to GDS and
 the hand-off views in 15 minutes, and then ran the whole sign-off and the
