@@ -103,8 +103,14 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
 
 .PHONY: views
+ifdef ECO_FINAL
 views: $(VIEW_FILES)
 	cp $^ views/
+else
+# the views that integration holds are those of the patched layout
+views: eco
+	$(MAKE) $(ECO_MAKE) views
+endif
 
 handoff: $(HANDOFF_FILES) timing
 	cp $(PNR_DIR)/uoq_slow.spef $(PNR_DIR)/uoq_fast.spef $(PNR_DIR)/uoq_func.sdc $(PNR_DIR)/uoq_shift.sdc $(HANDOFF_DIR)/
