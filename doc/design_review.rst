@@ -76,7 +76,8 @@ run has passed is recorded with the runs, not here.
        decoding one op a cycle, allocation gets (8 + 2) / 2 = 5 ops a cycle.
      - minor
      - A thread that can fill eight slots is preferred, and a thread with
-       fewer ops waits at most two cycles.
+       fewer ops waits at most two cycles. Since release 1.2 the bound is
+       the register field ``SMT_WAIT_BOUND`` (section SMT wait bound).
      - Bench run test=smt
    * - DR7
      - The stall gated all bundle and read-stage flops. A redirect of thread
@@ -226,9 +227,10 @@ run has passed is recorded with the runs, not here.
 Listed weaknesses
 -----------------
 
-Six mutants of the sign-off draw survive the testbench, and a formal search
-on them (run record *Formal search on the surviving mutants*) shows where
-the logic holds more than the function at the ports needs. The RTL is
+Six mutants of the sign-off draw survive the testbench, seven since release
+1.2, and a formal search on them (run record *Formal search on the surviving
+mutants*) shows where the logic holds more than the function at the ports
+needs. The RTL is
 frozen and was not changed for them. The cell counts come from a generic
 synthesis of each unit and overlap.
 
@@ -265,6 +267,15 @@ synthesis of each unit and overlap.
        lock bit is set in every cycle, set by reset and flush, a body end
        is forced, or a window lock bit is forced (mutant rows 1, 15, 17 and
        21), and the unbounded proofs ended undecided.
+   * - W4
+     - The register stage that makes a wait bound of 0 act as 1 is not
+       needed: the thread choice compares the bound only with the wait
+       count after a waiting cycle, which is at least 1, so bounds 0 and 1
+       act alike without it.
+     - A few gates of ``uoq_regs``
+     - By reasoning, not proved by a tool: mutant row 6 of release 1.2's
+       draw, which turns the test for 0 into a test for 1, gives the same
+       due state for every count and bound.
 
 SRAM clock gating
 -----------------

@@ -4,7 +4,7 @@ Azogues-UOQ integration notes
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. The block holds
-54,321 instances without fill (run S6), of which 24 are
+54,403 instances without fill (run S7), of which 24 are
 ``fakeregfile_32x46`` macros. The ports and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
@@ -130,10 +130,10 @@ committed abstract.
      - 170.13, 173.17
 
 The static drop inside the block is 1.42% of the supply at the typical
-corner, against the block's share of 2.5% per rail (run S6, with every strap
+corner, against the block's share of 2.5% per rail (run S7, with every strap
 fed over its whole length). The drops of the levels add, so the chip budget
 must allow for it. The power on the sustained workload at 800 MHz and TT is
-107.0 mW, of which the 24 SRAMs take 89.0 mW (run S6), down from 150.4 mW
+107.0 mW, of which the 24 SRAMs take 89.0 mW (run S7), down from 150.4 mW
 and 132.4 mW in release 1.0, since each SRAM clock now has an edge only for
 an access that is used. Both figures rest on the SRAM's typical-only view
 and its stated power, so they are estimates.
@@ -176,8 +176,8 @@ arrival at the block's registers, from the pin, as sign-off measured it.
      - 89 ps
      - 67 ps
 
-In run S6 the clock skew inside the block was 19.8 ps and the skew at the
-port registers 7.3 ps. Release 1.0 had 293, 212 and 167 ps of ``core_clk``
+In run S7 the clock skew inside the block was 19.7 ps and the skew at the
+port registers 7.3 ps (19.8 and 7.3 ps in release 1.1, run S6). Release 1.0 had 293, 212 and 167 ps of ``core_clk``
 insertion, 21.3 ps of skew and 10.1 ps at the port registers (run S4).
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
@@ -197,7 +197,7 @@ Timing model
 
 The committed timing models (``views/``) describe the functional mode.
 The table gives, for each port group, the worst input constraints and the
-range of the clock-to-output delay, read from the models of run S6 by
+range of the clock-to-output delay, read from the models of run S7 by
 ``scripts/liberty_ports.py``. Constraints are taken at 10 ps of clock and
 data transition, and delays at 10 ps of clock transition into the 5 fF port
 load. They count from the block's clock pin, so they hold the insertion
@@ -216,37 +216,37 @@ edge at the pin.
    * - ``dec_slot``, ``dec_thread`` (inputs)
      - ``core_clk``
      - SS / TT / FF
-     - 176.2 / 106.2 / 72.0
-     - 228.6 / 170.9 / 139.0
+     - 173.7 / 105.7 / 72.0
+     - 228.6 / 171.0 / 139.0
      -
    * - ``dec_ready``, ``dec_power_down`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 491.4 to 588.9 / 349.1 to 418.4 / 267.4 to 318.9
+     - 489.9 to 656.7 / 348.6 to 465.1 / 267.3 to 351.8
    * - ``redirect_valid``, ``redirect_thread``
      - ``core_clk``
      - SS / TT / FF
-     - -57.3 / -57.5 / -55.4
-     - 174.7 / 139.5 / 118.7
+     - -56.7 / -57.1 / -55.2
+     - 174.7 / 139.6 / 119.0
      -
    * - ``alloc_stall`` (input)
      - ``core_clk``
      - SS / TT / FF
-     - 41.6 / 27.7 / 21.0
-     - 186.3 / 136.3 / 107.5
+     - 47.5 / 32.8 / 25.9
+     - 227.5 / 168.2 / 135.2
      -
    * - ``alloc_slot`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 394.8 to 556.8 / 283.5 to 389.0 / 219.6 to 296.6
+     - 394.9 to 556.8 / 283.5 to 389.1 / 219.6 to 296.6
    * - ``reg_*`` (inputs)
      - ``cfg_clk``
      - SS / TT / FF
-     - 321.5 / 210.5 / 149.7
+     - 321.8 / 210.7 / 149.9
      - -10.1 / 0.4 / 4.5
      -
    * - ``reg_ack``, ``reg_rdata`` (outputs)
@@ -254,7 +254,7 @@ edge at the pin.
      - SS / TT / FF
      -
      -
-     - 232.4 to 449.5 / 162.7 to 297.1 / 122.4 to 211.7
+     - 232.4 to 449.6 / 162.7 to 297.1 / 122.4 to 211.8
 
 The hold times of the ``core_clk`` inputs are large because they count from
 the pin, ahead of about 300 ps of insertion at SS. The scan ports carry no
@@ -319,13 +319,21 @@ ports must be held idle.
      - Clock
      - Flops in each
      - Output
-   * - 0 to 6, 8 to 14
+   * - 0 to 6, 8, 11 to 14
      - ``core_clk``
      - 441
      - Inverted
    * - 7, 15
      - ``core_clk``
      - 442
+     - True
+   * - 9
+     - ``core_clk``
+     - 447
+     - Inverted
+   * - 10
+     - ``core_clk``
+     - 444
      - True
    * - 16
      - ``cfg_clk``
@@ -339,19 +347,70 @@ the layout (``5_cts.scan`` in the build). Each ``scan_in`` port drives its
 chain through an ``HB4xp67`` delay cell, which meets hold in shift mode at
 FF against the input budget of the port.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the register ``SMT_WAIT_BOUND`` (address 6, bits 2:0,
+reset 2), which sets how many choices a thread that cannot fill a bundle may
+wait under SMT (Azogues-UOQ interface, sections Registers and Read side).
+At the reset value the block behaves as release 1.1. A core that runs SMT
+with one thread replaying beside a slow one should write 7, which gives 8
+ops a cycle in that case against 6.33, at the cost of up to 7 cycles of
+waiting for the slower thread. Address 6 read 0 before and now reads the
+field.
+
+The change was made as an ECO on the routed layout of release 1.1, so the
+outline, the pins and their order, the abstract (``views/uoq.lef``, equal
+byte for byte), the supplies and the clock tree stay as they were. The ECO
+added 104 cells and removed 22, and 9 new flops joined the chains: chain 9
+grew to 447 flops and chain 10 to 444, whose output is now true where it
+was inverted. Test patterns for these two chains must be generated again.
+
+The timing models were written again (run S7). Against release 1.1 (run S6)
+the arcs moved as follows at SS, TT and FF. Arcs not listed moved by less
+than 3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Release 1.1 (ps)
+     - Release 1.2 (ps)
+   * - ``alloc_stall``
+     - hold, worst
+     - 186.3 / 136.3 / 107.5
+     - 227.5 / 168.2 / 135.2
+   * - ``alloc_stall``
+     - setup, worst
+     - 41.6 / 27.7 / 21.0
+     - 47.5 / 32.8 / 25.9
+   * - ``dec_power_down[1]``
+     - clock to output, second arc
+     - 588.9 / 418.4 / 318.9
+     - 656.7 / 465.1 / 351.8
+
+The stall now also reaches the six wait count flops, whose shortest path
+sets the larger hold time. The clock-to-output arc of ``dec_power_down[1]``
+moved in the model, while its worst path in the layout, timed with the
+views' constraints, moved by 1.3 ps (366.6 to 367.9 ps from the clock edge
+at SS). The parent should time against the models as delivered.
+
 Known limitations
 -----------------
 
-* The block is not signed off. Its sign-off (run S6) ends in SIGNOFF OPEN
-  with one open item, the mutant bar: the testbench catches 24 or 25 of 30
-  mutants over all modules, against the 85% needed, and 20 of 20 in
-  control logic. A formal search proves two of the six survivors equal at
-  the ports, where the sign-off's own proof ends undecided, and leaves four
-  undecided (run record *Formal search on the surviving mutants*).
-* Under SMT, a thread replaying beside one decoded at one op a cycle gets
-  5.33 ops a cycle, 6.33 in all, because a bundle serves one thread and a
-  thread with fewer than eight ops waits at most 2 cycles. One thread, or
-  two threads that can each fill a bundle, get eight ops a cycle.
+* The block is not signed off. Its sign-off (run S7) ends in SIGNOFF OPEN
+  with two open items. The testbench catches 23 of 30 mutants over all
+  modules, against the 85% needed, and 20 of 20 in control logic. A formal
+  search proves two of the seven survivors equal at the ports, where the
+  sign-off's own proof ends undecided, a third changes no output by
+  reasoning, and four stay undecided (run record *Formal search on the
+  surviving mutants*, and that of release 1.2). The goal on the wait bound
+  bench's figure is measured by the project's own check, since sign-off
+  reads no figure of that bench.
+* Under SMT at the reset value of ``SMT_WAIT_BOUND``, a thread replaying
+  beside one decoded at one op a cycle gets 5.33 ops a cycle, 6.33 in all.
+  With the field at 7 the block delivers 8 ops a cycle in that case.
 * The SRAM macros have a typical-only timing view, derated by 10% at SS and
   FF, and no layout. Timing through them, the power and the drop figures are
   estimates, and the GDS holds an empty cell for each macro.
@@ -362,8 +421,8 @@ Known limitations
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into
-``build/pnr/handoff/``. The abstract and the three timing models are also
+``make handoff`` writes the views from the routed database after the ECO
+into ``build/eco/pnr/handoff/``. The abstract and the three timing models are also
 committed in ``views/`` (``make views``), and every sign-off holds them
 equal to the ones it has just rebuilt.
 

@@ -395,9 +395,9 @@ and leave several gates behind it. The kit has no two-way multiplexer cell,
 so each choice is an AO cell that takes both polarities of the stall. The
 stall reaches these loads:
 
-* 47 multiplexers on the held control flops (the bundle valid and thread
-  bits, the stage X registers, and the read pointers, fill, replay, waiting
-  and last-thread state of the read control),
+* 53 multiplexers on the held control flops (the bundle valid and thread
+  bits, the stage X registers, and the read pointers, fill, replay, wait
+  state, wait counts and last-thread state of the read control),
 * the enables of the nine bundle clock gates (eight payload gates and the
   gate of the parity status register),
 * the enables of the eight SRAM read clock gates, one for each bank,
@@ -770,7 +770,7 @@ Clocks and resets
    * - ``core_clk``
      - 1.25 ns
      - 10 ns
-     - 7,058 flops and 49 clock gates, 16 of which clock the 24 SRAM
+     - 7,067 flops and 49 clock gates, 16 of which clock the 24 SRAM
        macros
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``core_clk``
@@ -1099,7 +1099,7 @@ the global route, while the grouping by branch takes 20.0 mm.
 
 No chain mixes clocks, so no lockup latches are needed. No chain ends on a
 synchronizer first stage. ``scan_en`` drives the scan enable of all scan
-flops and the test enable of all clock gates, 7,176 loads, through a
+flops and the test enable of all clock gates, 7,185 loads, through a
 buffer tree. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
 and the chains drive them after stitching.
 
@@ -1144,8 +1144,8 @@ candidates (run S1).
      - 564
    * - ``uoq_read_ctrl``
      - Read pointers, thread choice, replay and fill state, stage X
-       registers
-     - 39
+       registers, wait counts
+     - 45
    * - ``uoq_read_xbar``
      - Head buffers, unrolling crossbar
      - 2,256
@@ -1154,7 +1154,7 @@ candidates (run S1).
      - 1,225
    * - ``uoq_regs``
      - Registers
-     - 45
+     - 48
    * - ``uoq_reg_port``
      - Handshake, request and read-data registers, synchronizers (69 flops
        on ``cfg_clk``)
@@ -1164,14 +1164,16 @@ candidates (run S1).
      - 3
    * - Total
      -
-     - 7,127
+     - 7,136
 
-Synthesis gives 41,763 cells (run S6). These are the 7,127 flops, 49 clock
-gates and about 34,600 combinational cells, and the 24 SRAM macros come in
-addition. The placed total adds the cells of the physical design. Release
-1.0 synthesized to 42,397 cells (run S1), and the SRAM clock gating took
-out the stall's read-row multiplexers and added 16 gates and the decode of
-the banks read.
+Synthesis of the released RTL gives 41,763 cells, the start of the ECO of
+release 1.2, and synthesis of the patched RTL 42,081 cells (run S7). These
+are the 7,136 flops, 49 clock gates and about 34,900 combinational cells,
+and the 24 SRAM macros come in addition. The layout holds the start's cells
+with the ECO's 104 added and 22 removed, and the placed total adds the cells
+of the physical design. Release 1.0 synthesized to 42,397 cells (run S1),
+and the SRAM clock gating took out the stall's read-row multiplexers and
+added 16 gates and the decode of the banks read.
 
 .. list-table::
    :header-rows: 1
@@ -1179,9 +1181,12 @@ the banks read.
    * - Item
      - Instances
      - Basis
-   * - Synthesized cells
+   * - Synthesized cells of the start
      - 41,763
-     - Run S6
+     - Run S7
+   * - Cells of the ECO without its hold cells, added less removed
+     - 70
+     - Run S7
    * - SRAM macros
      - 24
      -
@@ -1193,25 +1198,26 @@ the banks read.
      - One for each signal port bit
    * - Clock tree buffers
      - 518
-     - Run S6
+     - Runs S6 and S7
    * - Hold cells
-     - 733
-     - Run S6
+     - 745
+     - Run S7, 733 of the start and 12 of the ECO
    * - Scan input delay cells
      - 17
      - One for each ``scan_in`` port (see Scan)
    * - SRAM input delay cells
      - 0
-     - Runs B3, B6 and S6 (see Clock tree)
+     - Runs B3, B6, S6 and S7 (see Clock tree)
    * - Timing and electrical repair
      - About 5,700
      - Remainder of the total
    * - Total without fill
-     - 54,321
-     - Run S6
+     - 54,403
+     - Run S7
 
-Without taps, macros and fill the placed design holds 51,113 cells (run
-S6), and release 1.0 held 51,426 and 54,634 instances (run S4).
+Without taps, macros and fill the placed design holds 51,195 cells (run
+S7). Release 1.1 held 51,113 cells and 54,321 instances (run S6), and
+release 1.0 51,426 and 54,634 (run S4).
 Run B6 held 3,463 hold cells and 57,775 instances, before hold repair
 stopped padding and the chains were stitched again by clock branch.
 
@@ -1251,8 +1257,8 @@ candidates come nearest 48,000 placed instances, so the top module sets
 ``LOOP_CANDIDATES`` to 4.
 
 The size was planned at about 33,000 synthesized cells and 48,000 placed
-instances. The block has about 41,800 synthesized cells, 51,113 placed cells
-without taps or fill and 54,321 instances with taps (run S6), because the
+instances. The block has about 41,800 synthesized cells, 51,195 placed cells
+without taps or fill and 54,403 instances with taps (run S7), because the
 detector's parallel compares and the head-buffer crossbar are larger than
 estimated. The planned size is therefore corrected to about 55,000 placed
 instances, within the ceiling of 96,000 cells of the

@@ -7,8 +7,9 @@ global router's count of tracks over capacity (three placement seeds where
 three figures are given). Area is the cell and macro area, and instances
 count every placed instance without fill. Runs P1 to P3 and A0 to A7 used
 ``LOOP_CANDIDATES`` = 8 and the working tree of the time. The B runs used
-the RTL of the commit that set ``LOOP_CANDIDATES`` to 4, and the G runs the
-RTL of release 1.1 with the gated SRAM clocks. Where a cell says "not
+the RTL of the commit that set ``LOOP_CANDIDATES`` to 4, G1 to G4 the RTL
+of release 1.1 with the gated SRAM clocks, and G5 and G6 the ECO of release
+1.2 on the layout of release 1.1. Where a cell says "not
 timed", "not run" or "not read", that figure was not taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
 clock tree.
@@ -277,6 +278,37 @@ clock tree.
      - 0
      - 9,747
      - 54,321
+   * - G5
+     - release 1.2 ECO on the layout of release 1.1, first form of the
+       patch comparison
+     - sign-off FAIL: equivalence on 5 registers
+     - +35.5
+     - 0
+     - +4.9 (func FF), +7.6 (shift FF)
+     - 0
+     - 0
+     - 9,757
+     - 54,403
+   * - G6
+     - as G5, simulation words with nearly constant runs
+     - equivalence, RTL and frozen checks pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not read
+     - 54,403
+   * - S7
+     - release 1.2, clean checkout
+     - sign-off OPEN, recorded
+     - +35.0
+     - 0
+     - +5.0 (func FF), +7.6 (shift FF)
+     - 0
+     - 0
+     - 9,757
+     - 54,403
 
 Records
 -------
@@ -297,6 +329,7 @@ A record beside this table covers each of these:
 * *Formal search on the surviving mutants* (F1, F2)
 * *Release 1.0 (R1)*
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
+* *Release 1.2: programmable SMT wait bound* (G5, G6, S7)
 
-The picture ``route.png`` shows the routed layout of run S6, and
-``floorplan.png`` its placed floorplan.
+The picture ``route.png`` shows the routed layout of run S7 after the ECO,
+and ``floorplan.png`` its placed floorplan, which is that of release 1.1.
