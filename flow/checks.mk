@@ -8,7 +8,7 @@ CHECK_SCAN ?= $(PNR_DIR)/$(if $(filter 3_place,$(CHECK_STAGE)),3_place,5_cts).sc
 
 .PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
 
-checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock wait_bound_figure sram_clock_netlist
+checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock sram_clock_netlist sram_clock_synth wait_bound_figure
 checks_bad: wait_bound_figure_bad scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad sram_activity_bad sram_clock_bad
 
 # cell models of every Vt, renamed from the kit's RVT models, which are
@@ -144,6 +144,14 @@ sram_clock_netlist: $(SRAM_CLOCK_NETLIST) $(CELL_MODELS) tb/fakeregfile_32x46.sv
 	@echo "sram_clock on $(SRAM_CLOCK_NETLIST), $(if $(SRAM_CLOCK_SCAN_FLOPS),with,without) scan flops"
 	@$(call sram_clock_run,$(SRAM_CLOCK_NETLIST_DIR),netlist_sim,$(call sim_define,$(SRAM_CLOCK_DEFINES)) \
 	  $(addprefix -v ,$(CELL_MODELS)) tb/fakeregfile_32x46.sv $(SRAM_CLOCK_NETLIST))
+
+# the same on the synthesized netlist, which on the patched layout is that of
+# the patched RTL
+SRAM_CLOCK_SYNTH_NETLIST ?= $(if $(ECO_FINAL),$(ECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_NETLIST))
+
+.PHONY: sram_clock_synth
+sram_clock_synth:
+	@$(MAKE) --no-print-directory sram_clock_netlist SRAM_CLOCK_NETLIST=$(SRAM_CLOCK_SYNTH_NETLIST)
 
 # The check must fail on RTL whose read gates ignore the stall, and name the
 # stall rule.
