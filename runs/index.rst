@@ -299,6 +299,16 @@ clock tree.
      - 0
      - not read
      - 54,403
+   * - G7
+     - the start rebuilt in S7, release 1.1's configuration
+     - slack, placement and power pass, equal to R2
+     - +40.8
+     - 0
+     - +4.6 (func FF), +7.6 (shift FF)
+     - not read
+     - not read
+     - 9,747
+     - 54,321
    * - S7
      - release 1.2, clean checkout
      - sign-off OPEN, recorded
@@ -329,7 +339,7 @@ A record beside this table covers each of these:
 * *Formal search on the surviving mutants* (F1, F2)
 * *Release 1.0 (R1)*
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
-* *Release 1.2: programmable SMT wait bound* (G5, G6, S7)
+* *Release 1.2: programmable SMT wait bound* (G5 to G7, S7)
 
 The picture ``route.png`` shows the routed layout of run S7 after the ECO,
 and ``floorplan.png`` its placed floorplan, which is that of release 1.1.

@@ -177,6 +177,15 @@ chains (7,136 flops), the four-state reset check, the SRAM clock bench on the
 RTL and the routed netlist, the wait bound figure (8.000), the SLVT share and
 the SRAM activity.
 
+G7 judged the start that S7 rebuilt with the configuration of release 1.1
+at its commit (d090871), on the slack, placement and power checks alone. It
+gives R2's figures exactly, so the ECO starts from the released layout:
+
+.. code-block:: text
+
+   figures: die_area_um2=19871 core_area_um2=18360 cell_area_um2=7295.4 power_mw=106.95 period_ns=1.25
+            setup_slack_ns=0.040799 hold_slack_ns=0.004578
+
 Frozen figures (S7, sign-off's [frozen] check against the start):
 
 .. list-table::
@@ -261,6 +270,23 @@ reasoning; sign-off's proof left it undecided and no tool proof was run. The
 wait bound bench's runs with bounds 0 and 1 could not catch it. It is listed
 as weakness W4 in the design review. Rows 1, 15, 17, 20, 22 and 23 are
 release 1.1's survivors under the same numbers.
+
+Also in this release
+--------------------
+
+The SRAM clock bench now runs on the synthesized and the routed netlist as
+well as on the RTL (``make checks``, in ``make signoff`` and CI), with the
+macros reached by their flat instance names. On a netlist with scan flops
+the scan window shifts the reset synchronizer too, so a core reset asserted
+during that window is judged from the first edge after ``scan_en`` falls;
+the other rules are the same. Its verdicts on the RTL and the synthesized
+netlist are equal, and on the routed netlist 32,513 read-data changes are
+counted against 32,474, since the macros read other data during the shift.
+The README and the record of release 1.0 name releases by their commits.
+
+CI (``.ci/run`` on a clean clone of commit af4a4bf with an empty home
+folder) rebuilds the layout of release 1.1, runs the ECO and judges the
+patched layout, in 11.5 minutes.
 
 Not run or not met
 ------------------
