@@ -319,6 +319,16 @@ clock tree.
      - 0
      - 9,757
      - 54,403
+   * - R3
+     - release 1.2, clean checkout
+     - sign-off OPEN, release FAIL
+     - +35.0
+     - 0
+     - +5.0 (func FF), +7.6 (shift FF)
+     - 0
+     - 0
+     - 9,757
+     - 54,403
 
 Records
 -------
@@ -339,7 +349,7 @@ A record beside this table covers each of these:
 * *Formal search on the surviving mutants* (F1, F2)
 * *Release 1.0 (R1)*
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
-* *Release 1.2: programmable SMT wait bound* (G5 to G7, S7)
+* *Release 1.2: programmable SMT wait bound* (G5 to G7, S7, R3)
 
 The picture ``route.png`` shows the routed layout of run S7 after the ECO,
 and ``floorplan.png`` its placed floorplan, which is that of release 1.1.

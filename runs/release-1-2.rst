@@ -288,6 +288,33 @@ CI (``.ci/run`` on a clean clone of commit af4a4bf with an empty home
 folder) rebuilds the layout of release 1.1, runs the ECO and judges the
 patched layout, in 11.5 minutes.
 
+Release run
+-----------
+
+Release 1.2 is commit 53d7c42. R3 is a clean clone of it with an empty home
+folder and an empty build folder. ``make signoff`` rebuilt the layout of
+release 1.1, ran the ECO and the hand-off views, and judged the patched
+layout in 15.4 minutes, with the SRAM clock bench now also on the
+synthesized netlist. Every figure equals S7's, and the record check passed
+against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN uoq (not signed off): 29 passed; open: mutants, goals; not applicable: antenna, levels, faults
+   build/signoff/uoq/timing/func/SS/sta.tsv: worst setup 35.0 ps, without SRAM arcs 35.0 ps (alloc_stall -> u_bundle.g_slot[4].u_gate.u_cell/ENA)
+   PASS bench figure smt_mixed_bound7_ops_per_cycle: 8.000, at least 7.9
+
+``signoff run signoff/uoq.toml --release`` followed on that build in 12.2
+minutes. A release allows nothing open, so it failed on the two pending
+items alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 394 s
+   ERROR goals        5 of 6 items passed, 0 s
+   SIGNOFF FAIL uoq (not signed off): 29 passed; failed: mutants, goals; not applicable: antenna, levels, faults
+
 Not run or not met
 ------------------
 
