@@ -7,11 +7,8 @@ BUILD := build
 
 include flow/platform/platform.mk
 
-# sources
-# design.json names the patched copies that sign-off judges, and the start
-# is built from the released files that they are copied from.
-RELEASED_RTL_FILES := $(patsubst $(BUILD)/eco/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-RTL_FILES ?= $(RELEASED_RTL_FILES)
+# sources, as design.json names them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/uoq_func.sdc
 SDC_SHIFT := constraints/uoq_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -59,8 +56,8 @@ include flow/layout.mk
 include flow/eco/eco.mk
 include flow/checks.mk
 
-# continuous integration on the layout after the ECO, since the outline goal
-# is measured from the layout and the power goal from the workload on the
+# continuous integration on the routed layout, since the outline goal is
+# measured from the layout and the power goal from the workload on the
 # routed netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
 
@@ -68,15 +65,15 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
 
 test: test-function test-layout
 
-test-function: $(ECO_PNR_DIR)/final.def eco_synth
+test-function: $(PNR_DIR)/final.def
 	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks_eco checks_bad check_lef_bad
+test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks_final checks_bad check_lef_bad
 
-# the block's own checks on the patched RTL and the patched layout
-.PHONY: checks_eco
-checks_eco: $(ECO_PNR_DIR)/final.def
-	$(MAKE) $(ECO_MAKE) checks CHECK_STAGE=final
+# the block's own checks on the routed layout
+.PHONY: checks_final
+checks_final: $(PNR_DIR)/final.def
+	$(MAKE) checks CHECK_STAGE=final
 
 equivalence-place: $(PNR_DIR)/3_place.v
 	$(MAKE) equivalence NETLIST=$(PNR_DIR)/3_place.v

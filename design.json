@@ -1,22 +1,22 @@
 {
   "top": "uoq",
   "files": [
-    "build/eco/src/rtl/uoq_clock_gate.sv",
-    "build/eco/src/rtl/uoq_sync.sv",
-    "build/eco/src/rtl/uoq_reset_sync.sv",
-    "build/eco/src/rtl/uoq_sram.sv",
-    "build/eco/src/rtl/uoq_regs.sv",
-    "build/eco/src/rtl/uoq_reg_port.sv",
-    "build/eco/src/rtl/uoq_lsd.sv",
-    "build/eco/src/rtl/uoq_input.sv",
-    "build/eco/src/rtl/uoq_write_align.sv",
-    "build/eco/src/rtl/uoq_bank.sv",
-    "build/eco/src/rtl/uoq_ring_ctrl.sv",
-    "build/eco/src/rtl/uoq_entry_state.sv",
-    "build/eco/src/rtl/uoq_read_ctrl.sv",
-    "build/eco/src/rtl/uoq_read_xbar.sv",
-    "build/eco/src/rtl/uoq_bundle.sv",
-    "build/eco/src/rtl/uoq.sv"
+    "rtl/uoq_clock_gate.sv",
+    "rtl/uoq_sync.sv",
+    "rtl/uoq_reset_sync.sv",
+    "rtl/uoq_sram.sv",
+    "rtl/uoq_regs.sv",
+    "rtl/uoq_reg_port.sv",
+    "rtl/uoq_lsd.sv",
+    "rtl/uoq_input.sv",
+    "rtl/uoq_write_align.sv",
+    "rtl/uoq_bank.sv",
+    "rtl/uoq_ring_ctrl.sv",
+    "rtl/uoq_entry_state.sv",
+    "rtl/uoq_read_ctrl.sv",
+    "rtl/uoq_read_xbar.sv",
+    "rtl/uoq_bundle.sv",
+    "rtl/uoq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,7 +27,7 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "uoq_tb",
-    "files": ["build/eco/src/tb/uoq_model.sv", "build/eco/src/tb/uoq_tb.sv"],
+    "files": ["tb/uoq_model.sv", "tb/uoq_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 2,
@@ -47,7 +47,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/uoq_model.sv",
+  "model": "tb/uoq_model.sv",
   "macros": ["fakeregfile_32x46"],
   "platform": "asap7",
   "flow": {"config": "flow/layout.mk", "sdc": ["constraints/uoq_func.sdc"]},

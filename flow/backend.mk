@@ -103,14 +103,8 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
 
 .PHONY: views
-ifdef ECO_FINAL
 views: $(VIEW_FILES)
 	cp $^ views/
-else
-# the views that integration holds are those of the patched layout
-views: eco
-	$(MAKE) $(ECO_MAKE) views
-endif
 
 handoff: $(HANDOFF_FILES) timing
 	cp $(PNR_DIR)/uoq_slow.spef $(PNR_DIR)/uoq_fast.spef $(PNR_DIR)/uoq_func.sdc $(PNR_DIR)/uoq_shift.sdc $(HANDOFF_DIR)/
@@ -140,18 +134,14 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
 	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/floorplan_image.log,flow/floorplan_image.tcl)
 
-# The whole flow from synthesis to GDS with the ECO, then sign-off of the
-# block. The floorplan is the start's, and the rest is judged on the patched
-# layout.
+# The whole flow from synthesis to GDS, then sign-off of the block.
 SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
 # the sign-off command, then the block's own checks on the routed design
-signoff: platform synth eco floorplan_image
-	$(MAKE) $(ECO_MAKE) handoff route_image
+signoff: platform synth handoff route_image floorplan_image
 	status=0; \
 	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check_floorplan || status=1; \
-	$(MAKE) $(ECO_MAKE) check_gds_layers check_lef || status=1; \
-	$(MAKE) $(ECO_MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
 	$(MAKE) sram_activity || status=1; \
 	exit $$status

@@ -8,8 +8,8 @@ CHECK_SCAN ?= $(PNR_DIR)/$(if $(filter 3_place,$(CHECK_STAGE)),3_place,5_cts).sc
 
 .PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
 
-checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock sram_clock_netlist sram_clock_synth wait_bound_figure
-checks_bad: wait_bound_figure_bad scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad sram_activity_bad sram_clock_bad
+checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock sram_clock_netlist sram_clock_synth
+checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad sram_activity_bad sram_clock_bad
 
 # cell models of every Vt, renamed from the kit's RVT models, which are
 # the only ones it ships
@@ -145,9 +145,8 @@ sram_clock_netlist: $(SRAM_CLOCK_NETLIST) $(CELL_MODELS) tb/fakeregfile_32x46.sv
 	@$(call sram_clock_run,$(SRAM_CLOCK_NETLIST_DIR),netlist_sim,$(call sim_define,$(SRAM_CLOCK_DEFINES)) \
 	  $(addprefix -v ,$(CELL_MODELS)) tb/fakeregfile_32x46.sv $(SRAM_CLOCK_NETLIST))
 
-# the same on the synthesized netlist, which on the patched layout is that of
-# the patched RTL
-SRAM_CLOCK_SYNTH_NETLIST ?= $(if $(ECO_FINAL),$(ECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_NETLIST))
+# the same on the synthesized netlist
+SRAM_CLOCK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: sram_clock_synth
 sram_clock_synth:
@@ -167,36 +166,3 @@ sram_clock_bad: $(RTL_FILES) $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_sram_clock_tb.
 	grep -q '^FAIL sram_clock stall: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^PASS sram_clock read_enable: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^PASS sram_clock traffic: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
-
-# mixed SMT case at a wait bound of 7
-#
-# Sign-off reads figures only from the released testbench, so the wait
-# bound's own bench is run here on the patched RTL, and its figure is held to
-# the change's own target (the goal in signoff/uoq.toml).
-WAIT_BOUND_BENCH := eco/tb/uoq_wait_bound_tb.sv
-WAIT_BOUND_FIGURE := smt_mixed_bound7_ops_per_cycle
-WAIT_BOUND_MINIMUM := 7.9
-
-.PHONY: wait_bound_figure wait_bound_figure_bad
-
-define wait_bound_run
-mkdir -p $(1); \
-sim=0; $(call rtl_sim,$(1)/sim.log,uoq_wait_bound_tb,$(XCHECK_RTL_MODELS) $(2) $(WAIT_BOUND_BENCH) +test=bound7 +seed=3) || sim=$$?; \
-tclsh scripts/bench_figure.tcl $(1)/sim.log $$sim $(WAIT_BOUND_FIGURE) $(WAIT_BOUND_MINIMUM)
-endef
-
-wait_bound_figure: $(ECO_SRC)/stamp $(CHECKS_DIR)/cells/asap7_R.v $(WAIT_BOUND_BENCH) scripts/bench_figure.tcl
-	@$(call wait_bound_run,$(CHECKS_DIR)/wait_bound,$(ECO_RTL_FILES))
-
-# The check must fail on RTL whose thread choice ignores the register.
-WAIT_BOUND_BAD_DIR = $(CHECKS_DIR)/wait_bound_bad
-
-wait_bound_figure_bad: $(ECO_SRC)/stamp $(CHECKS_DIR)/cells/asap7_R.v $(WAIT_BOUND_BENCH) scripts/bench_figure.tcl \
-    tests/cases/wait_bound_ignored.patch
-	rm -rf $(WAIT_BOUND_BAD_DIR) && mkdir -p $(WAIT_BOUND_BAD_DIR)
-	cp -r $(ECO_SRC)/rtl $(WAIT_BOUND_BAD_DIR)/rtl
-	patch -p1 -d $(WAIT_BOUND_BAD_DIR) < tests/cases/wait_bound_ignored.patch
-	! { $(call wait_bound_run,$(WAIT_BOUND_BAD_DIR),$(addprefix $(WAIT_BOUND_BAD_DIR)/,$(RELEASED_RTL_FILES))); } \
-	  > $(WAIT_BOUND_BAD_DIR)/result.txt
-	cat $(WAIT_BOUND_BAD_DIR)/result.txt
-	grep -q '^FAIL bench figure $(WAIT_BOUND_FIGURE): ' $(WAIT_BOUND_BAD_DIR)/result.txt

@@ -51,6 +51,7 @@ module uoq #(
   logic        parity_check_enable;
   logic [3:0]  lsd_threshold;
   logic [6:0]  lsd_length_limit;
+  logic [2:0]  smt_wait_bound;
   logic        inject_armed;
   logic [4:0]  inject_index;
   logic        inject_done;
@@ -91,6 +92,7 @@ module uoq #(
     .parity_check_enable(parity_check_enable),
     .lsd_threshold(lsd_threshold),
     .lsd_length_limit(lsd_length_limit),
+    .smt_wait_bound(smt_wait_bound),
     .inject_armed(inject_armed),
     .inject_index(inject_index),
     .inject_done(inject_done),
@@ -278,6 +280,7 @@ module uoq #(
     .reset(reset),
     .stall(alloc_stall),
     .smt(smt),
+    .wait_bound(smt_wait_bound),
     .mode_change(mode_change),
     .flush(flush),
     .locked(locked),

@@ -3,6 +3,7 @@ module uoq_read_ctrl (
   input  logic            reset,
   input  logic            stall,
   input  logic            smt,
+  input  logic [2:0]      wait_bound,
   input  logic            mode_change,
   input  logic [1:0]      flush,
   input  logic [1:0]      locked,
@@ -68,6 +69,7 @@ module uoq_read_ctrl (
   } stage_x_t;
 
   thread_state_t [1:0] state;
+  logic [1:0][2:0]     wait_count;
   logic [1:0][7:0]     read_entry;
   logic [1:0]          filled;
   logic [1:0]          replaying;
@@ -205,7 +207,7 @@ module uoq_read_ctrl (
   end
 
   // A thread that can fill eight slots goes first, two such threads
-  // alternate, and a thread with fewer ops is served after two cycles.
+  // alternate, and a thread with fewer ops is served once it is due.
   always_comb begin
     any = |has_ops;
     if (has_ops != 2'b11) begin
@@ -306,11 +308,30 @@ module uoq_read_ctrl (
   for (genvar t = 0; t < 2; t++) begin : g_thread
     logic                     served;
     logic                     restart;
+    logic                     waiting;
+    logic [2:0]               count_held;
+    logic [2:0]               count_up;
+    logic                     due_up;
+    (* keep *) logic [2:0]    count_next;
     thread_state_t            held;
     (* keep *) thread_state_t next;
 
     assign served = any & (chosen == 1'(t));
     assign restart = reset | mode_change | flush[t];
+    assign waiting = has_ops[t] & !served;
+
+    // The wait state is 0 idle, 1 waiting and 2 due. It is loaded from the
+    // count after this edge, so that the choice reads the due state from a
+    // flop. The count and due state after a waiting cycle come from flops
+    // alone, and the late choice only selects them.
+    assign count_up = (wait_count[t] == 3'd7) ? 3'd7 : wait_count[t] + 3'd1;
+    assign due_up = count_up >= wait_bound;
+    assign count_held = restart ? 3'd0 : wait_count[t];
+    assign count_next = (!restart & waiting) ? count_up : 3'd0;
+
+    always_ff @(posedge clock) begin
+      wait_count[t] <= stall ? count_held : count_next;
+    end
 
     always_comb begin
       held = state[t];
@@ -329,8 +350,8 @@ module uoq_read_ctrl (
           next.entry = next_entry[t];
           next.replaying = replaying[t] | found[t];
         end
-        if (has_ops[t] & !served) begin
-          next.waited = (waited[t] == 2'd2) ? 2'd2 : waited[t] + 2'd1;
+        if (waiting) begin
+          next.waited = due_up ? 2'd2 : 2'd1;
         end else begin
           next.waited = 2'd0;
         end

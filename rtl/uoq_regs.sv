@@ -14,6 +14,7 @@ module uoq_regs (
   output logic        parity_check_enable,
   output logic [3:0]  lsd_threshold,
   output logic [6:0]  lsd_length_limit,
+  output logic [2:0]  smt_wait_bound,
   output logic        inject_armed,
   output logic [4:0]  inject_index,
   input  logic        inject_done,
@@ -31,10 +32,12 @@ module uoq_regs (
   localparam logic [3:0] PARITY_STATUS = 4'd3;
   localparam logic [3:0] PARITY_INJECT = 4'd4;
   localparam logic [3:0] STATUS = 4'd5;
+  localparam logic [3:0] SMT_WAIT_BOUND = 4'd6;
 
   logic        write;
   logic [3:0]  threshold;
   logic [6:0]  length_limit;
+  logic [2:0]  wait_bound;
   logic [23:0] parity_status;
   logic [23:0] parity_clear;
 
@@ -70,8 +73,18 @@ module uoq_regs (
     end
   end
 
+  // thread choice wait bound
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_bound <= 3'd2;
+    end else if (write && access_address == SMT_WAIT_BOUND) begin
+      wait_bound <= access_write_data[2:0];
+    end
+  end
+
   // the registers read back as written, and the queue sees the effective values
   assign lsd_threshold = (threshold == 4'd0) ? 4'd1 : threshold;
+  assign smt_wait_bound = (wait_bound == 3'd0) ? 3'd1 : wait_bound;
 
   always_comb begin
     if (length_limit == 7'd0) begin
@@ -135,6 +148,9 @@ module uoq_regs (
         access_read_data[3] = smt_change_pending;
         access_read_data[14:8] = locked[0] ? locked_length_0 : 7'd0;
         access_read_data[22:16] = locked[1] ? locked_length_1 : 7'd0;
+      end
+      SMT_WAIT_BOUND: begin
+        access_read_data[2:0] = wait_bound;
       end
       default: begin
         access_read_data = 32'd0;

@@ -1,16 +1,15 @@
 include = "signoff/uoq.limits.toml"
 design = "design.json"
 
-# The block after the ECO of release 1.2 on the routed layout of release
-# 1.1, which make rebuilds in build/pnr. CI judges the placed start with
-# -D layout=build/pnr/3_place.def.
+# The routed block in build/pnr. A functional ECO's layout, which make
+# writes to build/eco/pnr, is judged with -D pnr=build/eco/pnr.
 [vars]
-layout = "build/eco/pnr/final.def"
+pnr = "build/pnr"
 
 [files]
-synth = "build/eco/synth/uoq.v"
-def = "$layout"
-gds = "build/eco/pnr/final.gds"
+synth = "build/synth/uoq.v"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
 
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
@@ -36,10 +35,10 @@ sdc = ["constraints/uoq_func.sdc"]
 name = "shift"
 sdc = ["constraints/uoq_shift.sdc"]
 
-# the wait bound's own bench, beside the released one
+# the wait bound's own bench, beside the design's
 [[extra_bench]]
 top = "uoq_wait_bound_tb"
-files = ["eco/tb/uoq_wait_bound_tb.sv"]
+files = ["tb/uoq_wait_bound_tb.sv"]
 plusargs = ["+test=registers +seed=1", "+test=bound2 +seed=2", "+test=bound7 +seed=3", "+test=bound0 +seed=4",
             "+test=raise +seed=5", "+test=lower +seed=6", "+test=stall_write +seed=7", "+test=core_reset +seed=8",
             "+test=cfg_reset +seed=9", "+test=single +seed=10", "+test=random +seed=11", "+test=random +seed=12"]
@@ -53,11 +52,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # hand-off views, committed and rebuilt by make views
 [[rebuilt]]
 committed = "views/uoq.lef"
-built = "build/eco/pnr/handoff/uoq.lef"
+built = "$pnr/handoff/uoq.lef"
 
 [[rebuilt]]
 committed = "views/uoq_*.lib"
-built = "build/eco/pnr/handoff/uoq_*.lib"
+built = "$pnr/handoff/uoq_*.lib"
 
 [[allow]]
 what = "unread_input"
@@ -95,7 +94,7 @@ to = ["u_reg_port.reg_rdata"]
 reason = "read data held in a core_clk register from the access until the next request; reg_rdata loads it when the synchronized acknowledge rises"
 
 # Release 1.2's own target: the mixed SMT case at a wait bound of 7, from
-# the new testbench.
+# the smt run of the design's bench.
 [[goal]]
 figure = "bench_smt_mixed_bound7_ops_per_cycle"
 min = 7.9
@@ -105,17 +104,3 @@ min = 7.9
 [[goal]]
 figure = "power_mw"
 max = 120.0
-
-# The ECO against the routed layout of release 1.1. The exceptions are the
-# patch's own cells: the gates of the old read-data and wait-state inputs,
-# which the patch leaves without loads and removes (placement), and the nine
-# new registers of the wait counts and the wait bound, which join the
-# register tree (clock_tree).
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_59684_", "_59687_", "_59688_", "_59690_", "_59692_", "_59693_", "_59694_", "_59695_",
-          "_59696_", "_59697_", "_59698_", "_59699_", "_70098_", "_70099_", "_70100_", "_70101_",
-          "_70102_", "_70194_", "_70195_", "_70196_", "_70197_", "rebuffer11382",
-          "u_read_ctrl.wait_count*", "u_regs.wait_bound*"]
-reason = "release 1.2 is a functional ECO on the routed layout of release 1.1: its removed gates and new registers are the only changes of placement and clock tree"

@@ -140,6 +140,7 @@ package uoq_model_pkg;
     int         parity_status;
     bit         inject_armed;
     int         inject_index;
+    int         wait_bound;
     candidate_t candidates [2][CANDIDATES];
     candidate_t scratch [CANDIDATES];
     int         use_clock;
@@ -164,6 +165,7 @@ package uoq_model_pkg;
       parity_status = 0;
       inject_armed = 0;
       inject_index = 0;
+      wait_bound = 2;
       use_clock = 0;
       complaint = "";
       for (int t = 0; t < 2; t++) begin
@@ -183,6 +185,10 @@ package uoq_model_pkg;
 
     function int effective_threshold();
       return threshold == 0 ? 1 : threshold;
+    endfunction
+
+    function int effective_wait_bound();
+      return wait_bound == 0 ? 1 : wait_bound;
     endfunction
 
     function int effective_limit();
@@ -404,6 +410,7 @@ package uoq_model_pkg;
         3: return 32'(parity_status);
         4: return {23'b0, inject_armed, 3'b0, 5'(inject_index)};
         5: return status_word(n);
+        6: return 32'(wait_bound);
         default: return '0;
       endcase
     endfunction
@@ -423,6 +430,7 @@ package uoq_model_pkg;
           inject_index = int'(data[4:0]);
           inject_armed = data[8];
         end
+        6: wait_bound = int'(data[2:0]);
         default: ;
       endcase
     endfunction
