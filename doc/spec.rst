@@ -1267,15 +1267,17 @@ specification's limits. No logic was added or removed to reach a number.
 Functional ECO
 --------------
 
-A change of function after hand-off is made on the routed layout of the
+A change of function after hand-off can be made on the routed layout of the
 release before it, so that the outline, the pins, the clock tree and nearly
 all placement and wiring stay, and the abstract that integration holds stays
-valid. The released RTL in ``rtl/`` and the layout scripts are not changed,
-so make rebuilds that layout (the start) at its pinned thread count. The RTL
-change and the edits of the testbench are patches in ``eco/``, which make
-applies to copies, and synthesis takes the patched RTL with the released
-synthesis script. Release 1.2 (the wait bound) is such an ECO on the start
-of release 1.1.
+valid. The start is that release's routed database, rebuilt by make at the
+release's own commit and its pinned thread count, and named to the ECO stage
+by its folder (``ECO_START_DIR``). The RTL change is made in ``rtl/`` of the
+new commit, and synthesis takes it with the released synthesis script.
+Release 1.2 (the wait bound) was such an ECO on the layout of release 1.1,
+with its changes kept as patches then. From release 1.3 the layout holds
+spare cells, so a small fix can instead be made in metal alone (see Spare
+cells), and this stage serves a fix that needs new cells.
 
 The patch is computed by comparing the routed netlist of the start with the
 synthesized patched RTL. Registers, clock gates, macros and ports pair by
@@ -1319,6 +1321,156 @@ start: ports, pins, pin order, outline, placement and clock tree, with only
 the removed gates and the new registers excepted. A patch that cannot close
 in the frozen layout is shown by its paths and congestion and is not forced,
 since a new layout would be another release.
+
+Spare cells
+-----------
+
+The base layers carry clusters of unused cells, so that a later fix of a
+few gates can be made in metal alone, with every transistor, contact and
+cell position of the release kept. A cluster holds a small complete set of
+the functions that such a fix needs, and clusters are spread so that every
+cell of the design has one nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 1
+     - Any two-input function with an inverter, and the most common new gate
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1, 1
+     - Three-input decode and enable terms
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - An AND-OR or OR-AND term in one stage, such as a select with a
+       forced value
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - Two-way selects and majority terms in one stage
+   * - ``XNOR2x2``
+     - 1
+     - Compare, parity and count bits (an XOR with a spare inverter)
+   * - ``AO22x1``
+     - 1
+     - A two-input multiplexer with its select and an inverted select, the
+       kit having no multiplexer cell
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - Repeating or isolating a new load, and a second strength for a long
+       new net
+   * - ``INVx1``, ``INVx3``
+     - 1, 1
+     - Polarity, at two strengths
+   * - ``SDFHx1``
+     - 1
+     - A new register, the block's own scan flop type
+   * - ``TIELOx1``
+     - 1
+     - Ties the cluster's inputs
+
+All cells are regular Vt, the design's most common flavour, so that the
+spares add little leakage and leave the SLVT share as it is. A cluster has
+16 spare cells and a tie cell, 144 sites or 7.8 um of row.
+
+Every input of a spare, the flop's ``D``, ``SE`` and ``SI`` included, is on
+the cluster's own tie-low net, so that no spare input floats and the tie
+nets stay short. Outputs are left open. The flop's ``CLK`` is on
+``core_clk``, so that the clock tree balances it with the other registers
+and a fix can use it without touching the tree. It is on no scan chain,
+since its ``SE`` is tied low, and a fix that uses it can join it to a chain
+in metal. The kit's scan flops have no reset pin, so a register that needs
+one takes it through a spare gate at ``D``, as the design's own registers
+take their synchronous reset.
+
+The spare gates, the tie cells and the tie nets are set dont_touch, so that
+repair never sizes, buffers or removes them. The flop is left free because
+the tree builder must connect its clock, and it has no timing path to
+repair. The spare cells are placed as fixed cells, and detailed placement
+moves the logic off them.
+
+The placement stage lays the clusters after global placement, before port
+buffering and repair:
+
+#. A staggered lattice of points 16 um apart, with every second point left
+   out in alternate rows, covers the core so that every location lies within
+   16 um of a point.
+#. The read control, the register block and register port, the ring
+   control and the loop detector are given a denser lattice of 11 um in the
+   boxes that their registers span after global placement. These units
+   hold the block's control state, where a late fix is most likely. A point
+   of it is added where no point lies within 5.5 um.
+#. Points off the rows are dropped: macros, halos and the channels between
+   the macro columns have no rows. So are points within 2.7 um of the north
+   and south core edges, where the congestion map of the placement shows the
+   pin bands full.
+#. The rows are then sampled, the channel strips and the gaps between the
+   banks included, and a cluster is added at the nearest usable spot to any
+   sample that lies farther than 16 um (11 um in the dense boxes) from every
+   cluster.
+#. Each cluster is laid on free sites of the rows nearest its point, within
+   a window 40 sites wide, clear of taps, end caps, fixed cells and the
+   other clusters.
+
+The channel strips beside the outer macro columns hold the port buffers of
+the west pins and some clock buffers, so they need clusters of their own.
+At 1.08 um they left 17 free sites between a row's end caps, too few for
+the 25-site scan flop, so they are 1.62 um wide from release 1.3. The
+channels keep the rest of their width free of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Spare cells, ties not counted
+     - 1 to 2% of the placed cells
+   * - Distance from each placed logic cell to a complete cluster
+     - At most 20 um, Manhattan, from the cell's centre to the cluster's
+       bounding box
+
+The distance limit leaves 4 um on the lattice's 16 um for the size of a
+cluster and the spots that free sites allow. At about 51,000 placed logic
+cells the share allows 32 to 65 clusters.
+
+The spare-cell check of the project reads a placed or routed DEF, groups the
+spares into clusters by name and fails on an incomplete cluster, on a spare
+gate whose output is loaded, on a share outside the limit and on any placed
+logic cell beyond the limit. Logic cells are all cells except fill, taps,
+tie cells, macros and the spares, so clock buffers, port buffers and hold
+cells count. It reports the distance per unit. A register belongs to the unit
+of its name, and a gate to the unit of the nearest register that it feeds,
+found backwards from all registers at once. Port buffers and gates that feed
+only outputs belong to the ports, and clock buffers and clock gates to the
+clock tree.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix on the spares keeps the base layers of the release and changes only
+metal and vias. Release 1.3 makes no such fix. A fix will follow these
+steps:
+
+#. The changed RTL is synthesized, and the patch is found as for a
+   functional ECO (see Functional ECO), by comparing the routed netlist with
+   the new netlist.
+#. Each new gate is mapped onto the spare types. A function that they lack
+   is built from several spares. Each new register takes a cluster's flop.
+#. For each new cell the nearest unused spare of its type to its loads and
+   drivers is chosen, within the 20 um that the placement guarantees.
+#. The spares' inputs leave their tie nets and join the patch's nets, and
+   their outputs drive the changed inputs. A gate of the release that the
+   fix leaves without loads stays in place, with its inputs moved to the
+   nearest tie net.
+#. The touched nets lose their wires and are routed again, globally and in
+   detail. No cell is created, moved, resized or removed, so repair can use
+   only further spares (a spare buffer for a long net or a hold miss).
+#. Sign-off judges the fixed layout against the release's routed DEF with
+   a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``,
+   ``outline`` and ``base_layers``: the same cells in the same places, fill
+   included. The abstract stays as released.
 
 Floorplan
 ---------
@@ -1406,8 +1558,9 @@ in two columns of six at each of the west and east edges of the core.
   and bottom.
 * On each side the pins of the outer column face a channel of 9.72 um
   between the columns, halos included, which carries the pin escapes of
-  that column. Only a strip of 1.08 um beside the outer column's halo keeps
-  its rows, for the bank's own cells. The rest of the channel has no rows.
+  that column. Only a strip of 1.62 um beside the outer column's halo keeps
+  its rows, for the bank's own cells and a cluster of spare cells (1.08 um
+  before release 1.3; see Spare cells). The rest of the channel has no rows.
   The pins of the inner column face the centre behind the same halo.
 * Soft placement blockages cover everything outside the inner columns
   (the strips and the rows of the outer columns' gaps), so that only cells
