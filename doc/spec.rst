@@ -1270,14 +1270,18 @@ Functional ECO
 A change of function after hand-off can be made on the routed layout of the
 release before it, so that the outline, the pins, the clock tree and nearly
 all placement and wiring stay, and the abstract that integration holds stays
-valid. The start is that release's routed database, rebuilt by make at the
-release's own commit and its pinned thread count, and named to the ECO stage
-by its folder (``ECO_START_DIR``). The RTL change is made in ``rtl/`` of the
-new commit, and synthesis takes it with the released synthesis script.
-Release 1.2 (the wait bound) was such an ECO on the layout of release 1.1,
-with its changes kept as patches then. From release 1.3 the layout holds
-spare cells, so a small fix can instead be made in metal alone (see Spare
-cells), and this stage serves a fix that needs new cells.
+valid. The released RTL in ``rtl/`` and the layout scripts are not changed,
+so make rebuilds that layout (the start) at its pinned thread count. The
+RTL change and the edits of the testbench are patches in ``eco/``, which
+make applies to copies, and synthesis takes the patched RTL with the
+released synthesis script. The start is the checkout's own routed layout,
+or another folder named by ``ECO_START_DIR``. Release 1.2 (the wait bound)
+was such an ECO on the start of release 1.1, and release 1.3 took its
+change into ``rtl/`` when it was implemented again. From release 1.3 the
+layout holds spare cells, so a small fix can instead be made in metal alone
+(see Spare cells), and this stage serves a fix that needs new cells. It
+never matches a net driven by a spare cell, and never sweeps a spare,
+since they are dont_touch.
 
 The patch is computed by comparing the routed netlist of the start with the
 synthesized patched RTL. Registers, clock gates, macros and ports pair by

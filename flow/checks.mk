@@ -6,10 +6,11 @@ CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def
 CHECK_SCAN ?= $(PNR_DIR)/$(if $(filter 3_place,$(CHECK_STAGE)),3_place,5_cts).scan
 
-.PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad
+.PHONY: checks checks_bad scan_shift_sim scan_shift_sim_bad xcheck xcheck_netlist xcheck_bad check_slvt check_slvt_bad \
+  check_spares check_spares_bad
 
-checks: scan_shift_sim xcheck xcheck_netlist check_slvt sram_clock sram_clock_netlist sram_clock_synth
-checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad setup_without_sram_bad sram_activity_bad sram_clock_bad
+checks: scan_shift_sim xcheck xcheck_netlist check_slvt check_spares sram_clock sram_clock_netlist sram_clock_synth
+checks_bad: scan_shift_sim_bad xcheck_bad check_slvt_bad check_spares_bad setup_without_sram_bad sram_activity_bad sram_clock_bad
 
 # cell models of every Vt, renamed from the kit's RVT models, which are
 # the only ones it ships
@@ -112,6 +113,28 @@ check_slvt_bad: scripts/check_slvt.tcl tests/cases/slvt_bad.def
 	grep -q '^FAIL slvt share: 3 of 10 placed instances' $(CHECKS_DIR)/slvt_bad/check.log
 	grep -q '^FAIL slvt share of logic: 3 of 7 logic cells' $(CHECKS_DIR)/slvt_bad/check.log
 
+# spare clusters of the placed or routed design: completeness, share and
+# distance from every logic cell
+check_spares: $(CHECK_DEF) scripts/check_spares.tcl flow/settings/place.tcl
+	@mkdir -p $(CHECKS_DIR)/spares
+	@status=0; $(PNR_ENV) CHECK_DEF=$(CHECK_DEF) $(call pnr_run,$(CHECKS_DIR)/spares/check.log,scripts/check_spares.tcl) > /dev/null || status=$$?; \
+	grep -E '^(PASS|FAIL) |^note: ' $(CHECKS_DIR)/spares/check.log; \
+	test $$status -eq 0 || { echo "FAIL spare cells: exit $$status, see $(CHECKS_DIR)/spares/check.log"; exit 1; }
+
+# The check must fail on a placed design without the clusters nearest the
+# read control's registers, and with one cluster's XNOR2 taken out.
+SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+
+check_spares_bad: $(PNR_DIR)/3_place.def scripts/check_spares.tcl tests/cases/spares_bad.tcl flow/settings/place.tcl
+	mkdir -p $(SPARES_BAD_DIR)
+	$(PNR_ENV) CHECK_DEF=$(PNR_DIR)/3_place.def BAD_DEF=$(SPARES_BAD_DIR)/3_place.def \
+	  $(call pnr_run,$(SPARES_BAD_DIR)/break.log,tests/cases/spares_bad.tcl) > /dev/null
+	! $(PNR_ENV) CHECK_DEF=$(SPARES_BAD_DIR)/3_place.def $(call pnr_run,$(SPARES_BAD_DIR)/check.log,scripts/check_spares.tcl) > /dev/null
+	grep -E '^(PASS|FAIL) |^note: ' $(SPARES_BAD_DIR)/check.log
+	grep -q '^FAIL spare reach u_read_ctrl: ' $(SPARES_BAD_DIR)/check.log
+	grep -q '^FAIL spare cluster [0-9]*: no spare_[0-9]*_xnor2_0' $(SPARES_BAD_DIR)/check.log
+	grep -q '^FAIL spare clusters: ' $(SPARES_BAD_DIR)/check.log
+
 # SRAM clock gating
 #
 # $(call sram_clock_run,DIR,SIMULATION,FILES) runs mixed traffic with stalls,
@@ -145,8 +168,9 @@ sram_clock_netlist: $(SRAM_CLOCK_NETLIST) $(CELL_MODELS) tb/fakeregfile_32x46.sv
 	@$(call sram_clock_run,$(SRAM_CLOCK_NETLIST_DIR),netlist_sim,$(call sim_define,$(SRAM_CLOCK_DEFINES)) \
 	  $(addprefix -v ,$(CELL_MODELS)) tb/fakeregfile_32x46.sv $(SRAM_CLOCK_NETLIST))
 
-# the same on the synthesized netlist
-SRAM_CLOCK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+# the same on the synthesized netlist, which on a patched layout is that of
+# the patched RTL
+SRAM_CLOCK_SYNTH_NETLIST ?= $(if $(ECO_FINAL),$(ECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_NETLIST))
 
 .PHONY: sram_clock_synth
 sram_clock_synth:

@@ -335,8 +335,11 @@ def main():
     table = {}
     for net in list(old.driver) + list(old.loads):
         old.key(net, table)
+    skipped = re.compile(os.environ.get("ECO_SKIP_DRIVERS", "(?!)"))
     known = {}
     for net, key in old.keys.items():
+        if net in old.driver and skipped.fullmatch(old.driver[net][0]):
+            continue
         if net in old.driver or net in old.ports:
             known.setdefault(key, []).append(net)
 
