@@ -50,6 +50,42 @@ $(FORMAL_DIR)/m%/step_sat.log: $(FORMAL_DIR)/m%/step.aig
 	mv $@.part $@
 	grep -q UNSATISFIABLE $@
 
+# Row 6 of release 1.2's draw, in the wait bound's register, with the limits
+# of formal_copies. Its bad input inverts bit 1 in the same test, which turns
+# the reset bound of 2 into 1 at the thread choice. Neither keeps a register
+# private, because the test reaches only the wait state of the thread choice.
+FORMAL_WAIT_BOUND := wait6
+FORMAL_WAIT_BOUND_BAD := waitbit1
+
+.PHONY: formal_wait_bound formal_wait_bound_bad
+formal_wait_bound:
+	$(MAKE) -f formal/formal.mk formal_miters MUTANTS=$(FORMAL_WAIT_BOUND) FORMAL_KINDS=step
+	$(MAKE) -f formal/formal.mk formal_solve MUTANTS=$(FORMAL_WAIT_BOUND) SOLVE=step.log FORMAL_STEP_S=120 FORMAL_PROOF_S=1800
+	grep -q 'Property proved' $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND)/step.log || \
+	    $(MAKE) -f formal/formal.mk formal_solve MUTANTS=$(FORMAL_WAIT_BOUND) SOLVE=step_int.log
+	tclsh formal/summary.tcl $(FORMAL_DIR) $(FORMAL_WAIT_BOUND) || { \
+	    $(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND)/step_comb.log && \
+	    grep -q '^UNSATISFIABLE' $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND)/step_comb.log && \
+	    echo "m$(FORMAL_WAIT_BOUND) comb proved equal in every state, reachable or not (SAT)"; }
+
+formal_wait_bound_bad:
+	$(MAKE) -f formal/formal.mk formal_miters MUTANTS=$(FORMAL_WAIT_BOUND_BAD) FORMAL_KINDS=step
+	$(MAKE) -f formal/formal.mk formal_solve MUTANTS=$(FORMAL_WAIT_BOUND_BAD) SOLVE=step.log FORMAL_STEP_S=120 FORMAL_PROOF_S=1800
+	$(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND_BAD)/step_comb.log
+	tclsh formal/summary.tcl $(FORMAL_DIR) $(FORMAL_WAIT_BOUND_BAD) | tee $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND_BAD)/summary.txt
+	grep -q -E '^m$(FORMAL_WAIT_BOUND_BAD) step state differs at depth [0-9]+' $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND_BAD)/summary.txt
+	grep -q '^SATISFIABLE' $(FORMAL_DIR)/m$(FORMAL_WAIT_BOUND_BAD)/step_comb.log
+	@echo "m$(FORMAL_WAIT_BOUND_BAD) comb a state with a difference exists (SAT)"
+
+# Register correspondence can reduce every difference output to a constant
+# and leave the engines no registers. The OR of the outputs is then checked
+# by SAT with every register as a free input, which covers every state,
+# reachable or not.
+$(FORMAL_DIR)/m%/step_comb.log: $(FORMAL_DIR)/m%/step.aig
+	cd $(@D) && yosys-abc -c "read_aiger step.aig; strash; scleanup; print_stats; orpos; comb; cone -O 0; strash; \
+	    print_stats; sat -v" > step_comb.log.part 2>&1
+	mv $@.part $@
+
 formal_bad:
 	$(MAKE) -f formal/formal.mk formal_miters MUTANTS=$(FORMAL_BAD) FORMAL_KINDS=narrow
 	$(MAKE) -f formal/formal.mk $(FORMAL_DIR)/m$(FORMAL_BAD)/bmc.log

@@ -281,6 +281,73 @@ stops at flop outputs and at the unit's inputs, and the cones overlap.
      - 22
      - 4,070
 
+Row 6 of release 1.2 (F3)
+-------------------------
+
+Release 1.2's draw has one new survivor, row 6, in the wait bound's
+register. Bit 0 of ``wait_bound`` is inverted in the test
+``wait_bound == 3'd0`` of ``uoq_regs``, so the test passes for 1 instead
+of 0. A stored bound of 0 then reaches the thread choice as 0 instead of
+1. A stored 1 still reaches it as 1, because the test and the unchanged
+field both give 1, and bounds 2 to 7 are unchanged. The register reads back
+the stored field in either case. The patch is ``mutant_wait6.patch``,
+named so that it cannot be taken for a row of release 1.0's draw.
+
+The step model was built as for the other rows (run F3), on the RTL of
+release 1.3, which is release 1.2's patched RTL. The register port cut
+leaves ``uoq_regs`` inside the model, so the bound is a register that the
+free requests can write in any cycle, and the mutated test belongs to the
+mutant's copy. No register is private, because the test reaches only the
+wait state of the thread choice. After structural hashing the model has
+2,325 inputs, 192 difference outputs, 2,012 flops and 49,953 AND nodes.
+
+Register correspondence reduced every difference output to a constant 0 and
+left no flop, so bounded search, property-directed reachability and
+interpolation had no sequential network to work on, and their logs decide
+nothing. A SAT check of the OR of the 192 difference outputs, with every
+flop of the model as a free input, is unsatisfiable. In every state of the
+original, reachable or not, the mutant's next state and outputs equal the
+original's, so it changes no output from reset. This confirms the reasoning
+in *Release 1.2: programmable SMT wait bound* (Mutants): the count after a
+waiting cycle is at least 1, so ``count_up >= wait_bound`` gives the same
+result for a bound of 0 as for 1. ``make -f formal/formal.mk
+formal_wait_bound`` repeats the run in about a minute, most of it the
+model's build.
+
+The bad input (``mutant_waitbit1.patch``) inverts bit 1 in the same test,
+so the reset bound of 2 reaches the thread choice as 1. Its step model
+shows the first difference of state at depth 14, in the wait state of the
+thread choice (``u_read_ctrl.state``), after the trace has requested SMT
+mode through the register port, and the same SAT check is satisfiable.
+``formal_wait_bound_bad`` repeats both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Mutation, patch
+     - Method
+     - Depth
+     - Result
+     - Time
+   * - 6 of release 1.2
+     - ``wait_bound[0]`` inverted in the test for a bound of 0;
+       ``mutant_wait6.patch``
+     - step model, register correspondence; SAT check of the difference
+       outputs with every flop free
+     - all
+     - proved equal in every state; bounded search, reachability and
+       interpolation had no flop left to run on
+     - under 1 s (model build 1 min)
+   * - bad input for row 6
+     - ``wait_bound[1]`` inverted in the same test;
+       ``mutant_waitbit1.patch``
+     - step model, bounded search; SAT check
+     - 14
+     - state differs at depth 14 (``u_read_ctrl.state``); SAT check
+       satisfiable
+     - 0.2 s
+
 Not checked
 -----------
 
@@ -299,3 +366,9 @@ Not checked
   model of the clock gate cell.
 * The equivalence checker of the team was tried first and gave no answer
   within its budget, also on row 29 (``tools/`` holds the trial).
+* The bad input of row 6 shows a difference of state in the step model,
+  with free SRAM read data, and was not replayed at the ports: the replay's
+  port sequences drive thread 0 only, and the difference needs SMT mode.
+  For row 6 the summary script reads no result from the sequential engines'
+  logs and lists the row as undecided, so the target takes its verdict
+  from the SAT check.
