@@ -490,3 +490,141 @@ that the edge at which a write of the field acts can only be bounded by the
 handshake, and that the state in the first cycle after a core reset can only
 be seen through the read-back and through the behaviour once SMT mode is set
 again, because a core reset also returns the block to single-thread mode.
+
+Spare cells
+-----------
+
+The plan of release 1.3 for spare cells (specification, Spare cells and
+Metal-only fix) was reviewed before the flow changed, by one reviewer who
+had no part in it and was given the requirements and the specification
+only. The reviewer worked the cell mix against likely fixes, the flop's
+ties, the tie loads, the placement rules and the share, and the steps of a
+metal-only fix. The plan was changed for SC1 to SC3, SC6, SC8 and SC12
+before the flow was written, and the text for the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - The 16 um lattice, the 11 um lattice over the control units and the
+       coverage pass give more clusters than 2% allows, and the share's
+       base was not defined.
+     - major
+     - The share is spare cells over all placed cells with a signal pin.
+       The lattice is fitted to the centre between the edge bands, its
+       pitch is 18 um and the dense pitch 13 um over the central 80% of
+       each unit's registers, and the coverage pass takes the spot that
+       covers the most uncovered samples.
+     - Placement report and spare-cell check (run G9: 59 clusters, 1.78%)
+   * - SC2
+     - A spare flop tied off and on no chain breaks full scan once a fix
+       uses it, and joining it to a chain in metal changes a chain's
+       length and polarity.
+     - major
+     - The spare flops are stitched into the chains in the release, with
+       only ``D`` tied, so a fix moves ``D`` alone.
+     - Scan shift check through every chain (run G9: 445 or 446 flops a
+       core chain, 7,195 in all)
+   * - SC3
+     - A 1.62 um strip holds an SRAM clock gate, so the gates of the outer
+       banks would move beside their pins, across the inner column from
+       the stall.
+     - major
+     - The SRAM clock gates keep to rows wider than 5 um, at the inner
+       column's face as before.
+     - SRAM clock gate placement report and sign-off timing of the stall's
+       paths (run S8)
+   * - SC4
+     - The fix's steps relied on timing repair, which adds cells, and did
+       not say what a metal-only fix cannot do.
+     - moderate
+     - Repair is not run in a fix. The specification lists what a
+       metal-only fix cannot do and sends such a change to a functional
+       ECO or a new base layer.
+     - Specification, Metal-only fix (no fix is made in release 1.3)
+   * - SC5
+     - The functional ECO's patch could reuse a spare's constant output,
+       and its sweep could remove spares. The spare-cell check fails on any
+       layout after a fix.
+     - moderate
+     - The patch finder never matches a net that a spare drives, and the
+       sweep keeps dont_touch cells. A fix hands the check the list of
+       spares that it used.
+     - Not run: no ECO is made in release 1.3
+   * - SC6
+     - One tie-low cell for all 37 inputs of a cluster came near its
+       capacitance limit, and a fix had no constant 1.
+     - moderate
+     - Each cluster has a tie-low and a tie-high cell, and the inputs
+       alternate between them a cell at a time (at most 21 on one net).
+     - Sign-off electrical check (run S8)
+   * - SC7
+     - The mix lacks a delay cell, a four-input gate and a second inverter
+       of each strength, and AOI22 was said to give a majority term.
+     - minor
+     - The text is corrected. Hold is mended with spare buffers, and a
+       larger fix draws on nearby clusters. The mix stays as planned to
+       keep within the share.
+     - Specification, Spare cells
+   * - SC8
+     - The 20 um target held only at the samples, and only for the points,
+       not for the clusters as laid.
+     - moderate
+     - The stage fails if any row site lies more than 20 um from a laid
+       cluster's bounding box, and the check measures every placed logic
+       cell to the bounding boxes.
+     - Placement report (18.5 um) and spare-cell check (18.0 um), run G9
+   * - SC9
+     - The metal-only sign-off did not hold the clock tree.
+     - minor
+     - ``clock_tree`` joins the ``[frozen]`` keep of a fix.
+     - Specification, Metal-only fix
+   * - SC10
+     - The views to hand off after a fix were not named.
+     - minor
+     - The abstract stays byte for byte, and the netlist, parasitics and
+       timing models are handed off again.
+     - Specification, Metal-only fix
+   * - SC11
+     - A cluster's pins and the reach of a fix's wires through the crowded
+       south band are not shown to route, and no trial fix was made.
+     - moderate
+     - Every spare input is routed to its tie net in the release. A trial
+       fix on a copy was not made, and is listed as a weakness.
+     - Router checks (run S8); trial not run
+   * - SC12
+     - A free spare flop could be swept or missed by the stitch and the
+       scan checks.
+     - minor
+     - The flop is in a chain, so the stitch, the restitch after the tree
+       and the scan checks treat it as any register. Nothing in the flow
+       sweeps a loaded register.
+     - Floorplan check and scan shift check (run G9)
+   * - SC13
+     - Continuous integration would not see the spares if it stopped at
+       placement.
+     - minor
+     - It runs to detailed routing and runs the spare-cell check and its
+       bad input.
+     - CI (``make test``)
+   * - SC14
+     - The functional ECO's text had the change made in ``rtl/``, while
+       the requirements keep the released RTL and put the change in a
+       patch.
+     - moderate
+     - The ECO stage takes patches in ``eco/`` as in release 1.2, on the
+       release's own layout.
+     - Specification, Functional ECO
+   * - SC15
+     - The Vt claim, the naming of the spares, the size of "a few gates"
+       and the run behind the edge bands were not given.
+     - minor
+     - Stated in the specification.
+     - Specification, Spare cells
+

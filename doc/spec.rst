@@ -1353,7 +1353,7 @@ cell of the design has one nearby.
        forced value
    * - ``AOI22x1``, ``OAI22x1``
      - 1, 1
-     - Two-way selects and majority terms in one stage
+     - Two-way selects and sums of two products in one stage
    * - ``XNOR2x2``
      - 1
      - Compare, parity and count bits (an XOR with a spare inverter)
@@ -1363,118 +1363,170 @@ cell of the design has one nearby.
        kit having no multiplexer cell
    * - ``BUFx2``, ``BUFx4``
      - 1, 1
-     - Repeating or isolating a new load, and a second strength for a long
-       new net
+     - Repeating or isolating a new load, a second strength for a long new
+       net, and delay on a path that misses hold
    * - ``INVx1``, ``INVx3``
      - 1, 1
      - Polarity, at two strengths
    * - ``SDFHx1``
      - 1
      - A new register, the block's own scan flop type
-   * - ``TIELOx1``
-     - 1
-     - Ties the cluster's inputs
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - Tie the cluster's inputs, and give a fix a constant of either level
 
-All cells are regular Vt, the design's most common flavour, so that the
-spares add little leakage and leave the SLVT share as it is. A cluster has
-16 spare cells and a tie cell, 144 sites or 7.8 um of row.
+All cells are regular Vt, which leaks less than the low and super-low
+flavours, so the spares add little leakage and leave the SLVT share as it
+is. A cluster has 16 spare cells and two tie cells, 147 sites or 7.9 um of
+row. A cluster has no asynchronous-reset flop, since the kit's scan flops
+have none and the design resets synchronously, so a register that needs a
+reset takes it through a spare gate at ``D``. It has no clock gate, because
+a new enabled register takes a hold multiplexer (``AO22x1``) on the free
+clock, and no delay cell, since the spare buffers serve a short hold fix.
+A fix larger than a cluster draws on the clusters nearby.
 
-Every input of a spare, the flop's ``D``, ``SE`` and ``SI`` included, is on
-the cluster's own tie-low net, so that no spare input floats and the tie
-nets stay short. Outputs are left open. The flop's ``CLK`` is on
-``core_clk``, so that the clock tree balances it with the other registers
-and a fix can use it without touching the tree. It is on no scan chain,
-since its ``SE`` is tied low, and a fix that uses it can join it to a chain
-in metal. The kit's scan flops have no reset pin, so a register that needs
-one takes it through a spare gate at ``D``, as the design's own registers
-take their synchronous reset.
+The spare gates' inputs are tied, a cell at a time, to the cluster's
+tie-low or tie-high net. That halves each tie cell's load, to at most 21
+inputs, and leaves both levels in the cluster. Gate outputs are left open.
+The flop's ``D`` is on the tie-low net, its ``CLK`` on ``core_clk``, and
+its ``SE``, ``SI`` and ``QN`` are in a scan chain like any register's. The
+clock tree therefore balances the flop with the other registers, the scan
+test covers it, and a fix that uses it moves only ``D`` and adds a load to
+``QN``, so that the chains, their lengths and their polarity stay as
+released.
 
 The spare gates, the tie cells and the tie nets are set dont_touch, so that
 repair never sizes, buffers or removes them. The flop is left free because
-the tree builder must connect its clock, and it has no timing path to
-repair. The spare cells are placed as fixed cells, and detailed placement
-moves the logic off them.
+the tree builder must connect its clock and the scan stitch its scan pins.
+All spare cells are placed firm, and detailed placement moves the logic off
+them.
 
-The placement stage lays the clusters after global placement, before port
-buffering and repair:
+Placement
+~~~~~~~~~
 
-#. A staggered lattice of points 16 um apart, with every second point left
-   out in alternate rows, covers the core so that every location lies within
-   16 um of a point.
-#. The read control, the register block and register port, the ring
-   control and the loop detector are given a denser lattice of 11 um in the
-   boxes that their registers span after global placement. These units
-   hold the block's control state, where a late fix is most likely. A point
-   of it is added where no point lies within 5.5 um.
-#. Points off the rows are dropped: macros, halos and the channels between
-   the macro columns have no rows. So are points within 2.7 um of the north
-   and south core edges, where the congestion map of the placement shows the
-   pin bands full.
-#. The rows are then sampled, the channel strips and the gaps between the
-   banks included, and a cluster is added at the nearest usable spot to any
-   sample that lies farther than 16 um (11 um in the dense boxes) from every
-   cluster.
-#. Each cluster is laid on free sites of the rows nearest its point, within
-   a window 40 sites wide, clear of taps, end caps, fixed cells and the
-   other clusters.
+The placement stage lays the clusters after global placement, ahead of the
+scan stitch, port buffering and repair:
+
+#. A staggered lattice covers the centre between the inner macro columns,
+   from edge to edge and from 2.7 um inside the north edge to 2.7 um inside
+   the south edge. The pitch of 18 um is shortened in each direction to fit
+   a whole number of steps (15.9 by 17.0 um in run G9), and every second
+   point is left out in alternate rows, so that every location of the
+   centre lies within about 18 um of a point. The rows within 2.7 um of the
+   north and south edges are kept free of clusters, because the congestion
+   map of the placement shows those bands, under the pin rows, full.
+#. A denser lattice of 13 um is added over the read control, the register
+   block with the register port, the ring control and the loop detector,
+   wherever no point lies within 6.5 um. These units hold the block's
+   control state, where a late fix is most likely. Each unit's box spans
+   the central 80% of its registers after global placement.
+#. The rows are then sampled every 1 um, every fourth row of the centre and
+   every row of the channel strips and the gaps between the banks. Wherever
+   a sample lies farther than 19 um from every point (14 um in the dense
+   boxes), a point is added at the usable spot within that reach that
+   covers the most samples that are still uncovered.
+#. Each cluster is laid on free sites of the rows within 2.7 um of its
+   point, nearest row first, within a window 40 sites wide, clear of taps,
+   end caps, fixed cells and the other clusters. A point is first moved to
+   the nearest site of a usable row.
+#. The stage fails if any site of any row lies more than 20 um from the
+   bounding box of a laid cluster, so that the cells that repair and the
+   clock tree add later are covered too.
 
 The channel strips beside the outer macro columns hold the port buffers of
 the west pins and some clock buffers, so they need clusters of their own.
 At 1.08 um they left 17 free sites between a row's end caps, too few for
 the 25-site scan flop, so they are 1.62 um wide from release 1.3. The
-channels keep the rest of their width free of rows.
+channels keep the rest of their width free of rows. The SRAM clock gates
+keep to rows wider than 5 um, so that the gates of an outer column's bank
+stay at the inner column's face and the stall's path to them stays as in
+release 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
+   * - Figure
      - Limit
-   * - Spare cells, ties not counted
-     - 1 to 2% of the placed cells
-   * - Distance from each placed logic cell to a complete cluster
-     - At most 20 um, Manhattan, from the cell's centre to the cluster's
-       bounding box
+     - Run G9
+   * - Spare cells, tie cells not counted, among all placed cells with a
+       signal pin
+     - 1 to 2%
+     - 944 of 53,119, 1.78%
+   * - Clusters
+     -
+     - 59: 32 on the lattice, 18 dense, 9 added for coverage
+   * - Distance from a placed logic cell to the nearest complete cluster,
+       Manhattan, from the cell's centre to the cluster's bounding box
+     - at most 20 um
+     - 18.0 um
+   * - The same within the read control, register block, register port,
+       ring control and loop detector
+     -
+     - 13.6 to 14.8 um
+   * - Farthest row site from a cluster
+     - at most 20 um
+     - 18.5 um
 
-The distance limit leaves 4 um on the lattice's 16 um for the size of a
-cluster and the spots that free sites allow. At about 51,000 placed logic
-cells the share allows 32 to 65 clusters.
-
-The spare-cell check of the project reads a placed or routed DEF, groups the
-spares into clusters by name and fails on an incomplete cluster, on a spare
-gate whose output is loaded, on a share outside the limit and on any placed
-logic cell beyond the limit. Logic cells are all cells except fill, taps,
-tie cells, macros and the spares, so clock buffers, port buffers and hold
-cells count. It reports the distance per unit. A register belongs to the unit
-of its name, and a gate to the unit of the nearest register that it feeds,
-found backwards from all registers at once. Port buffers and gates that feed
-only outputs belong to the ports, and clock buffers and clock gates to the
-clock tree.
+The spare-cell check of the project reads a placed or routed DEF and groups
+the spares into clusters by name (``spare_<cluster>_<cell>``, the tie cells
+``spare_<cluster>_tie_low`` and ``_tie_high`` on the nets
+``spare_<cluster>_low`` and ``_high``). It fails on an incomplete cluster,
+on a gate input off its cluster's tie nets, on a spare gate output with a
+load, on a flop output that reaches anything but scan inputs, on a share
+outside the limit and on any placed logic cell beyond 20 um. Logic cells
+are all cells except fill, taps, tie cells, macros and the spares, so clock
+buffers, port buffers and hold cells count. It reports the distance per
+unit. A register belongs to the unit of its name, and a gate to the unit of
+the nearest register, clock gate or macro that it feeds, found backwards
+from all of them at once. Port buffers and gates that feed only outputs
+belong to the ports, and clock buffers and clock gates to the clock tree.
+The write aligner has no register of its own, so its gates count with the
+banks whose macros they feed.
 
 Metal-only fix
 ~~~~~~~~~~~~~~
 
 A fix on the spares keeps the base layers of the release and changes only
-metal and vias. Release 1.3 makes no such fix. A fix will follow these
+routing and vias. Release 1.3 makes no such fix. A fix will follow these
 steps:
 
-#. The changed RTL is synthesized, and the patch is found as for a
-   functional ECO (see Functional ECO), by comparing the routed netlist with
-   the new netlist.
-#. Each new gate is mapped onto the spare types. A function that they lack
-   is built from several spares. Each new register takes a cluster's flop.
+#. The changed RTL is a patch in ``eco/``, synthesized from a copy, and the
+   patch of the netlist is found as for a functional ECO (see Functional
+   ECO), by comparing the routed netlist with the new netlist. Spare cells
+   are never matched.
+#. Each new gate is mapped onto the spare types, a function that they lack
+   onto several spares, and each new register onto a cluster's flop.
 #. For each new cell the nearest unused spare of its type to its loads and
-   drivers is chosen, within the 20 um that the placement guarantees.
+   drivers is chosen, within the 20 um that the placement guarantees. The
+   spares used are recorded with the fix.
 #. The spares' inputs leave their tie nets and join the patch's nets, and
    their outputs drive the changed inputs. A gate of the release that the
-   fix leaves without loads stays in place, with its inputs moved to the
-   nearest tie net.
+   fix leaves without loads stays in place with its inputs as they are, or
+   moves them to its nearest spare tie net if they would float.
 #. The touched nets lose their wires and are routed again, globally and in
-   detail. No cell is created, moved, resized or removed, so repair can use
-   only further spares (a spare buffer for a long net or a hold miss).
+   detail. No cell is created, moved, resized or removed, and timing repair
+   is not run, since it would add cells. A slew or hold miss is mended by
+   hand with further spares, and a fix that cannot close that way becomes a
+   functional ECO or a new base layer.
 #. Sign-off judges the fixed layout against the release's routed DEF with
    a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``,
-   ``outline`` and ``base_layers``: the same cells in the same places, fill
-   included. The abstract stays as released.
+   ``outline``, ``clock_tree`` and ``base_layers``: the same cells in the
+   same places, fill included. The fix has its own sign-off configuration
+   with the same limits, and the project's own checks run on it, the scan
+   shift check on its chain record among them. The spare-cell check is
+   then given the list of spares used, which may be loaded.
+#. The abstract stays byte for byte as released. The netlist, parasitics
+   and timing models are handed off again, with any change of a port's
+   timing reported to integration.
+
+A metal-only fix cannot resize a driver whose load grows, change a cell's
+Vt, add a delay cell, copy a driver (as the functional ECO does on the
+stall's nets), change the clock tree or a clock gate, or repeat a change
+over the 256 entries or the 138 bits of an op, since each of these needs
+cells that the clusters do not hold. One spare ``NAND2x1`` with 20 um of
+wire on each side costs about 40 to 60 ps at SS (estimated), so a fix on the
+stall's paths, which have about 40 ps of slack, is not possible in metal
+alone.
 
 Floorplan
 ---------
@@ -1563,7 +1615,7 @@ in two columns of six at each of the west and east edges of the core.
 * On each side the pins of the outer column face a channel of 9.72 um
   between the columns, halos included, which carries the pin escapes of
   that column. Only a strip of 1.62 um beside the outer column's halo keeps
-  its rows, for the bank's own cells and a cluster of spare cells (1.08 um
+  its rows, for the bank's own cells and clusters of spare cells (1.08 um
   before release 1.3; see Spare cells). The rest of the channel has no rows.
   The pins of the inner column face the centre behind the same halo.
 * Soft placement blockages cover everything outside the inner columns
