@@ -28,6 +28,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 source flow/sram_gates.tcl
 global_placement {*}$placement_options
 
+source flow/spare_cells.tcl
 source flow/scan_stitch.tcl
 
 # port buffers and electrical repair
@@ -66,6 +67,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 tee -file $reports/3_place_summary.rpt -append \
   [list puts [format "instances %d, SLVT %d (%.1f %%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]]
+tee -file $reports/3_place_spares.rpt -append [list puts [spare_share]]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/3_place_worst.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} > $reports/3_place_paths.rpt
 report_checks -path_delay max -from [get_ports alloc_stall] -fields {slew capacitance fanout} > $reports/3_place_alloc_stall.rpt

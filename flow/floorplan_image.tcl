@@ -22,6 +22,10 @@ if {![gui::enabled]} {
     if {[$master isBlock]} {
       continue
     }
+    if {[string match spare_* [$inst getName]]} {
+      set group($inst) spare
+      continue
+    }
     regexp {^[^./]+} [$inst getName] prefix
     regsub {\\?\[.*} $prefix {} prefix
     if {[dict exists $unit_groups $prefix]} {
@@ -111,7 +115,7 @@ if {![gui::enabled]} {
   }
 
   # one highlight colour per group, the macros in blue
-  set colours {read 0 write 1 other 2 loop 3}
+  set colours {read 0 write 1 other 2 loop 3 spare 4}
   set counts {}
   foreach {inst label} [array get group] {
     dict incr counts $label
@@ -137,9 +141,26 @@ if {![gui::enabled]} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::fit
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set die_width [expr {double([$die xMax]) / $dbu}]
+  set die_height [expr {double([$die yMax]) / $dbu}]
   set image $::env(RESULTS_DIR)/floorplan
-  save_image -width 1200 $image.ppm
+  save_image -area [list 0 0 $die_width $die_height] -width 1200 $image.ppm
+
+  # spare clusters by the index in their names
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> index]} {
+      set box [$inst getBBox]
+      if {![dict exists $clusters $index]} {
+        dict set clusters $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign [dict get $clusters $index] left bottom right top
+      dict set clusters $index [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+  }
 
   # The viewer blends every cell edge into tens of thousands of colours,
   # which makes a PNG of over a megabyte. The picture is written again with
@@ -154,6 +175,28 @@ if {![gui::enabled]} {
   }
   set pixels [string range $data [string length $header] end]
   set length [string length $pixels]
+
+  # Highlights are drawn translucent, which leaves clusters of a few cells
+  # too faint to see, so each cluster is painted over in white, at least
+  # 1.5 um square.
+  set scale [expr {$width / $die_width}]
+  set white [binary format cucucu 255 255 255]
+  dict for {index box} $clusters {
+    lassign $box left bottom right top
+    set centre_x [expr {($left + $right) / 2.0 / $dbu}]
+    set centre_y [expr {($bottom + $top) / 2.0 / $dbu}]
+    set half_x [expr {max(0.75, ($right - $left) / 2.0 / $dbu)}]
+    set half_y [expr {max(0.75, ($top - $bottom) / 2.0 / $dbu)}]
+    set first_column [expr {max(0, int(($centre_x - $half_x) * $scale))}]
+    set last_column [expr {min($width - 1, int(($centre_x + $half_x) * $scale))}]
+    set first_row [expr {max(0, int(($die_height - $centre_y - $half_y) * $scale))}]
+    set last_row [expr {min($height - 1, int(($die_height - $centre_y + $half_y) * $scale))}]
+    set run [string repeat $white [expr {$last_column - $first_column + 1}]]
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      set offset [expr {3 * ($row * $width + $first_column)}]
+      set pixels [string replace $pixels $offset [expr {$offset + [string length $run] - 1}] $run]
+    }
+  }
 
   set frequency [dict create]
   for {set offset 0} {$offset < $length} {incr offset 3} {

@@ -16,7 +16,7 @@ PNR_ENV = DESIGN_NAME=$(TOP) \
 
 PNR_FLOORPLAN_SCRIPTS = flow/1_floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl \
   flow/power_grid.tcl flow/tie_cells.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
-PNR_PLACE_SCRIPTS = flow/3_place.tcl flow/sram_gates.tcl flow/scan_stitch.tcl flow/settings/place.tcl
+PNR_PLACE_SCRIPTS = flow/3_place.tcl flow/sram_gates.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/settings/place.tcl
 
 .PHONY: floorplan place groute_probe place_image ir_estimate check_floorplan check_floorplan_bad
 

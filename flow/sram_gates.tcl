@@ -9,8 +9,12 @@ proc place_beside {gate side macro_box halo y} {
   set width [[$gate getMaster] getWidth]
   set edge [expr {$side eq "west" ? [$macro_box xMin] - $halo : [$macro_box xMax] + $halo}]
   set rows {}
+  set narrowest [expr {round($::env(SRAM_GATE_ROW_WIDTH) * [$block getDbUnitsPerMicron])}]
   foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[$box dx] < $narrowest} {
+      continue
+    }
     if {$side eq "west" && [$box xMin] + $width <= $edge || $side eq "east" && [$box xMax] - $width >= $edge} {
       lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
     }
@@ -69,8 +73,9 @@ proc place_beside {gate side macro_box halo y} {
 # read rows, so each is fixed beside those pins ahead of global placement.
 # Left free, legalization moved the gates of the outer columns out of the
 # blocked channel, and timing repair drew the read gates toward the stall.
-# The channel strip holds no gate between its end caps, so the gates of an
-# outer column's bank sit at the inner column's face.
+# The gates of an outer column's bank sit at the inner column's face, not in
+# the channel strip beside the pins, which would take the stall's path
+# across the inner column.
 set gates 0
 set covered 0
 foreach inst [$block getInsts] {

@@ -12,7 +12,10 @@ set ::env(MACRO_CLOCK_PINS) {rclk wclk}
 # The channel between the two columns of a side, halos included, carries
 # the outer column's pin escapes. Only a strip beside its pins keeps rows.
 set ::env(MACRO_CHANNEL_WIDTH) 9.72
-set ::env(MACRO_CHANNEL_OPEN) 1.08
+set ::env(MACRO_CHANNEL_OPEN) 1.62
+
+# SRAM clock gates stay off rows narrower than this, the channel strips
+set ::env(SRAM_GATE_ROW_WIDTH) 5.0
 
 # a tie cell for each macro's write masks
 set ::env(TIE_HIGH_CELL) TIEHIx1_ASAP7_75t_R
