@@ -240,15 +240,18 @@ bundle when its lock is taken.
 
 Under SMT each bundle serves one thread. A thread that can fill all eight
 slots is chosen ahead of one that cannot, and two such threads alternate. A
-thread that has ops but cannot fill eight slots is chosen once it has waited
-M = max(N, 1) choices, and not before, where N is the wait bound in
-``SMT_WAIT_BOUND``. Choices are made in cycles without a stall. An op that
+thread that has ops but cannot fill eight slots, beside a thread that can,
+is chosen once it has waited M = max(N, 1) choices, and not before, where N
+is the wait bound in ``SMT_WAIT_BOUND``. Two threads that both cannot fill
+alternate, so either may then be chosen before it is due. Choices are made in cycles without a stall. An op that
 transfers at edge c can be chosen in cycle c + 2 and later, and a choice in
 cycle k loads the bundle at edge k + 1. Thread 1 has no ops in single-thread
 mode. The first choice of a thread after its lock fills its head buffer and
 gives an empty bundle, so across its lock a thread can go M + 2 choices
-without a bundle. When both threads can fill, the thread not chosen last goes
-first, and after a core reset that is thread 1. With thread 0 replaying and
+without a bundle. Between two threads that both can fill, or both cannot and
+neither is due, the thread not chosen last goes first. A core reset records
+thread 0 as chosen last, so thread 1 goes first after it, and a flush or a
+mode change leaves the record. With thread 0 replaying and
 thread 1 decoded at one op a cycle, the block delivers (9M + 1) / (M + 1) ops
 a cycle in all: 6.33 at the reset value of 2, and 8 at N = 7.
 
@@ -468,7 +471,7 @@ acknowledged as usual.
      - read, write
      - 2:0
      - 2
-     - Wait bound N of the thread choice in SMT mode. A thread with ops is chosen after at most N cycles of waiting. 0 acts as 1
+     - Wait bound N of the thread choice in SMT mode. A thread with ops is chosen after at most max(N, 1) choices of waiting (Read side). 0 acts as 1
 
 Register port
 -------------

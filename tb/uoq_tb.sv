@@ -36,6 +36,14 @@ module uoq_tb;
     int resume;
   } exit_t;
 
+  // write of SMT_WAIT_BOUND, loaded at an edge after start and by stop
+  typedef struct {
+    int start;
+    int stop;
+    int old_bound;
+    int new_bound;
+  } bound_write_t;
+
   // ports
   logic          core_clk;
   logic          cfg_clk;
@@ -167,10 +175,22 @@ module uoq_tb;
   int          taken_history [2][4];
   int          starve [2];
   int          starve_limit [2];
-  int          bound_across;
-  int          bound_write_edge;
   int          full_pair_edge;
   int          full_pair_thread;
+
+  // thread choice
+  int           choice_edges [$];
+  int           restart_edge [2];
+  int           waits [2];
+  int           wait_cap [2];
+  bit           waits_exact [2];
+  int           replay_serial [2];
+  int           replay_choice [2];
+  int           shortest_run [2];
+  int           longest_run [2];
+  int           runs_at_bound [8];
+  int           choices_judged;
+  bound_write_t bound_writes [$];
 
   bit          lost_active;
   int          lost_count;
@@ -481,11 +501,116 @@ module uoq_tb;
     return 1;
   endfunction
 
-  // a bound write takes effect at an unknown edge before its acknowledge, so
-  // bundles chosen up to the acknowledge are judged by the larger bound
+  function automatic int effective_bound(int value);
+    return value == 0 ? 1 : value;
+  endfunction
+
+  // A bound write is loaded at an unknown edge between its request and its
+  // acknowledge, so edges in that window may use the old or the new bound.
+  function automatic void bound_range(int from, int to, output int low, output int high);
+    int settled = -NEVER;
+    int value = 2;
+    foreach (bound_writes[i])
+      if (bound_writes[i].stop < from && bound_writes[i].stop >= settled) begin
+        settled = bound_writes[i].stop;
+        value = bound_writes[i].new_bound;
+      end
+    low = value;
+    high = value;
+    foreach (bound_writes[i])
+      if (bound_writes[i].stop >= from && bound_writes[i].start <= to) begin
+        if (bound_writes[i].old_bound < low) low = bound_writes[i].old_bound;
+        if (bound_writes[i].new_bound < low) low = bound_writes[i].new_bound;
+        if (bound_writes[i].old_bound > high) high = bound_writes[i].old_bound;
+        if (bound_writes[i].new_bound > high) high = bound_writes[i].new_bound;
+      end
+  endfunction
+
   function automatic int wait_limit(int n);
-    if (n - 2 <= bound_write_edge) return bound_across;
-    return model.effective_wait_bound();
+    int low;
+    int high;
+    bound_range(n - 2, n - 2, low, high);
+    return high;
+  endfunction
+
+  // ops of thread u for the choice at edge c, -1 when unknown and SLOTS + 1 once it is locked
+  function automatic int choice_ops(int u, int c);
+    uoq_epoch epoch;
+    if (restart_edge[u] >= c - 2 || c - 2 <= reset_last) return -1;
+    if (u == 1 && !model.smt) return 0;
+    epoch = model.current(u);
+    if (epoch.locked && epoch.lock_edge < c) return SLOTS + 1;
+    return epoch.ready_ops(c + 2);
+  endfunction
+
+  function automatic bit replaying_at(int u, int c);
+    return replay_serial[u] == model.current(u).serial && replay_choice[u] < c;
+  endfunction
+
+  // The bundle taken at edge n was chosen at the second edge without a stall
+  // before it, and a thread that had ops and was not chosen there has waited
+  // one more choice. A wait that the bench cannot follow, next to a restart
+  // or behind an empty bundle that two threads could have left, starts again
+  // from zero, which can only shorten it.
+  function automatic void judge_choice(int n, int count, int t);
+    int c;
+    int previous;
+    int ops [2];
+    int low;
+    int high;
+    if (choice_edges.size() < 2) return;
+    c = choice_edges[choice_edges.size() - 2];
+    previous = choice_edges.size() > 2 ? choice_edges[choice_edges.size() - 3] : c - 1;
+    bound_range(previous, c, low, high);
+    ops[0] = choice_ops(0, c);
+    ops[1] = choice_ops(1, c);
+    choices_judged++;
+    for (int u = 0; u < 2; u++) begin
+      int v = 1 - u;
+      bit served = t == u;
+      bit known = 1;
+      if (ops[u] < 0) begin
+        waits[u] = 0;
+        waits_exact[u] = 0;
+        continue;
+      end
+
+      // an empty bundle is the fill of a locked thread
+      if (count == 0 && ops[u] > SLOTS) begin
+        served = 1;
+        known = ops[v] >= 0 && ops[v] <= SLOTS;
+      end
+
+      if (ops[u] > 0 && !served) begin
+        int cap = model.smt ? high : 0;
+        waits[u]++;
+        if (waits[u] == 1 || wait_cap[u] < cap) wait_cap[u] = cap;
+        if (waits[u] > wait_cap[u])
+          fail($sformatf("thread %0d with ops waited %0d choices up to edge %0d, wait bound %0d%s",
+                         u, waits[u], c, wait_cap[u], model.smt ? "" : " in single-thread mode"));
+        continue;
+      end
+
+      if (served && ops[u] > 0 && known && waits_exact[u]) begin
+        if (waits[u] < shortest_run[u]) shortest_run[u] = waits[u];
+        if (waits[u] > longest_run[u]) longest_run[u] = waits[u];
+        if (waits[u] > 0 && waits[u] == wait_cap[u]) runs_at_bound[wait_cap[u]]++;
+
+        // beside a replaying thread, one that cannot fill is chosen only once it is due
+        if (t == u && ops[u] < SLOTS && ops[v] > SLOTS && replaying_at(v, c) && waits[u] < low)
+          fail($sformatf("thread %0d with %0d ops was chosen at edge %0d after waiting %0d choices, before it was due at bound %0d",
+                         u, ops[u], c, waits[u], low));
+      end
+      waits[u] = 0;
+      waits_exact[u] = known;
+    end
+  endfunction
+
+  function automatic void clear_runs();
+    for (int t = 0; t < 2; t++) begin
+      shortest_run[t] = NEVER;
+      longest_run[t] = -1;
+    end
   endfunction
 
   // ops of thread t that a bundle taken at edge n can hold, 8 while it replays and -1 while its lock settles
@@ -510,6 +635,7 @@ module uoq_tb;
       lost_active = 0;
       return;
     end
+    judge_choice(n, count, t);
     for (int s = 0; s < count; s++)
       if (bundle_cur[s].replayed === 1'b1) any_replayed = 1;
 
@@ -612,6 +738,10 @@ module uoq_tb;
       if (epoch.replayed(k)) begin
         replays_taken[t]++;
         if (epoch.first_replay_edge == NEVER) epoch.first_replay_edge = n;
+        if (replay_serial[t] != epoch.serial && choice_edges.size() >= 2) begin
+          replay_serial[t] = epoch.serial;
+          replay_choice[t] = choice_edges[choice_edges.size() - 2];
+        end
       end
       if (bits != 0 && (model.parity_check || pcheck_uncertain)) begin
         if (pcheck_uncertain) status_uncertain |= bits;
@@ -675,12 +805,21 @@ module uoq_tb;
     fe_rebase(0);
     fe_rebase(1);
     last_mode_change = n;
+    restart_edge[0] = n;
+    restart_edge[1] = n;
     empty_run = 0;
     probe_active = 0;
     lost_active = 0;
   endfunction
 
   function automatic void apply_core_reset(int n);
+    bound_write_t reset_write;
+    reset_write.start = n;
+    reset_write.stop = n;
+    reset_write.old_bound = model.effective_wait_bound();
+    reset_write.new_bound = 2;
+    bound_writes.push_back(reset_write);
+    choice_edges.delete();
     model.reset();
     fe_rebase(0);
     fe_rebase(1);
@@ -696,6 +835,7 @@ module uoq_tb;
       redirect_history[t][1] = -10;
       starve[t] = 0;
       lock_redirect_offset[t] = -1;
+      restart_edge[t] = n;
     end
   endfunction
 
@@ -720,6 +860,7 @@ module uoq_tb;
         fe_restart(t, redirect_resume_cur);
         redirect_history[t][1] = redirect_history[t][0];
         redirect_history[t][0] = n;
+        restart_edge[t] = n + 1;
         last_redirect[t] = n;
         last_redirect_any = n;
         redirect_applied = 1;
@@ -728,6 +869,10 @@ module uoq_tb;
       end
     end
 
+    if (!stall_cur && !in_reset_edge(n)) begin
+      choice_edges.push_back(n);
+      if (choice_edges.size() > 3) void'(choice_edges.pop_front());
+    end
     if (n == reset_first) apply_core_reset(n);
 
     if (model.mode_pending() && !control_in_flight && model.empty_after(n)) begin
@@ -1062,9 +1207,12 @@ module uoq_tb;
       status_late = 0;
     end
     if (write && address == 6) begin
-      bound_across = model.effective_wait_bound();
-      if (data[2:0] > bound_across) bound_across = int'(data[2:0]);
-      bound_write_edge = NEVER;
+      bound_write_t bound_write;
+      bound_write.start = now_edge;
+      bound_write.stop = NEVER;
+      bound_write.old_bound = model.effective_wait_bound();
+      bound_write.new_bound = effective_bound(int'(data[2:0]));
+      bound_writes.push_back(bound_write);
     end
     reg_we = write;
     reg_addr = 4'(address);
@@ -1091,6 +1239,7 @@ module uoq_tb;
     end
     rdata = reg_rdata;
     watch_active = 0;
+    if (write && address == 6) bound_writes[bound_writes.size() - 1].stop = now_edge;
     if (check) begin
       if (!write) begin
         expect_ack = model.register_word(address, now_edge);
@@ -1105,7 +1254,6 @@ module uoq_tb;
       end else begin
         model.write_register(address, data);
         if (address == 3) status_uncertain |= status_late & int'(data[23:0]);
-        if (address == 6) bound_write_edge = now_edge;
       end
     end
     control_in_flight = 0;
@@ -1312,6 +1460,39 @@ module uoq_tb;
     step(cycles);
   endtask
 
+  // thread 0 replaying and thread 1 decoded at one op a cycle
+  task automatic start_mixed(input int length);
+    fe_enable[0] = 1;
+    fe_group[0] = GROUP_FULL;
+    void'(push_loop(0, length, 100000 / length, EXIT_REDIRECT));
+    wait_replay(0);
+    fe_enable[1] = 1;
+    fe_group[1] = GROUP_ONE;
+    fe_bubble[1] = 0;
+    push_straight(1, 6000);
+    step(20);
+  endtask
+
+  // Thread 1 is chosen every M + 1 cycles, once it is due, so a window of
+  // whole periods gives (9M + 1) / (M + 1) ops a cycle.
+  task automatic measure_mixed(input int cycles, output real rate);
+    int bound = model.effective_wait_bound();
+    int start_ops;
+    int start_edge;
+    real expected = real'(9 * bound + 1) / real'(bound + 1);
+    cycles -= cycles % (bound + 1);
+    clear_runs();
+    start_ops = ops_taken[0] + ops_taken[1];
+    start_edge = now_edge;
+    step(cycles);
+    rate = real'(ops_taken[0] + ops_taken[1] - start_ops) / real'(now_edge - start_edge);
+    if (shortest_run[1] != bound || longest_run[1] != bound)
+      fail($sformatf("thread 1 waited %0d to %0d choices for its bundles in the mixed case at wait bound %0d, not %0d",
+                     shortest_run[1], longest_run[1], model.wait_bound, bound));
+    if (rate < expected - 0.01 || rate > expected + 0.01)
+      fail($sformatf("mixed case at wait bound %0d delivered %0.3f ops a cycle, not %0.3f", model.wait_bound, rate, expected));
+  endtask
+
   // pad a fresh epoch so that its loop locks a copy that crosses the share's wraparound
   task automatic loop_across_wrap(input int t, input int length, input bit across, output int first_entry);
     uoq_epoch epoch;
@@ -1400,6 +1581,7 @@ module uoq_tb;
   endtask
 
   task automatic test_stalls();
+    real rate;
     quiet_traffic();
     fe_group[0] = GROUP_RANDOM;
     stall_rate = 80;
@@ -1458,6 +1640,28 @@ module uoq_tb;
       fail("bench: SMT shares did not fill during the long stall");
     stall_force = 0;
     drain();
+
+    // the mixed case among stalls, with bound writes in traffic and inside stalls
+    start_mixed(between(2, 30));
+    stall_rate = 60;
+    stall_max = 8;
+    stall_long_rate = 3;
+    stall_long_min = 10;
+    stall_long_max = 40;
+    for (int round = 0; round < 16; round++) begin
+      step(between(20, 120));
+      stall_force = round % 4 == 3;
+      reg_write(6, round % 3 == 0 ? 0 : round % 3 == 1 ? 7 : below(8));
+      step(below(4));
+      stall_force = 0;
+    end
+    stall_rate = 0;
+    stall_long_rate = 0;
+    step(60);
+    measure_mixed(150, rate);
+    redirect_now(0);
+    drain();
+    reg_write(6, 2);
   endtask
 
   task automatic test_redirects();
@@ -1562,6 +1766,23 @@ module uoq_tb;
     redirect_due[1] = now_edge + 1;
     step(4);
     drain();
+
+    // the mixed case at the smallest and the largest bound, with the waiting thread flushed
+    for (int round = 0; round < 2; round++) begin
+      real rate;
+      reg_write(6, round == 0 ? 0 : 7);
+      start_mixed(between(2, 30));
+      for (int flush = 0; flush < 6; flush++) begin
+        step(between(5, 60));
+        redirect_now(1);
+        push_straight(1, 6000);
+      end
+      step(20);
+      measure_mixed(150, rate);
+      redirect_now(0);
+      drain();
+    end
+    reg_write(6, 2);
   endtask
 
   task automatic test_bodies();
@@ -1614,8 +1835,7 @@ module uoq_tb;
   task automatic test_smt();
     int first_entry;
     longint unsigned body;
-    int start_ops;
-    int start_edge;
+    int bounds [8] = '{7, 0, 1, 3, 4, 5, 6, 2};
     real mixed_rate;
     quiet_traffic();
 
@@ -1657,18 +1877,22 @@ module uoq_tb;
     end
 
     // a replaying thread beside a slow one
-    fe_enable[0] = 1;
-    void'(push_loop(0, 13, 400, EXIT_REDIRECT));
-    wait_replay(0);
-    fe_enable[1] = 1;
-    fe_group[1] = GROUP_ONE;
-    push_straight(1, 2000);
-    step(20);
-    start_ops = ops_taken[0] + ops_taken[1];
-    start_edge = now_edge;
-    step(150);
-    mixed_rate = real'(ops_taken[0] + ops_taken[1] - start_ops) / real'(now_edge - start_edge);
+    start_mixed(13);
+    measure_mixed(150, mixed_rate);
     $display("FIGURE smt_mixed_ops_per_cycle %0.3f", mixed_rate);
+
+    // the same at every bound, each written in mid-traffic
+    foreach (bounds[i]) begin
+      reg_write(6, bounds[i]);
+      step(20);
+      measure_mixed(150, mixed_rate);
+      if (bounds[i] == 7) begin
+        $display("FIGURE smt_mixed_bound7_ops_per_cycle %0.3f", mixed_rate);
+        if (mixed_rate < 7.9) fail($sformatf("mixed case at wait bound 7 delivered %0.3f ops a cycle, under 7.9", mixed_rate));
+      end else begin
+        $display("mixed case at wait bound %0d: %0.3f ops a cycle", bounds[i], mixed_rate);
+      end
+    end
     redirect_now(0);
     drain();
     fe_group[1] = GROUP_RANDOM;
@@ -2028,6 +2252,7 @@ module uoq_tb;
     logic [31:0] seen;
     logic [31:0] unused;
     bit done;
+    real rate;
     quiet_traffic();
     garbage_slots = 1;
 
@@ -2138,6 +2363,90 @@ module uoq_tb;
     core_reset(4);
     wait_program(0);
     drain();
+
+    // the bound in mid-traffic, returned to 2 by a core reset
+    set_mode(1);
+    start_mixed(between(2, 30));
+    reg_write(6, 7);
+    step(20);
+    measure_mixed(150, rate);
+    core_reset(between(1, 12));
+    fe_enable[1] = 0;
+    step(20);
+    reg_check(6);
+    fe_clear(0);
+    fe_clear(1);
+    drain();
+
+    // The thread not chosen last goes first when both can fill and neither
+    // is due. A core reset records thread 0, and a flush or a mode change
+    // leaves the record.
+    set_mode(1);
+    first_choice_tie(1);
+    redirect_now(0);
+    first_choice_tie(0);
+    set_mode(0);
+    set_mode(1);
+    first_choice_tie(1);
+
+    // bound written while the core logic is in reset and in its first cycles after it
+    for (int round = 0; round < 8; round++) begin
+      int value = round % 4 == 0 ? 7 : round % 4 == 1 ? 0 : between(1, 6);
+      int acks = acks_seen;
+      if (round < 3) begin
+        fork
+          core_reset(between(10, 30));
+          begin
+            step(6);
+            reg_handshake(1, 6, value, unused, done);
+          end
+        join
+      end else begin
+        core_reset(between(3, 6));
+        #(real'(round - 3) * 1.25 + 0.1);
+        reg_handshake(1, 6, value, unused, done);
+      end
+      if (!done || acks_seen != acks + 1) fail("write of SMT_WAIT_BOUND at a core reset was not acknowledged once");
+      reg_check(6);
+      set_mode(1);
+      first_choice_tie(1);
+      start_mixed(between(2, 30));
+      measure_mixed(150, rate);
+      redirect_now(0);
+      drain();
+    end
+    reg_write(6, 2);
+  endtask
+
+  // Both threads can fill at the first choice after a stall and neither is
+  // due. The thread not chosen last goes first, and it gets one bundle more,
+  // so that it is the one chosen last afterwards.
+  task automatic first_choice_tie(input int first);
+    int threads [$];
+    int waited = 0;
+    fe_enable[0] = 1;
+    fe_enable[1] = 1;
+    fe_group[0] = GROUP_FULL;
+    fe_group[1] = GROUP_FULL;
+    stall_force = 1;
+    step(2);
+    push_straight(first, 3 * SLOTS);
+    push_straight(1 - first, 2 * SLOTS);
+    wait_program(0);
+    wait_program(1);
+    step(4);
+    stall_force = 0;
+    while (threads.size() < 2 && waited < 40) begin
+      step();
+      waited++;
+      if (valid_count(bundle_cur) > 0) threads.push_back(int'(bundle_cur[0].thread));
+    end
+    if (threads.size() < 2)
+      fail("no two bundles after a stall with both threads able to fill");
+    else if (threads[0] != first || threads[1] != 1 - first)
+      fail($sformatf("first two bundles after a stall with both threads able to fill are of threads %0d then %0d, expected %0d then %0d",
+                     threads[0], threads[1], first, 1 - first));
+    drain();
   endtask
 
   task automatic test_cfg_reset();
@@ -2205,6 +2514,40 @@ module uoq_tb;
     for (int address = 0; address < 16; address++) reg_check(address);
     fe_auto[0] = 0;
     drain();
+
+    // bound written in the first cfg cycle after a port reset, in the mixed case
+    quiet_traffic();
+    set_mode(1);
+    start_mixed(between(2, 30));
+    for (int round = 0; round < 6; round++) begin
+      int value = round % 3 == 0 ? 7 : round % 3 == 1 ? 0 : between(1, 6);
+      int acks = acks_seen;
+      real rate;
+      cfg_reset(between(1, 5));
+      reg_write(6, value);
+      if (acks_seen != acks + 1) fail("write of SMT_WAIT_BOUND in the first cycle after a register port reset not acknowledged once");
+      reg_check(6);
+      step(20);
+      measure_mixed(150, rate);
+    end
+
+    // a port reset alone leaves the bound and the waits
+    for (int round = 0; round < 2; round++) begin
+      real rate;
+      reg_write(6, round == 0 ? 7 : 0);
+      step(20);
+      fork
+        begin
+          step(between(10, 100));
+          cfg_reset(between(1, 6));
+        end
+        measure_mixed(150, rate);
+      join
+      reg_check(6);
+    end
+    redirect_now(0);
+    drain();
+    reg_write(6, 2);
   endtask
 
   task automatic test_bubbles();
@@ -2505,8 +2848,9 @@ module uoq_tb;
     empty_run = 0;
     full_pair_edge = -100;
     full_pair_thread = 0;
-    bound_across = 2;
-    bound_write_edge = -100;
+    choices_judged = 0;
+    for (int m = 0; m < 8; m++) runs_at_bound[m] = 0;
+    clear_runs();
     lost_active = 0;
     lost_count = 0;
     lost_lock_edge = 0;
@@ -2539,6 +2883,12 @@ module uoq_tb;
       redirect_history[t][1] = -10;
       starve[t] = 0;
       starve_limit[t] = 0;
+      restart_edge[t] = -100;
+      waits[t] = 0;
+      wait_cap[t] = 0;
+      waits_exact[t] = 0;
+      replay_serial[t] = -1;
+      replay_choice[t] = NEVER;
       ops_taken[t] = 0;
       replays_taken[t] = 0;
       ops_transferred[t] = 0;
@@ -2629,6 +2979,9 @@ module uoq_tb;
     $display("transferred %0d/%0d ops, taken %0d/%0d (replayed %0d/%0d), locks %0d/%0d, %0d core cycles",
              ops_transferred[0], ops_transferred[1], ops_taken[0], ops_taken[1], replays_taken[0],
              replays_taken[1], locks_seen[0], locks_seen[1], now_edge);
+    $display("%0d choices judged, waits that reached the bound (M:count) 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7:%0d",
+             choices_judged, runs_at_bound[1], runs_at_bound[2], runs_at_bound[3], runs_at_bound[4],
+             runs_at_bound[5], runs_at_bound[6], runs_at_bound[7]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
