@@ -273,9 +273,27 @@ synthesis of each unit and overlap.
        count after a waiting cycle, which is at least 1, so bounds 0 and 1
        act alike without it.
      - A few gates of ``uoq_regs``
-     - By reasoning, not proved by a tool: mutant row 6 of release 1.2's
-       draw, which turns the test for 0 into a test for 1, gives the same
-       due state for every count and bound.
+     - Proved: mutant row 6 of release 1.2's draw, which turns the test
+       for 0 into a test for 1, changes no next state and no output in any
+       state of the step model (run F3, a SAT check with every flop free).
+   * - W5
+     - The ``detector`` run of the design's bench fails at every sixth seed
+       tried (13, 19 and on to 61) with "the loop's ops did not transfer
+       in groups of 8, 7 and 8". The bench of release 1.2 fails the same
+       way, and the released seed 12 passes. Whether the bench's stimulus
+       or the detector's grouping is at fault is not settled.
+     - Not known
+     - Seen in extra seeds of release 1.3's bench work, outside sign-off;
+       not analysed
+   * - W6
+     - Near a flush, a mode change or a core reset, and after an empty
+       bundle, the design's bench restarts its wait count from zero, so a
+       longer wait there could be missed. Waits during a write's handshake
+       are held only to the larger of the two bounds, and a bound write
+       cut by a port reset or performed just before a core reset's first
+       edge is tested only by the wait bound bench.
+     - None
+     - By reasoning about the bench of release 1.3
 
 SRAM clock gating
 -----------------
@@ -478,9 +496,10 @@ stated twice or not at all.
      - minor
      - A core reset records thread 0 as chosen last, and a mode change or a
        flush leaves the record.
-     - Released bench's alternation check (run ``smt``) and the wait bound
-       bench's (run ``bound7``). Which thread goes first after a core reset
-       is not tested on its own.
+     - The design's bench, run ``core_reset``: after a core reset thread 1
+       goes first, after a flush and after a mode change the record holds
+       (release 1.3, runs S8 and R4). The alternation checks of runs
+       ``smt`` and ``bound7`` as before.
 
 The testbench written from the fixed plan added four points to the
 interface, which now gives them: when an op counts as ready for the choice

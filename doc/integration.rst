@@ -4,7 +4,7 @@ Azogues-UOQ integration notes
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. The block holds
-54,403 instances without fill (run S7), of which 24 are
+56,327 instances without fill (run S8), of which 24 are
 ``fakeregfile_32x46`` macros. The ports and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
@@ -129,11 +129,11 @@ committed abstract.
      - 169.106, 172.146
      - 170.13, 173.17
 
-The static drop inside the block is 1.42% of the supply at the typical
-corner, against the block's share of 2.5% per rail (run S7, with every strap
+The static drop inside the block is 1.15% of the supply at the typical
+corner, against the block's share of 2.5% per rail (run S8, with every strap
 fed over its whole length). The drops of the levels add, so the chip budget
 must allow for it. The power on the sustained workload at 800 MHz and TT is
-107.0 mW, of which the 24 SRAMs take 89.0 mW (run S7), down from 150.4 mW
+106.9 mW, of which the 24 SRAMs take 89.0 mW (run S8), down from 150.4 mW
 and 132.4 mW in release 1.0, since each SRAM clock now has an edge only for
 an access that is used. Both figures rest on the SRAM's typical-only view
 and its stated power, so they are estimates.
@@ -168,17 +168,19 @@ arrival at the block's registers, from the pin, as sign-off measured it.
      - At TT
      - At FF
    * - ``core_clk``
-     - 301 ps
-     - 218 ps
-     - 171 ps
+     - 295 ps
+     - 214 ps
+     - 168 ps
    * - ``cfg_clk``
-     - 129 ps
-     - 89 ps
-     - 67 ps
+     - 126 ps
+     - 87 ps
+     - 65 ps
 
-In run S7 the clock skew inside the block was 19.7 ps and the skew at the
-port registers 7.3 ps (19.8 and 7.3 ps in release 1.1, run S6). Release 1.0 had 293, 212 and 167 ps of ``core_clk``
-insertion, 21.3 ps of skew and 10.1 ps at the port registers (run S4).
+In run S8 the clock skew inside the block was 23.3 ps and the skew at the
+port registers 13.0 ps (19.7 and 7.3 ps in release 1.2, run S7, and 301, 218
+and 171 ps of ``core_clk`` insertion). Release 1.0 had 293, 212 and 167 ps
+of ``core_clk`` insertion, 21.3 ps of skew and 10.1 ps at the port registers
+(run S4).
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
 released asynchronously, in any order and each alone. Each is synchronized
@@ -197,7 +199,7 @@ Timing model
 
 The committed timing models (``views/``) describe the functional mode.
 The table gives, for each port group, the worst input constraints and the
-range of the clock-to-output delay, read from the models of run S7 by
+range of the clock-to-output delay, read from the models of run S8 by
 ``scripts/liberty_ports.py``. Constraints are taken at 10 ps of clock and
 data transition, and delays at 10 ps of clock transition into the 5 fF port
 load. They count from the block's clock pin, so they hold the insertion
@@ -216,45 +218,45 @@ edge at the pin.
    * - ``dec_slot``, ``dec_thread`` (inputs)
      - ``core_clk``
      - SS / TT / FF
-     - 173.7 / 105.7 / 72.0
-     - 228.6 / 171.0 / 139.0
+     - 226.8 / 149.4 / 106.9
+     - 194.8 / 148.8 / 125.3
      -
    * - ``dec_ready``, ``dec_power_down`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 489.9 to 656.7 / 348.6 to 465.1 / 267.3 to 351.8
+     - 490.0 to 635.7 / 348.9 to 442.0 / 267.4 to 332.7
    * - ``redirect_valid``, ``redirect_thread``
      - ``core_clk``
      - SS / TT / FF
-     - -56.7 / -57.1 / -55.2
-     - 174.7 / 139.6 / 119.0
+     - -38.5 / -47.4 / -47.9
+     - 165.1 / 132.9 / 114.2
      -
    * - ``alloc_stall`` (input)
      - ``core_clk``
      - SS / TT / FF
-     - 47.5 / 32.8 / 25.9
-     - 227.5 / 168.2 / 135.2
+     - 33.1 / 17.2 / 7.7
+     - 184.0 / 138.3 / 113.3
      -
    * - ``alloc_slot`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 394.9 to 556.8 / 283.5 to 389.1 / 219.6 to 296.6
+     - 384.0 to 536.0 / 273.0 to 375.9 / 208.7 to 284.9
    * - ``reg_*`` (inputs)
      - ``cfg_clk``
      - SS / TT / FF
-     - 321.8 / 210.7 / 149.9
-     - -10.1 / 0.4 / 4.5
+     - 422.3 / 275.8 / 198.2
+     - 4.5 / 9.6 / 10.1
      -
    * - ``reg_ack``, ``reg_rdata`` (outputs)
      - ``cfg_clk``
      - SS / TT / FF
      -
      -
-     - 232.4 to 449.6 / 162.7 to 297.1 / 122.4 to 211.8
+     - 226.0 to 442.5 / 157.6 to 290.2 / 118.5 to 206.5
 
 The hold times of the ``core_clk`` inputs are large because they count from
 the pin, ahead of about 300 ps of insertion at SS. The scan ports carry no
@@ -319,21 +321,13 @@ ports must be held idle.
      - Clock
      - Flops in each
      - Output
-   * - 0 to 6, 8, 11 to 14
+   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``core_clk``
-     - 441
+     - 445
      - Inverted
-   * - 7, 15
+   * - 2, 5, 7, 10, 13, 15
      - ``core_clk``
-     - 442
-     - True
-   * - 9
-     - ``core_clk``
-     - 447
-     - Inverted
-   * - 10
-     - ``core_clk``
-     - 444
+     - 446
      - True
    * - 16
      - ``cfg_clk``
@@ -346,6 +340,76 @@ once the clock tree is built, and the order of each chain is written with
 the layout (``5_cts.scan`` in the build). Each ``scan_in`` port drives its
 chain through an ``HB4xp67`` delay cell, which meets hold in shift mode at
 FF against the input budget of the port.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new implementation of the same function as release 1.2,
+with spare cells in its base layers for later fixes in metal alone
+(Azogues-UOQ specification, Spare cells). The outline, the pins and their
+order, the supplies and their straps, and the abstract (``views/uoq.lef``,
+byte for byte that of release 1.2) are unchanged, so the parent's floorplan
+and routing stand.
+
+The 59 clusters of spare cells are named ``spare_<cluster>_<cell>``, with
+the tie cells ``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``
+on the nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. They are
+1,062 instances in the netlist and DEF. The spare gates have tied inputs and
+open outputs and are dont_touch. The 59 spare flops are clocked by
+``core_clk`` and are scan flops in the chains, so every chain changed: the
+chains now hold 445 or 446 flops on ``core_clk`` (table in Scan), and test
+patterns for all of them must be generated again from the chain order
+written with the layout. A later metal-only fix changes the netlist, the
+parasitics and possibly the timing models, never the abstract.
+
+The timing models were written again (run S8). Against release 1.2 (run S7)
+the port groups moved as follows at SS. The typical and fast views moved in
+the same direction. The parent should time against the models as
+delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Release 1.2, min to max (ps)
+     - Release 1.3, min to max (ps)
+   * - ``alloc_*``
+     - setup
+     - 37.8 to 47.5
+     - 26.9 to 33.1
+   * - ``alloc_*``
+     - hold
+     - 202.0 to 227.5
+     - 172.7 to 184.0
+   * - ``alloc_*``
+     - clock to output
+     - 394.9 to 556.8
+     - 384.0 to 536.0
+   * - ``dec_*``
+     - setup
+     - -158.6 to 173.7
+     - -122.2 to 226.8
+   * - ``dec_*``
+     - hold
+     - 87.9 to 228.6
+     - 67.4 to 194.8
+   * - ``dec_*``
+     - clock to output
+     - 489.9 to 656.7
+     - 490.0 to 635.7
+   * - ``redirect_*``
+     - setup
+     - -94.5 to -56.7
+     - -79.8 to -38.5
+   * - ``reg_*``
+     - setup
+     - 113.0 to 321.8
+     - 63.2 to 422.3
+
+The largest setup time of the decode inputs rose by 53 ps, which sign-off
+still finds inside the port budget of the specification's limits (run S8).
+The register port's arcs are against the 10 ns ``cfg_clk``.
 
 Changes in release 1.2
 ----------------------
@@ -399,30 +463,28 @@ at SS). The parent should time against the models as delivered.
 Known limitations
 -----------------
 
-* The block is not signed off. Its sign-off (run S7) ends in SIGNOFF OPEN
-  with two open items. The testbench catches 23 of 30 mutants over all
+* The block is not signed off. Its sign-off (run S8) ends in SIGNOFF OPEN
+  with one open item. The testbench catches 23 of 30 mutants over all
   modules, against the 85% needed, and 20 of 20 in control logic. A formal
-  search proves two of the seven survivors equal at the ports, where the
-  sign-off's own proof ends undecided, a third changes no output by
-  reasoning, and four stay undecided (run record *Formal search on the
-  surviving mutants*, and that of release 1.2). The goal on the wait bound
-  bench's figure is measured by the project's own check, since sign-off
-  reads no figure of that bench.
+  search proves three of the seven survivors equal at the ports, where the
+  sign-off's own proof ends undecided, and four stay undecided (run record
+  *Formal search on the surviving mutants*, runs F1, F3 and F4).
 * Under SMT at the reset value of ``SMT_WAIT_BOUND``, a thread replaying
   beside one decoded at one op a cycle gets 5.33 ops a cycle, 6.33 in all.
   With the field at 7 the block delivers 8 ops a cycle in that case.
 * The SRAM macros have a typical-only timing view, derated by 10% at SS and
   FF, and no layout. Timing through them, the power and the drop figures are
   estimates, and the GDS holds an empty cell for each macro.
-* The block holds 54,321 placed instances, against the 48,000 planned.
+* The block holds 56,327 placed instances, against the 48,000 planned,
+  1,062 of them spare and tie cells.
 * The weaknesses listed in the Azogues-UOQ design review, section Listed
   weaknesses, are logic that the block carries without use at its ports.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database after the ECO
-into ``build/eco/pnr/handoff/``. The abstract and the three timing models are also
+``make handoff`` writes the views from the routed database into
+``build/pnr/handoff/``. The abstract and the three timing models are also
 committed in ``views/`` (``make views``), and every sign-off holds them
 equal to the ones it has just rebuilt.
 

@@ -993,8 +993,8 @@ stall's buffer tree to the macro columns, the AND gate and the gate's enable
 setup, less the lead of the gate's clock (see Placement and clock tree).
 This is the window in which the stall reaches the bundle gates, and in
 release 1.0 its read rows. The stall reaches the eight read gates with
-+41.8 ps at SS after routing, and the bundle gates with +40.8 ps, the worst
-setup path of the block (run S6).
++48.1 ps at SS after routing, the worst setup path of the block, and the
+bundle gates with +49.3 ps (run S8).
 
 The 40 read-row multiplexers leave the stall net, and the eight read
 gates join it.
@@ -1005,10 +1005,10 @@ Placement and clock tree
 The 16 SRAM clock gates are fixed at the macro columns before global
 placement, on the free sites nearest their bank's clock pins and at the
 pins' mean height. The gates of the inner columns' banks sit at the
-column's face beside their pins. The channel strip beside an outer column
-holds no gate between its end caps, so the gates of the outer columns'
-banks sit at the face of the inner column, about 17 um across it from their
-pins. Left free, legalization moved the outer gates out of the blocked
+column's face beside their pins. The gates keep to rows wider than 5 um,
+which leaves out the channel strip beside an outer column, so the gates of
+the outer columns' banks sit at the face of the inner column, about 17 um
+across it from their pins and near the stall. Left free, legalization moved the outer gates out of the blocked
 channel, and timing repair drew the read gates up to 25 um toward the
 stall (run G3). Each gate drives the three clock pins of its bank, and the
 read gate also the five read-row flops, through one clock buffer that the
@@ -1092,14 +1092,14 @@ the global route, while the grouping by branch takes 20.0 mm.
      - Length
    * - 0 to 15
      - ``core_clk``
-     - 441 or 442 flops each
+     - 445 or 446 flops each, the 59 spare flops among them
    * - 16
      - ``cfg_clk``
      - 69 flops
 
 No chain mixes clocks, so no lockup latches are needed. No chain ends on a
 synchronizer first stage. ``scan_en`` drives the scan enable of all scan
-flops and the test enable of all clock gates, 7,185 loads, through a
+flops and the test enable of all clock gates, 7,244 loads, through a
 buffer tree. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
 and the chains drive them after stitching.
 
@@ -1108,8 +1108,9 @@ The input budget of the port counts from the mean clock arrival, while the
 first flop of a chain can be clocked about 25 ps after the mean, and shift
 hold at FF failed by 16.3 ps without the cell (run B4). With it, shift hold
 at FF had +11.3 ps at sign-off (run S3). The worst shift hold path ended at
-an SRAM in release 1.0 (+6.8 ps, run S4), and is a scan link between two
-input-register flops in release 1.1 (+7.6 ps, run S6).
+an SRAM in release 1.0 (+6.8 ps, run S4), was a scan link between two
+input-register flops in release 1.1 (+7.6 ps, run S6), and is a scan link
+from a bundle flop into a spare flop in release 1.3 (+9.7 ps, run S8).
 
 Size
 ----
@@ -1166,14 +1167,14 @@ candidates (run S1).
      -
      - 7,136
 
-Synthesis of the released RTL gives 41,763 cells, the start of the ECO of
-release 1.2, and synthesis of the patched RTL 42,081 cells (run S7). These
-are the 7,136 flops, 49 clock gates and about 34,900 combinational cells,
-and the 24 SRAM macros come in addition. The layout holds the start's cells
-with the ECO's 104 added and 22 removed, and the placed total adds the cells
-of the physical design. Release 1.0 synthesized to 42,397 cells (run S1),
-and the SRAM clock gating took out the stall's read-row multiplexers and
-added 16 gates and the decode of the banks read.
+Synthesis of the RTL of release 1.3, which holds release 1.2's change,
+gives 42,081 cells (run S8), as the synthesis of release 1.2's patched RTL
+did (run S7). These are the 7,136 flops, 49 clock gates and about 34,900
+combinational cells, and the 24 SRAM macros come in addition. The placed
+total adds the spare cells and the cells of the physical design. Release
+1.0 synthesized to 42,397 cells (run S1), and the SRAM clock gating took out
+the stall's read-row multiplexers and added 16 gates and the decode of the
+banks read.
 
 .. list-table::
    :header-rows: 1
@@ -1181,12 +1182,12 @@ added 16 gates and the decode of the banks read.
    * - Item
      - Instances
      - Basis
-   * - Synthesized cells of the start
-     - 41,763
-     - Run S7
-   * - Cells of the ECO without its hold cells, added less removed
-     - 70
-     - Run S7
+   * - Synthesized cells
+     - 42,081
+     - Run S8
+   * - Spare cells and their tie cells
+     - 1,062
+     - 59 clusters of 18 (see Spare cells)
    * - SRAM macros
      - 24
      -
@@ -1197,27 +1198,27 @@ added 16 gates and the decode of the banks read.
      - About 2,400
      - One for each signal port bit
    * - Clock tree buffers
-     - 518
-     - Runs S6 and S7
+     - 447
+     - Run S8
    * - Hold cells
-     - 745
-     - Run S7, 733 of the start and 12 of the ECO
+     - 1,236
+     - Run S8
    * - Scan input delay cells
      - 17
      - One for each ``scan_in`` port (see Scan)
    * - SRAM input delay cells
      - 0
-     - Runs B3, B6, S6 and S7 (see Clock tree)
+     - Runs B3, B6, S6 and S8 (see Clock tree)
    * - Timing and electrical repair
-     - About 5,700
+     - About 5,900
      - Remainder of the total
    * - Total without fill
-     - 54,403
-     - Run S7
+     - 56,327
+     - Run S8
 
-Without taps, macros and fill the placed design holds 51,195 cells (run
-S7). Release 1.1 held 51,113 cells and 54,321 instances (run S6), and
-release 1.0 51,426 and 54,634 (run S4).
+Without taps, macros and fill the placed design holds 53,119 cells (run
+S8). Release 1.2 held 51,195 cells and 54,403 instances (run S7), release
+1.1 51,113 and 54,321 (run S6), and release 1.0 51,426 and 54,634 (run S4).
 Run B6 held 3,463 hold cells and 57,775 instances, before hold repair
 stopped padding and the chains were stitched again by clock branch.
 
@@ -1257,12 +1258,12 @@ candidates come nearest 48,000 placed instances, so the top module sets
 ``LOOP_CANDIDATES`` to 4.
 
 The size was planned at about 33,000 synthesized cells and 48,000 placed
-instances. The block has about 41,800 synthesized cells, 51,195 placed cells
-without taps or fill and 54,403 instances with taps (run S7), because the
+instances. The block has about 42,100 synthesized cells, 53,119 placed cells
+without taps or fill and 56,327 instances with taps (run S8), because the
 detector's parallel compares and the head-buffer crossbar are larger than
-estimated. The planned size is therefore corrected to about 55,000 placed
-instances, within the ceiling of 96,000 cells of the
-specification's limits. No logic was added or removed to reach a number.
+estimated, and 1,062 of those are spare and tie cells. The planned size is
+therefore corrected to about 56,000 placed instances, within the ceiling of
+96,000 cells of the specification's limits. No logic was added or removed to reach a number.
 
 Functional ECO
 --------------
@@ -1447,7 +1448,7 @@ release 1.1.
 
    * - Figure
      - Limit
-     - Run G9
+     - Runs G9 and S8
    * - Spare cells, tie cells not counted, among all placed cells with a
        signal pin
      - 1 to 2%
@@ -1820,9 +1821,9 @@ layers to signals.
 
 The layout flow estimates the static drop at TT, with 5.4 mW a macro, at
 1.29% on VDD and 1.06% on VSS (run B6). The sign-off ir check, with every
-strap fed over its whole length, finds 1.42% on the worst rail (run S6),
-as it did before the SRAM clocks were gated (run S4). Both rest on
-the SRAM's stated power, so they are estimates.
+strap fed over its whole length, finds 1.15% on the worst rail (run S8),
+where releases 1.0 to 1.2 had 1.42% (runs S4, S6, S7). Both rest on the
+SRAM's stated power, so they are estimates.
 
 Clock tree
 ----------
@@ -1879,30 +1880,39 @@ gets a small tree of its own.
    :header-rows: 1
 
    * - Figure
+     - Release 1.3 (run S8)
      - Release 1.1 (run S6)
      - Release 1.0 (run S4)
    * - Clock skew
+     - 23.3 ps
      - 19.8 ps
      - 21.3 ps
    * - Skew at the port registers
+     - 13.0 ps
      - 7.3 ps
      - 10.1 ps
    * - Clock slew at TT
+     - 31.4 ps
      - 26.2 ps
      - 31.5 ps
    * - ``core_clk`` latency at SS
+     - 295 ps
      - 301 ps
      - 293 ps
    * - Clock tree buffers
+     - 447
      - 518
      - 397 (run B6)
    * - Hold cells inserted by repair
+     - 1,236
      - 733
      - 570
    * - Delay cells in all, port buffers and scan inputs included
+     - 1,091 ``HB`` cells, counted by cell type
      - 1,116
      - 1,310
    * - Delay cells at the SRAM inputs
+     - 0
      - 0
      - 0 (10 hold cells on SRAM input paths)
 
@@ -1990,7 +2000,7 @@ figures that rest on them are estimates.
      - Maximum delay with latency ignored, no hold check
 
 Sign-off timed the routed block with extracted parasitics in both modes at
-SS, TT and FF (run S6). The worst paths are listed below.
+SS, TT and FF (run S8, release 1.3). The worst paths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2001,36 +2011,37 @@ SS, TT and FF (run S6). The worst paths are listed below.
      - Path
    * - Setup
      - ``func``, SS
-     - +40.8 ps
+     - +48.1 ps
+     - ``alloc_stall`` to the enable of the read clock gate of bank 2
+   * - Setup
+     - ``func``, SS
+     - +49.3 ps
      - ``alloc_stall`` to the enable of a bundle clock gate
    * - Setup
      - ``func``, SS
-     - +41.8 ps
-     - ``alloc_stall`` to the enable of the read clock gate of bank 0
-   * - Setup
-     - ``func``, SS
-     - +137.5 ps (estimate)
+     - +136.6 ps (estimate)
      - SRAM read data through the parity check to the parity status
    * - Setup
      - ``func``, SS
-     - +150.4 ps (estimate)
+     - +138.9 ps (estimate)
      - Read pointer to an SRAM read address pin
    * - Hold
-     - ``func``, FF
-     - +4.6 ps
-     - ``dec_slot`` to the input register
+     - ``func`` and ``shift``, FF
+     - +9.7 ps
+     - Scan link from a bundle flop into a spare flop
    * - Hold
-     - ``shift``, FF
-     - +7.6 ps
-     - Scan link between two input-register flops
+     - ``func``, FF
+     - +12.9 ps
+     - ``dec_slot`` to the input register
 
 The worst setup path touches no SRAM arc, so the signed setup slack rests
 on no estimate. The paths that start or end at an SRAM pin have more slack
-and rest on its typical-only view. Release 1.0 had +36.3 ps on the stall's
-path to a bundle gate, +3.3 ps of functional hold and +6.8 ps of shift hold
-into an SRAM write data pin (run S4). SLVT cells are 3.22% of all placed
-instances, fill included, and 3.64% of the 51,113 logic cells, against the
-limit of 25% (the block's own check, run S6).
+and rest on its typical-only view. Release 1.2 had +35.0 ps on the stall's
+path to a bundle gate and +5.0 ps of functional hold (run S7), release 1.1
++40.8 ps and +4.6 ps (run S6), and release 1.0 +36.3 ps and +3.3 ps (run
+S4). SLVT cells are 3.43% of all placed instances, fill included, and 3.90%
+of the 53,119 logic cells, against the limit of 25% (the block's own check,
+run S8).
 
 Reduced metal stack
 -------------------

@@ -8,8 +8,8 @@ three figures are given). Area is the cell and macro area, and instances
 count every placed instance without fill. Runs P1 to P3 and A0 to A7 used
 ``LOOP_CANDIDATES`` = 8 and the working tree of the time. The B runs used
 the RTL of the commit that set ``LOOP_CANDIDATES`` to 4, G1 to G4 the RTL
-of release 1.1 with the gated SRAM clocks, and G5 and G6 the ECO of release
-1.2 on the layout of release 1.1. Where a cell says "not
+of release 1.1 with the gated SRAM clocks, G5 and G6 the ECO of release
+1.2 on the layout of release 1.1, and G8 and G9 the RTL of release 1.3. Where a cell says "not
 timed", "not run" or "not read", that figure was not taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
 clock tree.
@@ -330,6 +330,37 @@ clock tree.
      - 9,757
      - 54,403
 
+   * - G8
+     - release 1.3 RTL (release 1.2 patched), no spare cells, 1.08 um strips
+     - routed, the flow's own timing
+     - +45.7
+     - 0
+     - +11.1 (func FF)
+     - 0 after repair
+     - 0 (router)
+     - not read
+     - 54,325
+   * - G9
+     - release 1.3 working tree, 59 spare clusters, 1.62 um strips
+     - routed, sign-off of the layout checks (20 pass)
+     - +48.1
+     - 0
+     - +9.7 (func and shift FF)
+     - 0 after repair
+     - 0
+     - 9,928
+     - 56,327
+   * - S8
+     - release 1.3, clean checkout
+     - sign-off OPEN (28 pass, mutants open), recorded
+     - +48.1
+     - 0
+     - +9.7 (func and shift FF)
+     - 0
+     - 0
+     - 9,928
+     - 56,327
+
 Records
 -------
 
@@ -346,10 +377,11 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S3)*
 * *Hold cells by path class (H1 to H4)*
 * *Sign-off from a clean checkout (S4)*
-* *Formal search on the surviving mutants* (F1, F2)
+* *Formal search on the surviving mutants* (F1 to F4)
 * *Release 1.0 (R1)*
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
 * *Release 1.2: programmable SMT wait bound* (G5 to G7, S7, R3)
+* *Release 1.3: spare cells in a base-layer revision* (G8, G9, S8, R4)
 
-The picture ``route.png`` shows the routed layout of run S7 after the ECO,
-and ``floorplan.png`` its placed floorplan, which is that of release 1.1.
+The picture ``route.png`` shows the routed layout of run S8, and
+``floorplan.png`` its placed floorplan with the spare clusters in white.

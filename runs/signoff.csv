@@ -1,18 +1,19 @@
 name,figure,value
 uoq,bench_empty_latency_cycles,4
 uoq,bench_replay_ops_per_cycle,8
+uoq,bench_smt_mixed_bound7_ops_per_cycle,8
 uoq,bench_smt_mixed_ops_per_cycle,6.333
 uoq,bench_stream_ops_per_cycle,8
-uoq,cell_area_um2,7305.45
+uoq,cell_area_um2,7476.96
 uoq,core_area_um2,18360.4
 uoq,die_area_um2,19871.1
 uoq,excepted_endpoints,3020
 uoq,exceptions,15
-uoq,hold_slack_ns,0.004967
+uoq,hold_slack_ns,0.009665
 uoq,max_delays_ns,1.25
 uoq,period_ns,1.25
-uoq,power_mw,106.973
-uoq,setup_slack_ns,0.034968
+uoq,power_mw,106.888
+uoq,setup_slack_ns,0.048097
 uoq,synth_cells,42081
-uoq,timed_endpoints,31549
-uoq,wire_length_um,695293
+uoq,timed_endpoints,31667
+uoq,wire_length_um,683258
