@@ -360,6 +360,16 @@ clock tree.
      - 0
      - 9,928
      - 56,327
+   * - R4
+     - release 1.3, clean checkout of b00e474
+     - sign-off OPEN (29 pass incl. record), release FAIL on mutants alone
+     - +48.1
+     - 0
+     - +9.7 (func and shift FF)
+     - 0
+     - 0
+     - 9,928
+     - 56,327
 
 Records
 -------

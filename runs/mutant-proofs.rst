@@ -348,6 +348,52 @@ mode through the register port, and the same SAT check is satisfiable.
        satisfiable
      - 0.2 s
 
+Rows 20 and 23 on the RTL of release 1.3 (F4)
+---------------------------------------------
+
+Rows 20 and 23 of release 1.2's and 1.3's draw are rows 19 and 22 of
+release 1.0's, whose every loop copy F2 proved equal on release 1.0's RTL.
+The loop detector has not changed since, but the design around it has (the
+SRAM clock gating of release 1.1, the wait bound of release 1.2), so
+``make -f formal/formal.mk formal_copies`` was run again on the RTL of
+release 1.3, with F2's patches and limits (run F4, about an hour on six
+cores beside other runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+     - Method, time
+   * - Row 19, slots 0 to 5, every candidate
+     - proved equal
+     - property-directed reachability, 611 to 660 s each
+   * - Row 19, slot 7, candidates 0 to 3 alone
+     - proved equal
+     - property-directed reachability, 352 to 442 s each
+   * - Row 22, slot 0
+     - proved equal
+     - the difference outputs are constant after structural hashing, and a
+       SAT check of their OR is unsatisfiable
+   * - Row 22, slots 1 to 3, 6 and 7
+     - proved equal
+     - property-directed reachability, 0.9 to 61 s each
+   * - Row 22, slot 4
+     - proved equal
+     - interpolation, 66 s (property-directed reachability was undecided
+       after 1,800 s, where F2 had proved it within 90 s)
+   * - Row 22, slot 5
+     - proved equal
+     - interpolation, 32 s (property-directed reachability undecided after
+       1,800 s, as in F2)
+
+Every copy of both rows is again proved equal at the ports, so rows 20 and
+23 change no output on the RTL of release 1.3. The finding of F2 that every
+copy of row 19 at slot 6 is caught by the bench's ``detector`` run was not
+repeated in F4. The interpolation run that the target starts on row 19,
+slot 7, candidate 1 was not waited for, since reachability had proved that
+copy.
+
 Not checked
 -----------
 

@@ -135,7 +135,11 @@ same model finds a difference at depth 14 for the bad input. Rows 20 and 23
 (19 and 22 of release 1.0's draw) were proved on release 1.0's RTL in F2.
 Their logic in the loop detector has not changed since, but the design
 around it has, so every loop copy of both was proved again on the RTL of
-release 1.3 (run F4).
+release 1.3 (run F4): all 18 copies are proved equal, two of them by
+interpolation where reachability stayed undecided. With rows 6, 20 and 23
+proved, the bench catches 23 of the 27 rows that can change an output,
+85.2%, in S8 and in the release run R4, so the mutant row keeps a reason
+that starts with ``tool:``, and every number in it names its run.
 
 Spare cells
 -----------
@@ -273,3 +277,33 @@ own timing, about 100 hold cells (the scan links into the spare flops among
 them), 127 um2 of cell area and no measurable leakage. The new layout is
 better than release 1.2's in setup and hold, because the ECO of release 1.2
 had given two of the stall's nets copies of their drivers.
+
+R4 is the release run, on a clean clone of the release commit b00e474 with
+an empty home. ``make signoff`` gave SIGNOFF OPEN with 29 checks passing,
+the record among them, so every recorded figure equals S8's, and all the
+block's own checks passed (18.3 minutes). ``signoff run signoff/uoq.toml
+--release`` on that build then gave:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 422 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL uoq (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The release run counts the design's bench alone, and its mutant figure is
+76.7% (23 of 30 over all modules, 20 of 20 in control logic), the same as
+S8's. Nothing else failed (14.2 minutes).
+
+Not checked
+-----------
+
+* No metal-only fix was made on a copy of the layout, so the steps of the
+  specification's Metal-only fix are untried (review finding SC11).
+* The spare-cell check knows complete clusters only. A fix must give it the
+  list of spares that it used, which it cannot take yet.
+* The ``detector`` run fails at every sixth seed tried beyond its own, also
+  with the bench of release 1.2 (design review, W5). Only the released seed
+  runs in sign-off.
+* Rows 1, 15, 17 and 22 of the mutant draw stay undecided, as in F1.
+* Power, drop and timing through the SRAMs rest on the SRAM's typical-only
+  view and stated power, and are estimates.
