@@ -279,12 +279,15 @@ synthesis of each unit and overlap.
    * - W5
      - The ``detector`` run of the design's bench fails at every sixth seed
        tried (13, 19 and on to 61) with "the loop's ops did not transfer
-       in groups of 8, 7 and 8". The bench of release 1.2 fails the same
-       way, and the released seed 12 passes. Whether the bench's stimulus
-       or the detector's grouping is at fault is not settled.
-     - Not known
+       in groups of 8, 7 and 8", the bench's check of its own stimulus. At
+       seed 13 the bench's front end offers groups of 8, 8 and 7 (it takes
+       the new group size a cycle late after it is enabled), and the design
+       transfers them as offered, so the run stops before the one-op loop
+       that it builds is judged. The released seed 12 passes.
+     - None in the design; the one-op loop case goes unjudged at those
+       seeds
      - Seen in extra seeds of release 1.3's bench work, outside sign-off;
-       not analysed
+       seed 13 traced cycle by cycle with the bench's verbose output
    * - W6
      - Near a flush, a mode change or a core reset, and after an empty
        bundle, the design's bench restarts its wait count from zero, so a

@@ -302,8 +302,19 @@ Not checked
 * The spare-cell check knows complete clusters only. A fix must give it the
   list of spares that it used, which it cannot take yet.
 * The ``detector`` run fails at every sixth seed tried beyond its own, also
-  with the bench of release 1.2 (design review, W5). Only the released seed
-  runs in sign-off.
+  with the bench of release 1.2, on the bench's check of its own stimulus:
+  at seed 13 its front end offers groups of 8, 8 and 7 where the case wants
+  8, 7 and 8, and the design transfers them as offered (design review, W5).
+  Only the released seed runs in sign-off, and the bench was not changed
+  for it in this release.
 * Rows 1, 15, 17 and 22 of the mutant draw stay undecided, as in F1.
 * Power, drop and timing through the SRAMs rest on the SRAM's typical-only
   view and stated power, and are estimates.
+
+CI (``.ci/run``, which calls ``make test``) passed on a clean clone of the
+record commit 715f10c with an empty home in 8.5 minutes. It synthesizes,
+lays out to detailed routing with the spare cells, runs sign-off's lock,
+design, bench, coverage, mutant, placement, power and goal checks, the
+early sign-off of the placed DEF, equivalence of the placed netlist, the
+floorplan and abstract checks and the block's own checks, the spare-cell
+check among them, each also on its bad input.
