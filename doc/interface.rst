@@ -253,7 +253,12 @@ neither is due, the thread not chosen last goes first. A core reset records
 thread 0 as chosen last, so thread 1 goes first after it, and a flush or a
 mode change leaves the record. With thread 0 replaying and
 thread 1 decoded at one op a cycle, the block delivers (9M + 1) / (M + 1) ops
-a cycle in all: 6.33 at the reset value of 2, and 8 at N = 7.
+a cycle in all: 8 at the reset value of 7, and 6.33 at N = 2. Release 1.3
+and earlier reset the bound to 2, and software that wants that choice
+writes 2. At a bound of M the waiting thread's op reaches allocation
+within 4 + M cycles of its transfer, stall cycles not counted (11 at the
+reset value). With the other thread idle, in either mode, the latency into
+an empty queue is 4 cycles.
 
 A write of ``SMT_WAIT_BOUND`` is in effect from some edge between the rise of
 ``reg_req`` and the rise of ``reg_ack``. A wait that overlaps that window
@@ -470,7 +475,7 @@ acknowledged as usual.
      - ``SMT_WAIT_BOUND``
      - read, write
      - 2:0
-     - 2
+     - 7
      - Wait bound N of the thread choice in SMT mode. A thread with ops is chosen after at most max(N, 1) choices of waiting (Read side). 0 acts as 1
 
 Register port
@@ -569,7 +574,7 @@ Where requests meet
    * - Write to ``SMT_WAIT_BOUND`` during a stall
      - The bound changes. Waits hold during the stall and are judged by the new bound at the first edge without a stall
    * - Write to ``SMT_WAIT_BOUND`` and a core reset
-     - The order is free: the write is performed before the reset, whose value 2 then stands, or once after it
+     - The order is free: the write is performed before the reset, whose value 7 then stands, or once after it
    * - Core reset and a register access
      - The access is performed once after the core reset ends, unless the core domain performed it before the first reset edge, in which case a written value is replaced by the reset value
    * - Register-port reset and a register access

@@ -242,10 +242,12 @@ Wait bound
 ^^^^^^^^^^
 
 The wait bound N is the field ``SMT_WAIT_BOUND`` (register 6, bits 2:0),
-which software sets from 0 to 7. Its reset value is 2, the fixed bound of
-release 1.1, so that software that never writes the register sees the same
-choice and the same latency of the slower thread as before. A value of 0 acts
-as 1, because one of two threads with ops must wait in every cycle, and the
+which software sets from 0 to 7. Its reset value is 7 from release 1.4,
+so that software that never writes the register gets 8 ops a cycle when a
+replaying thread shares the block with a thread that cannot fill bundles
+(Throughput). In releases 1.2 and 1.3 it was 2, the fixed bound of release
+1.1, and software that wants that choice writes 2. A value of 0 acts as 1,
+because one of two threads with ops must wait in every cycle, and the
 effective bound is M = max(N, 1). The register reads back as written.
 
 Each thread keeps a wait count of three bits and a wait state (``waited``)
@@ -267,6 +269,14 @@ in the same cycle, because a count grows only in a cycle in which the other
 thread is chosen. A thread with ops is therefore chosen after at most M
 waiting cycles, not counting stall cycles.
 
+The bound sets the latency of the slower thread only. An op of a thread
+that waits transfers at edge c, can first be chosen in cycle c + 2, and is
+chosen after at most M waiting cycles, so allocation can take it at edge
+c + 4 + M at the latest, stall cycles not counted: 11 cycles at the reset
+value of 7, and 6 at a bound of 2. A thread waits only while the other
+thread is chosen, so with the other thread idle, in either mode, the
+latency into an empty queue stays 4 cycles (Pipeline).
+
 The first choice of a thread after its lock is a fill of the head buffer,
 which counts as a choice of that thread and puts no op into the bundle
 (Head buffer). Across its lock a thread can therefore go M + 2 cycles
@@ -281,8 +291,8 @@ thread whose count already reaches a lower new bound becomes due at the next
 edge without a stall, so it waits one more cycle at most. No wait across the
 write exceeds the larger of the old and the new effective bound.
 
-A core reset loads the bound with 2 and clears both counts and wait states,
-so in the first cycle out of reset neither thread is due and the bound is 2.
+A core reset loads the bound with 7 and clears both counts and wait states,
+so in the first cycle out of reset neither thread is due and the bound is 7.
 A register-port reset alone leaves the counts and the wait states as they
 are, and the bound too, except that a write whose request was raised before
 that reset may or may not be performed (interface, Resets). A write that
@@ -305,12 +315,12 @@ thread 0 gets M bundles of 8 ops in that time. Allocation then receives
 
    * - N
      - 0 or 1
-     - 2 (reset)
+     - 2
      - 3
      - 4
      - 5
      - 6
-     - 7
+     - 7 (reset)
    * - Ops a cycle
      - 5.00
      - 6.33
@@ -323,8 +333,8 @@ thread 0 gets M bundles of 8 ops in that time. Allocation then receives
 Thread 1 then waits up to M cycles for each bundle. At N = 7 its eight ops
 also fill a bundle, so the block delivers 8 ops a cycle in this case as well.
 The testbench measures the case at the reset value
-(``smt_mixed_ops_per_cycle``) and at N = 7
-(``smt_mixed_bound7_ops_per_cycle``). Strict alternation would give thread 0
+(``smt_mixed_ops_per_cycle``), at N = 2 (``smt_mixed_bound2_ops_per_cycle``)
+and at N = 7 written by software (``smt_mixed_bound7_ops_per_cycle``). Strict alternation would give thread 0
 only 4 ops a cycle and allocation 5 (Azogues-UOQ design review, DR6).
 
 Rows and crossbar
@@ -1488,15 +1498,23 @@ Metal-only fix
 ~~~~~~~~~~~~~~
 
 A fix on the spares keeps the base layers of the release and changes only
-routing and vias. Release 1.3 makes no such fix. A fix will follow these
-steps:
+routing and vias. Release 1.3 made no such fix, and release 1.4 makes the
+first. A fix follows these steps:
 
 #. The changed RTL is a patch in ``eco/``, synthesized from a copy, and the
    patch of the netlist is found as for a functional ECO (see Functional
    ECO), by comparing the routed netlist with the new netlist. Spare cells
    are never matched.
-#. Each new gate is mapped onto the spare types, a function that they lack
-   onto several spares, and each new register onto a cluster's flop.
+#. The new function of each changed input is built from spare types over
+   nets of the start, with the fewest spares: a single gate first, then a
+   gate with an inverter on its output or on one input, then two gates in
+   series. The nets that may feed a spare are those whose values equal a
+   net of the patch, and the nets within three gates of the changed input
+   in the start, the old input's own driver among them. A gate whose
+   output no longer has loads is thereby avoided where the old logic still
+   serves. A new register takes a cluster's flop. A patch that needs more
+   spares than that, or a type that no cluster within reach still holds,
+   stops the stage with a message that names the input.
 #. For each new cell the nearest unused spare of its type to its loads and
    drivers is chosen, within the 20 um that the placement guarantees. The
    spares used are recorded with the fix.
@@ -1505,14 +1523,19 @@ steps:
    fix leaves without loads stays in place with its inputs as they are, or
    moves them to its nearest spare tie net if they would float.
 #. The touched nets lose their wires and are routed again, globally and in
-   detail. No cell is created, moved, resized or removed, and timing repair
-   is not run, since it would add cells. A slew or hold miss is mended by
+   detail, on the layers that the fix may use. The router also moves
+   neighbouring wires where it needs room, so the touched nets are routed
+   in a scratch copy of the layout in which every other net is held as
+   fixed special wiring, and only their new wiring is taken into the
+   release's DEF. No cell is created, moved, resized or removed, and timing
+   repair is not run, since it would add cells. A slew or hold miss is mended by
    hand with further spares, and a fix that cannot close that way becomes a
    functional ECO or a new base layer.
 #. Sign-off judges the fixed layout against the release's routed DEF with
    a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``,
    ``outline``, ``clock_tree`` and ``base_layers``: the same cells in the
-   same places, fill included. The fix has its own sign-off configuration
+   same places, fill included. Its ``layers`` names the metal and via
+   layers that the fix leaves alone. The fix has its own sign-off configuration
    with the same limits, and the project's own checks run on it, the scan
    shift check on its chain record among them. The spare-cell check is
    then given the list of spares used, which may be loaded.
@@ -1528,6 +1551,45 @@ cells that the clusters do not hold. One spare ``NAND2x1`` with 20 um of
 wire on each side costs about 40 to 60 ps at SS (estimated), so a fix on the
 stall's paths, which have about 40 ps of slack, is not possible in metal
 alone.
+
+Fix of release 1.4
+^^^^^^^^^^^^^^^^^^
+
+Release 1.4 changes the reset value of ``SMT_WAIT_BOUND`` from 2 to 7
+(Wait bound). Bit 1 already resets to 1, so only the data inputs of the
+flops of bits 0 and 2 (``u_regs.wait_bound[0]`` and ``u_regs.wait_bound[2]``
+in the layout, whose names keep the suffix of a reset to 0) change. In
+release 1.3 each is driven by an ``AO32x1`` that gives the held bit, or the
+written bit when a write is performed, and 0 while the core reset is
+asserted. The new input is that gate's output or the core reset, so each
+bit takes two spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Spares
+     - Nets of the start used
+   * - NOR of the old input and the reset, then an inverter
+     - ``NOR2x1``, ``INVx1`` or ``INVx3``
+     - the ``AO32x1`` output, a net of the reset's tree (high in reset)
+   * - Inverter on the old input, then a NAND with the inverted reset
+     - ``INVx1`` or ``INVx3``, ``NAND2x1``
+     - the ``AO32x1`` output, a net of the inverted reset
+
+The stage chooses among such forms and nets by the wire they need. The
+``AO32x1`` gates stay in place and drive only their spare. The flops lie
+about 8 um east of cluster 15 and 9 um west of cluster 36. A cluster holds
+one ``NOR2x1``, two ``NAND2x1`` and two inverters, so cluster 15 can serve
+both bits alone. The reset's nets and the bits' inputs run on M1 to M4 in
+release 1.3, so the fix may use M1 to M4 and the vias V1 to V3. V4, M5, V5,
+M6, V6 and M7 carry the supply straps and the long signal routes, and must
+not change. About ten nets are rerouted: the two old inputs, the two spare
+chains' nets, the reset nets that gain a load and the cluster's two tie
+nets. The path from the reset's flop through the spares to the bound's
+flops is a core clock path with most of the period to spare, and the write
+data's path from the register port gains two gate delays on a path that
+holds the data for a whole access.
 
 Floorplan
 ---------
