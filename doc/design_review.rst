@@ -278,7 +278,7 @@ synthesis of each unit and overlap.
        state of the step model (run F3, a SAT check with every flop free).
    * - W5
      - The ``detector`` run of the design's bench fails at every sixth seed
-       tried (13, 19 and on to 61) with "the loop's ops did not transfer
+       tried (1, 7, 13 and on to 61) with "the loop's ops did not transfer
        in groups of 8, 7 and 8", the bench's check of its own stimulus. At
        seed 13 the bench's front end offers groups of 8, 8 and 7 (it takes
        the new group size a cycle late after it is enabled), and the design
@@ -287,7 +287,11 @@ synthesis of each unit and overlap.
      - None in the design; the one-op loop case goes unjudged at those
        seeds
      - Seen in extra seeds of release 1.3's bench work, outside sign-off;
-       seed 13 traced cycle by cycle with the bench's verbose output
+       seed 13 traced cycle by cycle with the bench's verbose output. At
+       those seeds the register write returns before the bench samples
+       the group size. Release 1.4's bench waits one cycle before it
+       enables the loop's front end, and passes at seeds 1 to 64 (11 of 64
+       failed before)
    * - W6
      - Near a flush, a mode change or a core reset, and after an empty
        bundle, the design's bench restarts its wait count from zero, so a
@@ -297,6 +301,15 @@ synthesis of each unit and overlap.
        edge is tested only by the wait bound bench.
      - None
      - By reasoning about the bench of release 1.3
+   * - W7
+     - At the reset value of 7, random SMT traffic seldom makes a thread
+       wait up to the bound, so the per-cycle check of waits against the
+       bound is mostly exercised by the directed mixed-case phases (waits
+       that reached the bound fell from 108 to 0 in the bubbles run, 48 to
+       0 in the detector run and 68 to 4 in the workload run). The unit
+       bench of the register port is run by neither make nor sign-off.
+     - None
+     - Counted on release 1.4's bench against release 1.3's
 
 SRAM clock gating
 -----------------
@@ -650,3 +663,113 @@ before the flow was written, and the text for the others.
      - Stated in the specification.
      - Specification, Spare cells
 
+
+Wait bound reset value in metal
+-------------------------------
+
+The plan of release 1.4 (specification, Wait bound and Fix of release 1.4,
+and the interface's register table and resets) was reviewed before any
+patch landed, by one reviewer who had no part in it and was given the
+requirements and the plan. The reviewer worked a write that meets a core
+reset, a write cut by a register-port reset, the first choice after a core
+reset at bound 7, a mode change and a flush at 7, the empty-queue latency
+in SMT mode with the other thread idle, scan shift and capture through the
+changed flops, and the fix's logic, spares, clusters and layers, and ran the
+fix stage's mapping step on release 1.3's routed layout. The write against
+both resets, the first choice (thread 1 when both can fill or neither can),
+the mode change, the flush, the latency without a lock and scan held. The
+plan was changed for every finding below before the fix was recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - The plan gave two spares a bit, all from cluster 15, while the
+       stage's mapping takes one ``AO22x1`` a bit, used as an OR with two
+       inputs on tie-high, from clusters 36 and 15.
+     - major
+     - The plan states the fix that the stage makes, and the stage's rules
+       decide it.
+     - Fix stage report (run G10)
+   * - R14-2
+     - With clusters 15 and 36 both in use, 159 logic cells lie more than
+       20 um from a complete cluster (23.8 um at worst), which the
+       spare-cell check fails. The plan said nothing of the reach after a
+       fix.
+     - major
+     - The stage takes as few clusters as it can, then as few spares, and
+       requires every logic cell within 20 um of a cluster that the fix
+       leaves complete. Cluster 36 alone serves both bits (an ``AO22x1``
+       and an ``XNOR2x2``) and leaves 17.9 um.
+     - Fix stage report and spare-cell check with the spares used (run G10)
+   * - R14-3
+     - Two nets of the inverted reset's tree carry wiring on M5 to M7. A
+       touched net is rerouted whole on M2 to M4, so taking one of them
+       would change M5 to M7. M1 was named as a routing layer, and the
+       base layers were not defined.
+     - moderate
+     - The stage takes only nets whose release wiring lies within M1 to
+       M4. The fix routes on M2 to M4 with M1 for pin access. The base
+       layers are the cells, fill included, with their masters and places.
+     - Sign-off frozen check with ``base_layers`` and the layers V4 to M7
+       (run G10)
+   * - R14-4
+     - No testbench patch was planned, and the released bench fails on
+       the new RTL ("reset values: address 6 reads 00000007, expected
+       00000002").
+     - moderate
+     - ``eco/tb.patch`` edits the model and the benches for the reset
+       value, with every edit listed in the run record.
+     - The design's bench and the wait bound bench on the patched RTL
+   * - R14-5
+     - Across the waiting thread's own lock, the fill takes a choice and
+       the chosen-last record one more, so its locking group reaches
+       allocation at 6 + M cycles, not 4 + M.
+     - moderate
+     - The specification and the interface state 6 + M for the locking
+       group.
+     - Specification, Wait bound
+   * - R14-6
+     - The requirement of at most 5 cycles through an empty queue was not
+       read for SMT, where a thread beside a replaying one now waits up to
+       11 cycles out of reset (6 in release 1.3).
+     - moderate
+     - The requirement is read with no op of either thread in the queue;
+       beside a replaying thread the queue is not empty. The integration
+       notes give the waiting thread's latency at both bounds.
+     - Empty-queue latency checked at the reset value in both modes by
+       the design's bench
+   * - R14-7
+     - The claim of 8 ops a cycle beside any thread that cannot fill is
+       too broad: a thread decoded at half an op a cycle gives 7.5 at
+       N = 7.
+     - minor
+     - The claim names one op a cycle, and the general rate
+       8M / (M + 1) + r is given.
+     - Specification, Throughput
+   * - R14-8
+     - "The reset" was not named. The early stage of the synchronizer
+       would load 0 at the edge that ends the reset.
+     - minor
+     - The plan names the internal core reset, the third stage of
+       ``u_core_reset_sync``.
+     - Sign-off equivalence with the resynthesized patched RTL
+   * - R14-9
+     - The reset's path to the bound's flops is one gate shorter than in
+       release 1.3, and hold was not addressed.
+     - minor
+     - Hold at FF in both modes is judged on the fixed layout, and a miss
+       would take a spare ``BUFx2`` in series.
+     - Sign-off hold at FF, both modes
+   * - R14-10
+     - The interface's register row cited a section "Read side" that it
+       does not have.
+     - minor
+     - The row cites Latency and throughput.
+     - Interface, Registers

@@ -257,7 +257,7 @@ a cycle in all: 8 at the reset value of 7, and 6.33 at N = 2. Release 1.3
 and earlier reset the bound to 2, and software that wants that choice
 writes 2. At a bound of M the waiting thread's op reaches allocation
 within 4 + M cycles of its transfer, stall cycles not counted (11 at the
-reset value). With the other thread idle, in either mode, the latency into
+reset value), and the ops of its locking group within 6 + M. With the other thread idle, in either mode, the latency into
 an empty queue is 4 cycles.
 
 A write of ``SMT_WAIT_BOUND`` is in effect from some edge between the rise of
@@ -476,7 +476,7 @@ acknowledged as usual.
      - read, write
      - 2:0
      - 7
-     - Wait bound N of the thread choice in SMT mode. A thread with ops is chosen after at most max(N, 1) choices of waiting (Read side). 0 acts as 1
+     - Wait bound N of the thread choice in SMT mode. A thread with ops is chosen after at most max(N, 1) choices of waiting (Latency and throughput). 0 acts as 1
 
 Register port
 -------------

@@ -244,7 +244,7 @@ Wait bound
 The wait bound N is the field ``SMT_WAIT_BOUND`` (register 6, bits 2:0),
 which software sets from 0 to 7. Its reset value is 7 from release 1.4,
 so that software that never writes the register gets 8 ops a cycle when a
-replaying thread shares the block with a thread that cannot fill bundles
+replaying thread shares the block with a thread decoded at one op a cycle
 (Throughput). In releases 1.2 and 1.3 it was 2, the fixed bound of release
 1.1, and software that wants that choice writes 2. A value of 0 acts as 1,
 because one of two threads with ops must wait in every cycle, and the
@@ -273,9 +273,14 @@ The bound sets the latency of the slower thread only. An op of a thread
 that waits transfers at edge c, can first be chosen in cycle c + 2, and is
 chosen after at most M waiting cycles, so allocation can take it at edge
 c + 4 + M at the latest, stall cycles not counted: 11 cycles at the reset
-value of 7, and 6 at a bound of 2. A thread waits only while the other
-thread is chosen, so with the other thread idle, in either mode, the
-latency into an empty queue stays 4 cycles (Pipeline).
+value of 7, and 6 at a bound of 2. Across the waiting thread's own lock the
+fill of its head buffer takes one choice and the chosen-last record one
+more, so the ops of its locking group reach allocation within 6 + M cycles.
+A thread waits only while the other thread is chosen, so with the other
+thread idle, in either mode, the latency into an empty queue stays 4 cycles
+(Pipeline). The requirement of at most 5 cycles through an empty queue is
+read with no op of either thread in the queue; beside a replaying thread
+the queue is not empty, and the bound sets the waiting thread's latency.
 
 The first choice of a thread after its lock is a fill of the head buffer,
 which counts as a choice of that thread and puts no op into the bundle
@@ -332,6 +337,9 @@ thread 0 gets M bundles of 8 ops in that time. Allocation then receives
 
 Thread 1 then waits up to M cycles for each bundle. At N = 7 its eight ops
 also fill a bundle, so the block delivers 8 ops a cycle in this case as well.
+A thread decoded at r ops a cycle, with r(M + 1) at most 8, is chosen with
+r(M + 1) ops, which gives 8M / (M + 1) + r in all (7.5 at N = 7 and half an
+op a cycle).
 The testbench measures the case at the reset value
 (``smt_mixed_ops_per_cycle``), at N = 2 (``smt_mixed_bound2_ops_per_cycle``)
 and at N = 7 written by software (``smt_mixed_bound7_ops_per_cycle``). Strict alternation would give thread 0
@@ -1506,18 +1514,20 @@ first. A fix follows these steps:
    ECO), by comparing the routed netlist with the new netlist. Spare cells
    are never matched.
 #. The new function of each changed input is built from spare types over
-   nets of the start, with the fewest spares: a single gate first, then a
-   gate with an inverter on its output or on one input, then two gates in
-   series. The nets that may feed a spare are those whose values equal a
+   nets of the start: an existing net, a single gate, or a gate with an
+   inverter on its output or on one input, where a tie net gives a
+   constant. The nets that may feed a spare are those whose values equal a
    net of the patch, and the nets within three gates of the changed input
-   in the start, the old input's own driver among them. A gate whose
-   output no longer has loads is thereby avoided where the old logic still
-   serves. A new register takes a cluster's flop. A patch that needs more
-   spares than that, or a type that no cluster within reach still holds,
-   stops the stage with a message that names the input.
-#. For each new cell the nearest unused spare of its type to its loads and
-   drivers is chosen, within the 20 um that the placement guarantees. The
-   spares used are recorded with the fix.
+   in the start, the old input's own driver among them, whose wiring lies
+   on the layers that the fix may route. A gate whose output no longer has
+   loads is thereby avoided where the old logic still serves. A patch that
+   needs more, a new register (which the stage does not yet map onto a
+   cluster's flop) or a type that no cluster within reach still holds stops
+   the stage with a message that names the input.
+#. The spares are taken from as few clusters as possible, then with as few
+   spares and as little wire as possible, each within 20 um of the changed
+   pin, and so that every logic cell stays within 20 um of a cluster that
+   the fix leaves complete. The spares used are recorded with the fix.
 #. The spares' inputs leave their tie nets and join the patch's nets, and
    their outputs drive the changed inputs. A gate of the release that the
    fix leaves without loads stays in place with its inputs as they are, or
@@ -1560,36 +1570,58 @@ Release 1.4 changes the reset value of ``SMT_WAIT_BOUND`` from 2 to 7
 flops of bits 0 and 2 (``u_regs.wait_bound[0]`` and ``u_regs.wait_bound[2]``
 in the layout, whose names keep the suffix of a reset to 0) change. In
 release 1.3 each is driven by an ``AO32x1`` that gives the held bit, or the
-written bit when a write is performed, and 0 while the core reset is
-asserted. The new input is that gate's output or the core reset, so each
-bit takes two spares:
+written bit when a write is performed, and 0 while the internal core reset
+(the third stage of ``u_core_reset_sync``) is high. The new input is that
+gate's output or the internal core reset, and each bit takes one spare of
+cluster 36, which lies about 7 um east of the flops:
 
 .. list-table::
    :header-rows: 1
 
-   * - Form
-     - Spares
-     - Nets of the start used
-   * - NOR of the old input and the reset, then an inverter
-     - ``NOR2x1``, ``INVx1`` or ``INVx3``
-     - the ``AO32x1`` output, a net of the reset's tree (high in reset)
-   * - Inverter on the old input, then a NAND with the inverted reset
-     - ``INVx1`` or ``INVx3``, ``NAND2x1``
-     - the ``AO32x1`` output, a net of the inverted reset
+   * - Bit
+     - Spare
+     - Inputs
+   * - 0
+     - ``spare_36_ao22_0`` (``AO22x1``)
+     - A1 the third stage's output (high in reset), B1 the old input
+       (``AO32x1`` output), A2 and B2 the cluster's tie-high net, which makes
+       the cell an OR of two inputs
+   * - 2
+     - ``spare_36_xnor2_0`` (``XNOR2x2``)
+     - A the inverted reset (an ``INVx1`` of the third stage's output), B the
+       old input. The old input is low whenever the reset is high, so the
+       XNOR gives the same OR
 
-The stage chooses among such forms and nets by the wire they need. The
-``AO32x1`` gates stay in place and drive only their spare. The flops lie
-about 8 um east of cluster 15 and 9 um west of cluster 36. A cluster holds
-one ``NOR2x1``, two ``NAND2x1`` and two inverters, so cluster 15 can serve
-both bits alone. The reset's nets and the bits' inputs run on M1 to M4 in
-release 1.3, so the fix may use M1 to M4 and the vias V1 to V3. V4, M5, V5,
-M6, V6 and M7 carry the supply straps and the long signal routes, and must
-not change. About ten nets are rerouted: the two old inputs, the two spare
-chains' nets, the reset nets that gain a load and the cluster's two tie
-nets. The path from the reset's flop through the spares to the bound's
-flops is a core clock path with most of the period to spare, and the write
-data's path from the register port gains two gate delays on a path that
-holds the data for a whole access.
+The ``AO32x1`` gates stay in place and drive only their spare. The stage
+chose these forms by the rules of step 2 of the procedure, and they are the
+plan of record. A cluster holds one ``AO22x1`` and one ``NOR2x1``, so a
+plain OR for each bit would take two clusters or three spares. The stage
+takes as few clusters as it can, then as few spares, then the least wire,
+and requires every logic cell to stay within 20 um of a cluster that the
+fix leaves complete: with cluster 36 in use the farthest cell lies 17.9 um
+from one, while clusters 15 and 36 together would leave 159 cells over
+20 um. An XNOR that stands in for an OR counts 20 um of wire against it, and
+is taken here because the plain form costs a spare.
+
+The fix routes on M2 to M4, with M1 and V1 only where the router reaches a
+cell pin, so V4, M5, V5, M6, V6 and M7, which carry the supply straps and
+the long signal routes, must not change. A touched net loses its whole
+wiring, so the stage takes as inputs only nets whose wiring in the release
+lies within M1 to M4. Two nets of the inverted reset's tree with wiring on
+M5 to M7 are thereby left out. The base layers are the cells themselves:
+every cell of the release, fill included, stays with its master in its
+place. Eight nets are rerouted: the two old inputs, the two spares' new
+outputs, the two reset nets that gain a load and cluster 36's two tie nets.
+
+The reset's path through one spare to the bound's flops is shorter than
+release 1.3's through an ``INVx2`` and the ``AO32x1``, so hold at FF in
+both modes is judged by sign-off on the fixed layout. A miss would be
+mended with a spare ``BUFx2`` in series, and the write data's path gains one
+gate delay on a path that holds its data for a whole access. The design's
+testbench changes with the reset value (``eco/tb.patch``): the model and the
+register checks take 7, the mixed case is measured at the reset value and
+at a written bound of 2, and the empty-queue latency is checked at the reset
+value in both modes.
 
 Floorplan
 ---------
