@@ -117,7 +117,8 @@ check_slvt_bad: scripts/check_slvt.tcl tests/cases/slvt_bad.def
 # distance from every logic cell
 check_spares: $(CHECK_DEF) scripts/check_spares.tcl flow/settings/place.tcl
 	@mkdir -p $(CHECKS_DIR)/spares
-	@status=0; $(PNR_ENV) CHECK_DEF=$(CHECK_DEF) $(call pnr_run,$(CHECKS_DIR)/spares/check.log,scripts/check_spares.tcl) > /dev/null || status=$$?; \
+	@status=0; $(PNR_ENV) CHECK_DEF=$(CHECK_DEF) SPARES_USED=$(SPARES_USED) \
+	  $(call pnr_run,$(CHECKS_DIR)/spares/check.log,scripts/check_spares.tcl) > /dev/null || status=$$?; \
 	grep -E '^(PASS|FAIL) |^note: ' $(CHECKS_DIR)/spares/check.log; \
 	test $$status -eq 0 || { echo "FAIL spare cells: exit $$status, see $(CHECKS_DIR)/spares/check.log"; exit 1; }
 

@@ -109,6 +109,29 @@ foreach name $::env(SPARE_CELLS) {
 }
 set spare_count [dict size $expected]
 
+# Spares that a metal-only fix uses, one name a line with the load it serves.
+# They may leave their tie nets and drive loads, and their clusters no longer
+# count as complete.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file readable $::env(SPARES_USED)]} {
+    puts "FAIL spare cells: cannot read $::env(SPARES_USED)"
+    exit 1
+  }
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] > 0} {
+      dict set used [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  if {[dict size $used] == 0} {
+    puts "FAIL spare cells: $::env(SPARES_USED) names no spare"
+    exit 1
+  }
+}
+set used_found [dict create]
+
 # clusters by name
 set clusters [dict create]
 foreach inst [$block getInsts] {
@@ -119,6 +142,7 @@ foreach inst [$block getInsts] {
 
 set complete {}
 set incomplete 0
+set in_use 0
 set tie_cells [dict create tie_low $::env(SPARE_TIE_LOW_CELL) tie_high $::env(SPARE_TIE_HIGH_CELL)]
 foreach index [lsort -integer [dict keys $clusters]] {
   set members [dict get $clusters $index]
@@ -161,6 +185,16 @@ foreach index [lsort -integer [dict keys $clusters]] {
       continue
     }
     set flop [[$inst getMaster] isSequential]
+    if {[dict exists $used [$inst getName]]} {
+      set driven 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          incr driven [loads [$iterm getNet]]
+        }
+      }
+      dict set used_found [$inst getName] [list $index [[$inst getMaster] getName] $driven]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       set pin [$mterm getName]
@@ -203,6 +237,16 @@ foreach index [lsort -integer [dict keys $clusters]] {
     incr incomplete
     continue
   }
+  set fixed 0
+  foreach inst [dict values $members] {
+    if {[dict exists $used [$inst getName]]} {
+      set fixed 1
+    }
+  }
+  if {$fixed} {
+    incr in_use
+    continue
+  }
   set left {}
   foreach inst [dict values $members] {
     set box [$inst getBBox]
@@ -218,7 +262,17 @@ foreach index [lsort -integer [dict keys $clusters]] {
   lappend complete [list $left $bottom $right $top]
 }
 result "spare clusters" [expr {[llength $complete] > 0 && $incomplete == 0}] \
-  "[llength $complete] complete of [dict size $clusters], each $spare_count spare cells and a tie-low and a tie-high cell on its own tie nets"
+  "[llength $complete] complete of [dict size $clusters][expr {$in_use ? ", $in_use in use by the fix" : ""}], each $spare_count spare cells and a tie-low and a tie-high cell on its own tie nets"
+
+# each spare that the fix names is a cluster member that now drives a load
+dict for {name load} $used {
+  if {![dict exists $used_found $name]} {
+    result "spare used $name" 0 "no such member of a cluster"
+    continue
+  }
+  lassign [dict get $used_found $name] index master driven
+  result "spare used $name" [expr {$driven > 0}] "$master of cluster $index, $driven loads, for [join $load]"
+}
 
 # share among the placed logic cells, those with a signal pin
 set logic 0

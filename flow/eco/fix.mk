@@ -1,0 +1,103 @@
+# Metal-only fix on the spare cells of a routed layout
+#
+# The patches in eco/ give the new RTL, synthesized as for a functional ECO
+# in $(ECO_SYNTH_DIR). The fix starts from this checkout's routed layout in
+# $(PNR_DIR), or from the folder that FIX_START_DIR names (6_route.odb,
+# final.def, final.v and 5_cts.scan of a route stage). Its layout goes to
+# $(FIX_PNR_DIR) under the route stage's names, so that the later stages run
+# on it with $(FIX_MAKE).
+
+FIX_DIR := $(BUILD)/fix
+FIX_START_DIR ?= $(PNR_DIR)
+FIX_PNR_DIR := $(FIX_DIR)/pnr
+FIX_MAKE := ECO_FINAL=1 PNR_DIR=$(FIX_PNR_DIR) RTL_FILES="$(ECO_RTL_FILES)" CHECKS_DIR=$(FIX_DIR)/checks \
+  SPARES_USED=$(FIX_PNR_DIR)/spares_used.txt
+FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_START_DIR)/final.v \
+  $(FIX_START_DIR)/5_cts.scan
+
+.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad
+
+metal_fix: $(FIX_PNR_DIR)/6_route.odb
+
+# the block's own checks on the fixed layout and the patched RTL
+checks_fix: $(FIX_PNR_DIR)/final.def
+	$(MAKE) $(FIX_MAKE) checks CHECK_STAGE=final
+
+ifndef ECO_FINAL
+# the patch on the spares, as connections
+$(FIX_DIR)/fix.tcl $(FIX_DIR)/fix.txt &: $(FIX_START_FILES) $(ECO_SYNTH_DIR)/$(TOP).v \
+    flow/eco/spare_map.py flow/eco/netlist_patch.py
+	mkdir -p $(FIX_DIR)
+	python3 flow/eco/spare_map.py $(FIX_START_DIR)/final.v $(ECO_SYNTH_DIR)/$(TOP).v $(FIX_START_DIR)/final.def \
+	  $(FIX_DIR)/fix.tcl $(FIX_DIR)/fix.txt $(SLOW_LIB_FILES) -- $(SC_LEF) $(MACRO_LEF)
+	cat $(FIX_DIR)/fix.txt
+
+# the touched nets, routed in a scratch copy with every other net held
+$(FIX_PNR_DIR)/fix_scratch.def $(FIX_PNR_DIR)/fix_nets.txt $(FIX_PNR_DIR)/spares_used.txt &: \
+    $(FIX_START_FILES) $(FIX_DIR)/fix.tcl flow/eco/metal_fix.tcl flow/eco/fix_connect.tcl flow/eco/settings.tcl \
+    flow/settings/route.tcl
+	mkdir -p $(FIX_PNR_DIR)/reports $(FIX_PNR_DIR)/logs
+	$(PNR_ENV) RESULTS_DIR=$(FIX_PNR_DIR) REPORTS_DIR=$(FIX_PNR_DIR)/reports PNR_THREADS=$(PNR_THREADS) \
+	  FIX_START_DEF=$(FIX_START_DIR)/final.def FIX_SPARES=$(FIX_DIR)/fix.tcl \
+	  $(call pnr_run,$(FIX_PNR_DIR)/logs/metal_fix.log,flow/eco/metal_fix.tcl)
+	cat $(FIX_PNR_DIR)/reports/fix_summary.rpt
+
+# their wiring in the released DEF, which is otherwise kept as it is
+$(FIX_PNR_DIR)/fix_spliced.def: $(FIX_START_DIR)/final.def $(FIX_PNR_DIR)/fix_scratch.def $(FIX_PNR_DIR)/fix_nets.txt \
+    flow/eco/def_splice.py
+	python3 flow/eco/def_splice.py $(FIX_START_DIR)/final.def $(FIX_PNR_DIR)/fix_scratch.def \
+	  $(FIX_PNR_DIR)/fix_nets.txt $@.tmp
+	mv $@.tmp $@
+
+# The same fix on the released database, with the spliced wiring. Its DEF
+# must equal the spliced one.
+$(FIX_PNR_DIR)/6_route.odb $(FIX_PNR_DIR)/final.def $(FIX_PNR_DIR)/final.v $(FIX_PNR_DIR)/5_cts.scan &: \
+    $(FIX_PNR_DIR)/fix_spliced.def $(FIX_START_FILES) $(FIX_DIR)/fix.tcl flow/eco/metal_fix_db.tcl \
+    flow/eco/fix_connect.tcl flow/eco/def_splice.py
+	$(PNR_ENV) RESULTS_DIR=$(FIX_PNR_DIR) REPORTS_DIR=$(FIX_PNR_DIR)/reports \
+	  FIX_START_DB=$(FIX_START_DIR)/6_route.odb FIX_SPARES=$(FIX_DIR)/fix.tcl \
+	  $(call pnr_run,$(FIX_PNR_DIR)/logs/metal_fix_db.log,flow/eco/metal_fix_db.tcl)
+	set -o pipefail; python3 flow/eco/def_splice.py --compare $(FIX_PNR_DIR)/final.def $(FIX_PNR_DIR)/fix_spliced.def \
+	  | tee -a $(FIX_PNR_DIR)/reports/fix_checks.rpt
+	cat $(FIX_PNR_DIR)/reports/fix_checks.rpt
+	cp $(FIX_START_DIR)/5_cts.scan $(FIX_PNR_DIR)/5_cts.scan
+
+FIX_BAD_DIR = $(FIX_DIR)/bad
+
+# The spare check must fail on the fixed layout when the list of spares
+# used leaves one out.
+check_spares_used_bad: $(FIX_PNR_DIR)/final.def $(FIX_PNR_DIR)/spares_used.txt scripts/check_spares.tcl
+	mkdir -p $(FIX_BAD_DIR)
+	test $$(wc -l < $(FIX_PNR_DIR)/spares_used.txt) -ge 2
+	head -n 1 $(FIX_PNR_DIR)/spares_used.txt > $(FIX_BAD_DIR)/spares_used.txt
+	! $(PNR_ENV) CHECK_DEF=$(FIX_PNR_DIR)/final.def SPARES_USED=$(FIX_BAD_DIR)/spares_used.txt \
+	  $(call pnr_run,$(FIX_BAD_DIR)/spares.log,scripts/check_spares.tcl) > /dev/null
+	grep -E '^(PASS|FAIL) ' $(FIX_BAD_DIR)/spares.log
+	grep -q -E '^FAIL spare cluster [0-9]+: spare_[0-9]+_[a-z0-9]+_[0-9]+/[A-Z0-9]+ (is on no tie net|drives)' \
+	  $(FIX_BAD_DIR)/spares.log
+
+# The mapping must stop on a patch that a spare gate and an inverter cannot
+# make, and name the input.
+metal_fix_bad: $(FIX_START_FILES) eco/rtl.patch tests/cases/fix_parity_bit.patch flow/eco/spare_map.py
+	mkdir -p $(FIX_BAD_DIR)
+	$(MAKE) --no-print-directory eco_synth ECO_DIR=$(FIX_BAD_DIR)/eco \
+	  ECO_PATCHES="eco/rtl.patch tests/cases/fix_parity_bit.patch"
+	! python3 flow/eco/spare_map.py $(FIX_START_DIR)/final.v $(FIX_BAD_DIR)/eco/synth/$(TOP).v \
+	  $(FIX_START_DIR)/final.def $(FIX_BAD_DIR)/fix.tcl $(FIX_BAD_DIR)/fix.txt \
+	  $(SLOW_LIB_FILES) -- $(SC_LEF) $(MACRO_LEF) > $(FIX_BAD_DIR)/spare_map.log 2>&1
+	cat $(FIX_BAD_DIR)/spare_map.log
+	grep -q -E '^spare_map: u_regs.wait_bound\[0\]\S*/D needs more than a gate and an inverter' \
+	  $(FIX_BAD_DIR)/spare_map.log
+
+# The patched bench must fail on RTL that makes a lone thread wait a cycle
+# in SMT mode, at the empty-queue latency.
+smt_latency_bad: $(ECO_SRC)/stamp tests/cases/smt_lone_thread_waits.patch $(CHECKS_DIR)/cells/asap7_R.v
+	rm -rf $(FIX_BAD_DIR)/latency && mkdir -p $(FIX_BAD_DIR)/latency
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(FIX_BAD_DIR)/latency/
+	patch -p1 -d $(FIX_BAD_DIR)/latency < tests/cases/smt_lone_thread_waits.patch
+	! $(call rtl_sim,$(FIX_BAD_DIR)/latency/sim.log,uoq_tb,$(XCHECK_RTL_MODELS) \
+	  $(addprefix $(FIX_BAD_DIR)/latency/,$(RTL_FILES) tb/uoq_model.sv tb/uoq_tb.sv) +test=workload +seed=1)
+	grep -m 3 -E 'empty queue' $(FIX_BAD_DIR)/latency/sim.log
+	grep -q -E 'op of thread 1 transferred at edge [0-9]+ into an empty queue is not in the bundle' \
+	  $(FIX_BAD_DIR)/latency/sim.log
+endif
