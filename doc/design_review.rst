@@ -230,8 +230,11 @@ Listed weaknesses
 Six mutants of the sign-off draw survive the testbench, seven since release
 1.2, and a formal search on them (run record *Formal search on the surviving
 mutants*) shows where the logic holds more than the function at the ports
-needs. The RTL is
-frozen and was not changed for them. The cell counts come from a generic
+needs. The RTL is frozen and was not changed for them. Mutant rows are
+numbered here in the draw of releases 1.2 to 1.4, which is one draw. The
+draw of releases 1.0 and 1.1 has no row 6, so its rows 19, 21 and 22 are
+rows 20, 22 and 23 here, and the run record of the formal search gives both
+numbers. The cell counts come from a generic
 synthesis of each unit and overlap.
 
 .. list-table::
@@ -247,7 +250,7 @@ synthesis of each unit and overlap.
        because every chain of the group starts armed.
      - Part of the 4,070 cells of the captured steps of all slots
      - Proved: forcing that step to 0, in every slot at once or in any one
-       slot, changes no output (mutant row 22).
+       slot, changes no output (mutant row 23).
    * - W2
      - The count carried to slot 7 at rank 6 is never reached. Such a run
        needs seven captured branches ending at slot 7, whose first branch
@@ -255,7 +258,7 @@ synthesis of each unit and overlap.
        gives that. At slot 6 the same count is reached.
      - Part of the 1,792 cells of the carried counts of all slots
      - Proved for slot 7 and for slots 0 to 5, where rank 6 cannot occur,
-       for every candidate (mutant row 19). At slot 6 an input sequence
+       for every candidate (mutant row 20). At slot 6 an input sequence
        changes ``alloc_slot``, and the bench catches it.
    * - W3
      - The lock bits are set, and their body range is decoded, for entries
@@ -266,14 +269,14 @@ synthesis of each unit and overlap.
      - Not proved: no output differs within 19 to 28 cycles of reset when a
        lock bit is set in every cycle, set by reset and flush, a body end
        is forced, or a window lock bit is forced (mutant rows 1, 15, 17 and
-       21), and the unbounded proofs ended undecided.
+       22), and the unbounded proofs ended undecided.
    * - W4
      - The register stage that makes a wait bound of 0 act as 1 is not
        needed: the thread choice compares the bound only with the wait
        count after a waiting cycle, which is at least 1, so bounds 0 and 1
        act alike without it.
      - A few gates of ``uoq_regs``
-     - Proved: mutant row 6 of release 1.2's draw, which turns the test
+     - Proved: mutant row 6, which turns the test
        for 0 into a test for 1, changes no next state and no output in any
        state of the step model (run F3, a SAT check with every flop free).
    * - W5
