@@ -55,20 +55,24 @@ equivalence: $(EQ_DIR)/pass
 include flow/layout.mk
 include flow/eco/eco.mk
 include flow/checks.mk
+include flow/eco/fix.mk
 
 # continuous integration on the routed layout, since the outline goal is
 # measured from the layout and the power goal from the workload on the
-# routed netlist
+# routed netlist, and on the metal-only fix of release 1.4
 CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
+CI_FIX_CHECKS ?= lock,design,bench,coverage,mutants,frozen,power,goals
 
 .PHONY: test test-function test-layout equivalence-place early
 
 test: test-function test-layout
 
-test-function: $(PNR_DIR)/final.def
+test-function: $(PNR_DIR)/final.def $(FIX_PNR_DIR)/final.def eco_synth
 	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run signoff/uoq_fix.toml --only $(CI_FIX_CHECKS) --out $(BUILD)/signoff/ci-fix
 
-test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks_final checks_bad check_lef_bad
+test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks_final checks_bad check_lef_bad \
+  checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad
 
 # the block's own checks on the routed layout
 .PHONY: checks_final

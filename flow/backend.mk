@@ -134,16 +134,24 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
 	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/floorplan_image.log,flow/floorplan_image.tcl)
 
-# The whole flow from synthesis to GDS, then sign-off of the block.
+# The whole flow from synthesis to GDS, then sign-off of the block: release
+# 1.3's layout, and the metal-only fix of release 1.4 on it.
 SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
-# the sign-off command, then the block's own checks on the routed design
-signoff: platform synth handoff route_image floorplan_image
+SIGNOFF_FIX_OUT ?= $(BUILD)/signoff/uoq_fix
+# the sign-off command, then the block's own checks on each routed design
+signoff: platform synth handoff route_image floorplan_image metal_fix
+	$(MAKE) $(FIX_MAKE) handoff route_image
 	status=0; \
 	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/uoq_fix.toml --out $(SIGNOFF_FIX_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
 	$(MAKE) sram_activity || status=1; \
+	$(MAKE) $(FIX_MAKE) check_gds_layers check_lef || status=1; \
+	$(MAKE) $(FIX_MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) setup_without_sram SIGNOFF_OUT=$(SIGNOFF_FIX_OUT) || status=1; \
+	$(MAKE) sram_activity SIGNOFF_OUT=$(SIGNOFF_FIX_OUT) || status=1; \
 	exit $$status
 
 # worst setup over the paths that touch no SRAM arc, from the run's endpoint tables

@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .SECONDARY:
 
 FORMAL_DIR ?= build/formal
+# the RTL under proof, by default the released one
+FORMAL_RTL ?= rtl
 FORMAL_SURVIVORS := 1 15 17 19 21 22
 FORMAL_BAD := 29
 
@@ -18,7 +20,7 @@ FORMAL_PROOF_S ?= 1200
 FORMAL_BMC_S ?= 2400
 FORMAL_FRAMES ?= 400
 
-FORMAL_SOURCES := $(wildcard rtl/*.sv) tb/fakeregfile_32x46.sv formal/icg_model.sv formal/uoq_formal.sv formal/miter.tcl
+FORMAL_SOURCES := $(wildcard $(FORMAL_RTL)/*.sv) tb/fakeregfile_32x46.sv formal/icg_model.sv formal/uoq_formal.sv formal/miter.tcl
 
 .PHONY: formal formal_bad formal_miters formal_solve
 
@@ -100,9 +102,9 @@ formal_miters: $(foreach n,$(MUTANTS),$(foreach kind,$(FORMAL_KINDS),$(FORMAL_DI
 formal_solve: $(foreach n,$(MUTANTS),$(foreach log,$(SOLVE),$(FORMAL_DIR)/m$(n)/$(log)))
 
 # mutated copy of the RTL
-$(FORMAL_DIR)/m%/rtl/.patched: tests/cases/mutants/mutant_%.patch $(wildcard rtl/*.sv)
+$(FORMAL_DIR)/m%/rtl/.patched: tests/cases/mutants/mutant_%.patch $(wildcard $(FORMAL_RTL)/*.sv)
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp rtl/*.sv $(@D)/
+	cp $(FORMAL_RTL)/*.sv $(@D)/
 	patch -s -p1 -d $(FORMAL_DIR)/m$* < $<
 	touch $@
 
@@ -119,11 +121,11 @@ FORMAL_PRIVATE_19 := u_uoq.u_lsd.count_q u_uoq.u_ring_ctrl.lock_base u_uoq.u_rin
 # alone with the SRAMs and the register port cut and every input free, and
 # compares the mutant's next state and outputs with it in every step.
 $(FORMAL_DIR)/m%/narrow.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_SOURCES)
-	MODEL=miter SEARCH=narrow SRAM=model GOLD_RTL=rtl GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	MODEL=miter SEARCH=narrow SRAM=model GOLD_RTL=$(FORMAL_RTL) GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
 	    yosys -q -l $(basename $@).yosys.log -c formal/miter.tcl > /dev/null
 
 $(FORMAL_DIR)/m%/step.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_SOURCES) formal/lockstep.py
-	MODEL=lockstep PRIVATE="$(or $(FORMAL_PRIVATE_$*),$(FORMAL_PRIVATE_$(firstword $(subst _, ,$*))))" SEARCH=full SRAM=cut GOLD_RTL=rtl GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	MODEL=lockstep PRIVATE="$(or $(FORMAL_PRIVATE_$*),$(FORMAL_PRIVATE_$(firstword $(subst _, ,$*))))" SEARCH=full SRAM=cut GOLD_RTL=$(FORMAL_RTL) GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
 	    yosys -q -l $(basename $@).yosys.log -c formal/miter.tcl > /dev/null
 
 # Register correspondence first, then bounded search from reset. The log is
@@ -158,7 +160,7 @@ $(FORMAL_DIR)/m%/step_int.log: $(FORMAL_DIR)/m%/step.aig
 include tools/checks_tools.mk
 
 REPLAY_SOURCES := -v formal/icg_model.sv tb/fakeregfile_32x46.sv
-REPLAY_RTL := $(sort $(wildcard rtl/*.sv))
+REPLAY_RTL := $(sort $(wildcard $(FORMAL_RTL)/*.sv))
 
 define replay
 set -o pipefail; mkdir -p $(1) && \
