@@ -1,6 +1,18 @@
 Release 1.2: programmable SMT wait bound
 ========================================
 
+Summary
+-------
+
+Release 1.2 is commit 53d7c42. It makes the wait bound of the SMT thread
+choice a register field, as a functional ECO on the routed layout of
+release 1.1 (specification, Functional ECO). The block is not signed off,
+since sign-off's mutant and wait bound goal items stay open (see Release
+run).
+
+Reason
+------
+
 The SMT run of the released testbench in run R2 (release 1.1) prints:
 
 .. code-block:: text
@@ -14,16 +26,17 @@ thread that has ops but cannot fill a bundle after a fixed two cycles of
 waiting (``waited == 2`` in the read control), so thread 1's bundles carry
 about three ops and take a third of the read cycles. With a bound of N
 cycles the case gives (9N + 1) / (N + 1) ops a cycle: 6.33 at N = 2 and 8.0
-at N = 7. The bound trades the slower thread's latency for throughput, so
-release 1.2 makes it the register field ``SMT_WAIT_BOUND`` (specification,
-Wait bound), reset to 2.
+at N = 7. The bound trades the slower thread's latency for throughput, which
+is the core's choice, so release 1.2 makes it the register field
+``SMT_WAIT_BOUND`` that software sets (specification, Wait bound), reset to
+2.
 
 The change is made as a functional ECO on the routed database of release
 1.1, which make rebuilds from the released RTL and scripts at their pinned
 thread count. The new RTL and the edits of the released testbench are
-patches in ``eco/``. The target of the release is at least 7.9 ops a cycle
-in the mixed case at N = 7, with every target of release 1.1 held on the
-ECO'd layout.
+patches in ``eco/``, which make applies to copies. The target of the release
+is at least 7.9 ops a cycle in the mixed case at N = 7, with every target of
+release 1.1 held on the ECO'd layout.
 
 The plan (specification, Wait bound and Throughput; interface, Registers)
 was written before the RTL changed and reviewed by one reviewer who had no
@@ -36,13 +49,16 @@ that meets a core reset).
 Change
 ------
 
-``SMT_WAIT_BOUND`` is register 6, bits 2:0, reset 2, and 0 acts as 1. Each
-thread keeps a three-bit wait count, and the wait state of release 1.1
-(``waited``, 0 idle, 1 waiting, 2 due) is loaded from the count after the
-edge, so the thread choice still reads the due condition from a flop and
-its logic is that of release 1.1. The count's next value is a kept net, so
-the stall stays the last select of the count flops, as of the other held
-flops of the read control. The patch in ``eco/rtl.patch`` touches
+``SMT_WAIT_BOUND`` is register 6, bits 2:0, reset 2, and 0 acts as 1. A
+thread under SMT that cannot fill a bundle is chosen once it has waited
+max(N, 1) choices. At the reset value the block behaves as release 1.1, and
+at 7 it delivers 8 ops a cycle with one thread replaying beside one decoded
+at one op a cycle. Each thread keeps a three-bit wait count, and the wait
+state of release 1.1 (``waited``, 0 idle, 1 waiting, 2 due) is loaded from
+the count after the edge, so the thread choice still reads the due condition
+from a flop and its logic is that of release 1.1. The count's next value is
+a kept net, so the stall stays the last select of the count flops, as of the
+other held flops of the read control. The patch in ``eco/rtl.patch`` touches
 ``uoq_regs``, ``uoq_read_ctrl`` and ``uoq``.
 
 A first form of the patch compared the count with the bound in the late
@@ -108,7 +124,11 @@ of release 1.1, rebuilt by make at 4 threads. ``flow/eco/netlist_patch.py``
 compares its routed netlist with the synthesized patched RTL: 78 new gates,
 9 new registers, and 7 changed register inputs (the four wait state bits of
 ``u_read_ctrl.state`` and bits 2:0 of the register port's read data).
-``flow/eco/eco.tcl`` then applies it. Its report of S7:
+``flow/eco/eco.tcl`` then applies it. It takes the new logic into the
+routed database, sweeps what it leaves without loads, scans and stitches
+the new flops, places the new cells with every other cell locked, reroutes
+only the touched nets and repairs only what the patch touched. Its report
+of S7:
 
 .. code-block:: text
 
@@ -251,10 +271,11 @@ Before and after
      - 24 of 30
      - 23 of 30
 
-Setup lost 5.8 ps on the stall's path to the bundle gates although its cells
-and nets are those of the start: the copies of two of its nets' drivers load
-the nets before them, and the ECO's reroute changed the wires of the nets
-it touched. The power figures rest on the SRAM's stated power and its
+The stall's paths to the bundle and read gates are kept cell for cell. Setup
+lost 5.8 ps on the stall's path to the bundle gates although its cells and
+nets are those of the start: the copies of two of its nets' drivers load the
+nets before them, and the ECO's reroute changed the wires of the nets it
+touched. The power figures rest on the SRAM's stated power and its
 typical-only view, so they are estimates.
 
 Mutants

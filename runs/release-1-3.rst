@@ -1,6 +1,17 @@
 Release 1.3: spare cells in a base-layer revision
 =================================================
 
+Summary
+-------
+
+Release 1.3 is commit b00e474, a base-layer revision that places 59
+clusters of spare cells, so that a later fix of a few gates can be made in
+metal alone, and implements the block again from synthesis (specification,
+Spare cells). The abstract is byte for byte that of release 1.2, so
+integration is unaffected, and the timing models are renewed (integration
+notes, Changes in release 1.3). The block is not signed off, since the
+mutant check stays open (see Mutants).
+
 Reason
 ------
 
@@ -128,21 +139,35 @@ passed five of them. The wait bound bench stays as an extra bench.
 Mutants
 -------
 
-The draw is that of release 1.2, with the same seven survivors. Row 6 was
-searched with the method of F2 (run F3 in *Formal search on the surviving
-mutants*): its step model proves the mutant equal in every state, and the
-same model finds a difference at depth 14 for the bad input. Rows 20 and 23
-(19 and 22 of release 1.0's draw) were proved on release 1.0's RTL in F2.
-Their logic in the loop detector has not changed since, but the design
-around it has, so every loop copy of both was proved again on the RTL of
-release 1.3 (run F4): all 18 copies are proved equal, two of them by
-interpolation where reachability stayed undecided. With rows 6, 20 and 23
-proved, the bench catches 23 of the 27 rows that can change an output,
-85.2%, in S8 and in the release run R4, so the mutant row keeps a reason
-that starts with ``tool:``, and every number in it names its run.
+The draw is that of release 1.2, with the same seven survivors, rows 1, 6,
+15, 17, 20, 22 and 23, whose logic is listed as weaknesses W1 to W4 in the
+design review (Listed weaknesses). The RTL was not changed for them.
+Sign-off's own proof of rows 6, 20 and 23 ends undecided. Row 6 was searched
+with the method of F2 (run F3 in *Formal search on the surviving mutants*):
+its step model proves the mutant equal in every state, and the same model
+finds a difference at depth 14 for the bad input. Rows 20 and 23 (19 and 22
+of release 1.0's draw) were proved on release 1.0's RTL in F2. Their logic
+in the loop detector has not changed since, but the design around it has, so
+every loop copy of both was proved again on the RTL of release 1.3 (run F4):
+all 18 copies are proved equal, two of them by interpolation where
+reachability stayed undecided. With rows 6, 20 and 23 proved, the bench
+catches 23 of the 27 rows that can change an output, 85.2%, in S8 and in the
+release run R4, so the item stands in the pending list as a fault of the
+sign-off command, with a reason that starts with ``tool:``, and every number
+in it names its run.
 
 Spare cells
 -----------
+
+A cluster holds 16 spare cells (two- and three-input NAND and NOR, AOI21,
+OAI21, AOI22, OAI22, XNOR2, AO22, buffers and inverters of two strengths and
+a scan flop) with a tie-low and a tie-high cell. The clusters lie on an
+18 um lattice over the centre, on a 13 um lattice over the read control,
+the register block, the ring control and the loop detector, and in the
+channel strips and gaps, which are widened from 1.08 to 1.62 um to hold the
+flop.
+The spare flops are clocked and in the scan chains, so a fix that uses one
+moves only its data input.
 
 The plan (specification, Spare cells and Metal-only fix) was written before
 the flow changed and reviewed by one reviewer (design review, section Spare
@@ -240,7 +265,7 @@ design's own bench alone, which is what binds at a release".
      - Release 1.3 (S8)
    * - Setup at SS
      - +35.0 ps, stall to a bundle gate
-     - +48.1 ps, stall to the read gate of bank 2
+     - +48.1 ps, stall to the read gate of bank 2, no SRAM arc
    * - Hold at FF, functional and shift
      - +5.0 ps, +7.6 ps
      - +9.7 ps, +9.7 ps, a scan link into a spare flop
@@ -278,6 +303,11 @@ them), 127 um2 of cell area and no measurable leakage. The new layout is
 better than release 1.2's in setup and hold, because the ECO of release 1.2
 had given two of the stall's nets copies of their drivers.
 
+Of the 106.9 mW on the workload in S8, the SRAMs take 89.0 mW, 24 mW of it
+the 1.0 mW a macro that the limits add, and the spare cells 0.06 mW, nearly
+all of it the spare flops' clock pins. These figures are estimates resting
+on the SRAM's stated power.
+
 R4 is the release run, on a clean clone of the release commit b00e474 with
 an empty home. ``make signoff`` gave SIGNOFF OPEN with 29 checks passing,
 the record among them, so every recorded figure equals S8's, and all the
@@ -307,7 +337,8 @@ Not checked
   8, 7 and 8, and the design transfers them as offered (design review, W5).
   Only the released seed runs in sign-off, and the bench was not changed
   for it in this release.
-* Rows 1, 15, 17 and 22 of the mutant draw stay undecided, as in F1.
+* Rows 1, 15, 17 and 22 of the mutant draw show no difference within 19 to
+  28 cycles of reset and stay undecided, as in F1.
 * Power, drop and timing through the SRAMs rest on the SRAM's typical-only
   view and stated power, and are estimates.
 

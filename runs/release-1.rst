@@ -1,12 +1,37 @@
 Release 1.0 (R1)
 ================
 
-R1 is release 1.0 of the block, commit 97718f5,
-built and judged from a fresh clone with an empty home folder and an empty
-build folder. ``make signoff`` rebuilt the flow from synthesis to GDS and
-the hand-off views in 15 minutes, and then ran the whole sign-off and the
-block's own checks. ``signoff run signoff/uoq.toml --release`` followed in
-14 minutes on the same build.
+Summary
+-------
+
+Release 1.0 is commit 97718f5. It hands the block to chip integration with
+the views in ``views/`` and the integration notes. Closed for the release:
+the outline frozen at 178.2 x 111.51 um, setup and hold in both modes at
+SS, TT and FF, port budgets, the clock trees, the power grid and static
+drop, DRC and LVS, equivalence, clock-domain crossings, the bench goals,
+coverage, the committed views and the block's own checks. The mutant bar
+stays open (see Release run), so the block is not signed off.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Add the loop stream detector and set
+LOOP_CANDIDATES to 4". From it the block synthesizes to 42,397 cells with 4
+loop candidates (49,940 with 8) and places 51,426 cells without taps (54,634
+instances with them, run S4). The outline of 178.2 x 111.51 um is frozen
+with the RTL. It was derived once at 46% starting utilization at 1.6:1 and
+is now an input of the floorplan. A later RTL change needs a reason from a
+report, a review or a failing test, and continuous integration also runs
+coverage.
+
+Release run
+-----------
+
+R1 is release 1.0, built and judged from a fresh clone of its commit with an
+empty home folder and an empty build folder. ``make signoff`` rebuilt the
+flow from synthesis to GDS and the hand-off views in 15 minutes, and then
+ran the whole sign-off and the block's own checks. ``signoff run
+signoff/uoq.toml --release`` followed in 14 minutes on the same build.
 
 .. code-block:: text
 
