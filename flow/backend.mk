@@ -102,9 +102,15 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 # holds them equal to the ones just built.
 VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
 
+# From release 1.4 the hand-off is the layout of the metal-only fix.
 .PHONY: views
+ifdef ECO_FINAL
 views: $(VIEW_FILES)
 	cp $^ views/
+else
+views: metal_fix
+	$(MAKE) $(FIX_MAKE) views
+endif
 
 handoff: $(HANDOFF_FILES) timing
 	cp $(PNR_DIR)/uoq_slow.spef $(PNR_DIR)/uoq_fast.spef $(PNR_DIR)/uoq_func.sdc $(PNR_DIR)/uoq_shift.sdc $(HANDOFF_DIR)/

@@ -147,6 +147,16 @@ def main():
     print("def_splice: %d nets replaced, %d added, %d vias added" % (
         len(replacements) - len(added), len(added), len(new_vias)))
 
+    # layers whose wiring the splice changed, old and new wiring together
+    starts = dict(start_nets)
+    layers = set()
+    vias = set()
+    for key, entry in replacements.items():
+        for text in (entry, starts.get(key, "")):
+            layers |= set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text))
+            vias |= via_names(text)
+    print("def_splice: wiring changed on %s, vias %s" % (" ".join(sorted(layers)), " ".join(sorted(vias))))
+
 
 if __name__ == "__main__":
     main()

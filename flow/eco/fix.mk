@@ -45,8 +45,8 @@ $(FIX_PNR_DIR)/fix_scratch.def $(FIX_PNR_DIR)/fix_nets.txt $(FIX_PNR_DIR)/spares
 # their wiring in the released DEF, which is otherwise kept as it is
 $(FIX_PNR_DIR)/fix_spliced.def: $(FIX_START_DIR)/final.def $(FIX_PNR_DIR)/fix_scratch.def $(FIX_PNR_DIR)/fix_nets.txt \
     flow/eco/def_splice.py
-	python3 flow/eco/def_splice.py $(FIX_START_DIR)/final.def $(FIX_PNR_DIR)/fix_scratch.def \
-	  $(FIX_PNR_DIR)/fix_nets.txt $@.tmp
+	set -o pipefail; python3 flow/eco/def_splice.py $(FIX_START_DIR)/final.def $(FIX_PNR_DIR)/fix_scratch.def \
+	  $(FIX_PNR_DIR)/fix_nets.txt $@.tmp | tee $(FIX_PNR_DIR)/reports/fix_splice.rpt
 	mv $@.tmp $@
 
 # The same fix on the released database, with the spliced wiring. Its DEF
