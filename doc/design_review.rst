@@ -310,7 +310,9 @@ synthesis of each unit and overlap.
        bound is mostly exercised by the directed mixed-case phases (waits
        that reached the bound fell from 108 to 0 in the bubbles run, 48 to
        0 in the detector run and 68 to 4 in the workload run). The unit
-       bench of the register port is run by neither make nor sign-off.
+       bench of the register port was run by neither make nor sign-off
+       until release 1.4, whose checks of the fix run it on the patched RTL
+       (``make reg_port_sim``, and ``reg_port_sim_bad`` on release 1.3's).
      - None
      - Counted on release 1.4's bench against release 1.3's
 

@@ -15,13 +15,30 @@ FIX_MAKE := ECO_FINAL=1 PNR_DIR=$(FIX_PNR_DIR) RTL_FILES="$(ECO_RTL_FILES)" CHEC
 FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_START_DIR)/final.v \
   $(FIX_START_DIR)/5_cts.scan
 
-.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad
+.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim reg_port_sim_bad
 
 metal_fix: $(FIX_PNR_DIR)/6_route.odb
 
 # the block's own checks on the fixed layout and the patched RTL
-checks_fix: $(FIX_PNR_DIR)/final.def
+checks_fix: $(FIX_PNR_DIR)/final.def reg_port_sim
 	$(MAKE) $(FIX_MAKE) checks CHECK_STAGE=final
+
+# The register port's unit bench, which release 1.4's patch takes to the
+# new reset value. Its release 1.3 copy expects address 6 to read 0.
+REG_PORT_RTL = uoq_sync.sv uoq_reset_sync.sv uoq_regs.sv uoq_reg_port.sv
+
+reg_port_sim: $(ECO_SRC)/stamp
+	mkdir -p $(FIX_DIR)/checks/reg_port
+	$(call rtl_sim,$(FIX_DIR)/checks/reg_port/sim.log,uoq_reg_port_tb,$(addprefix $(ECO_SRC)/rtl/,$(REG_PORT_RTL)) \
+	  $(ECO_SRC)/tb/uoq_reg_port_tb.sv +seed=1) || { tail -5 $(FIX_DIR)/checks/reg_port/sim.log; exit 1; }
+	grep -x 'BENCH PASS' $(FIX_DIR)/checks/reg_port/sim.log
+
+# The bench must fail on release 1.3's RTL, whose bound resets to 2.
+reg_port_sim_bad: $(ECO_SRC)/stamp
+	mkdir -p $(FIX_BAD_DIR)/reg_port
+	! $(call rtl_sim,$(FIX_BAD_DIR)/reg_port/sim.log,uoq_reg_port_tb,$(addprefix rtl/,$(REG_PORT_RTL)) \
+	  $(ECO_SRC)/tb/uoq_reg_port_tb.sv +seed=1)
+	grep -m 1 'smt_wait_bound 2, expected 7' $(FIX_BAD_DIR)/reg_port/sim.log
 
 ifndef ECO_FINAL
 # the patch on the spares, as connections
