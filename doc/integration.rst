@@ -341,6 +341,40 @@ the layout (``5_cts.scan`` in the build). Each ``scan_in`` port drives its
 chain through an ``HB4xp67`` delay cell, which meets hold in shift mode at
 FF against the input budget of the port.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 changes the reset value of ``SMT_WAIT_BOUND`` (address 6, bits
+2:0) from 2 to 7 (Azogues-UOQ interface, Registers). Out of reset a core
+that runs SMT with one thread replaying beside a thread decoded at one op a
+cycle now gets 8 ops a cycle instead of 6.33, and the slower thread waits up
+to 7 choices instead of 2, so its ops reach allocation within 11 cycles
+instead of 6. Software that wants release 1.3's choice writes 2 to address
+6 after each core reset. A thread alone, in either mode, still sees 4
+cycles from decode to allocation.
+
+The change was made in metal alone on the spare cells of release 1.3
+(Azogues-UOQ specification, Fix of release 1.4). Every cell, fill included,
+keeps its master and place, V4 and the layers above are unchanged, and the
+abstract (``views/uoq.lef``) is byte for byte that of release 1.3, so the
+parent's floorplan and routing stand. Two spares of cluster 36 are used:
+``spare_36_ao22_0`` drives the data input of
+``u_regs.wait_bound[0]$_SDFFE_PP0P_`` and ``spare_36_xnor2_0`` that of
+``u_regs.wait_bound[2]$_SDFFE_PP0P_``, on the new nets
+``fix_spare_36_ao22_0_Y`` and ``fix_spare_36_xnor2_0_Y``. The two flops keep
+their names, whose suffix still reads as a reset to 0 although they now
+reset to 1. Eight nets were rerouted on M2 to M4. The other 58 clusters are
+complete and every logic cell lies within 17.9 um of one.
+
+The scan chains, their order and their polarity are unchanged. The two
+flops capture a new function, so the expected responses of test patterns
+that capture into them must be generated again from the delivered netlist.
+
+The netlist, the parasitics and the timing models were written again from
+the fixed layout. No port's timing moved by more than 0.3 ps at any corner
+(largest at SS, a setup arc of ``dec_slot``), and the models are within the
+views' tolerance of release 1.3's.
+
 Changes in release 1.3
 ----------------------
 

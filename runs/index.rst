@@ -9,8 +9,10 @@ count every placed instance without fill. Runs P1 to P3 and A0 to A7 used
 ``LOOP_CANDIDATES`` = 8 and the working tree of the time. The B runs used
 the RTL of the commit that set ``LOOP_CANDIDATES`` to 4, G1 to G4 the RTL
 of release 1.1 with the gated SRAM clocks, G5 and G6 the ECO of release
-1.2 on the layout of release 1.1, and G8 and G9 the RTL of release 1.3. Where a cell says "not
-timed", "not run" or "not read", that figure was not taken in the run, and
+1.2 on the layout of release 1.1, G8 and G9 the RTL of release 1.3, and
+G10 the metal-only fix of release 1.4 on the rebuilt layout of release 1.3.
+Where a cell says "not timed", "not run" or "not read", that figure was not
+taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
 clock tree.
 
@@ -370,6 +372,18 @@ clock tree.
      - 0
      - 9,928
      - 56,327
+   * - G10
+     - release 1.4 working tree, the metal-only fix on the rebuilt layout
+       of release 1.3
+     - fixed, sign-off of the layout and logic checks (24 pass, frozen
+       among them)
+     - +48.1
+     - 0
+     - +9.6 (func and shift FF)
+     - 0
+     - 0
+     - 9,928
+     - 56,327
 
 Records
 -------
@@ -392,6 +406,7 @@ A record beside this table covers each of these:
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
 * *Release 1.2: programmable SMT wait bound* (G5 to G7, S7, R3)
 * *Release 1.3: spare cells in a base-layer revision* (G8, G9, S8, R4)
+* *Release 1.4: the wait bound's reset value as a metal-only fix* (G10, S9, R5)
 
 The picture ``route.png`` shows the routed layout of run S8, and
 ``floorplan.png`` its placed floorplan with the spare clusters in white.

@@ -39,3 +39,266 @@ Three findings of the same records are taken up too:
 * The detector run of the design's testbench fails at every sixth extra
   seed on its own stimulus check (design review, W5), so the one-op loop
   case goes unjudged at those seeds.
+
+Plan and review
+---------------
+
+The plan was written first: the specification's Wait bound (reset value 7,
+the slower thread's latency of 4 + M cycles, 6 + M across its own lock,
+what software writes for release 1.3's choice), the interface's register
+table and resets, and the fix in the specification's Metal-only fix and Fix
+of release 1.4. One reviewer with no part in it worked the cases of the
+design review's section *Wait bound reset value in metal* through it and
+ran the fix stage's mapping step on release 1.3's layout. Ten findings
+(R14-1 to R14-10) changed the plan before the fix was recorded. The two
+major ones: the plan's spare table was not what the stage builds, and the
+stage's first mapping took clusters 15 and 36, which left 159 logic cells
+more than 20 um from a complete cluster. The stage now takes as few clusters
+as it can and keeps that reach.
+
+Patches
+-------
+
+``eco/rtl.patch`` changes ``wait_bound <= 3'd2`` to ``3'd7`` in the reset
+branch of ``uoq_regs`` and nothing else. ``eco/tb.patch`` edits the model
+and three benches. No check of an existing run was weakened, and each edit
+has its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - File
+     - Run or task
+     - Edit
+     - Reason
+   * - ``uoq_model.sv``
+     - all
+     - A constant ``WAIT_BOUND_RESET`` of 7, which the model's reset loads
+     - New reset value
+   * - ``uoq_tb.sv``
+     - all
+     - The record of bound writes starts at 7, and a core reset returns it
+       to 7
+     - The per-cycle check of waits against max(N, 1) and the starvation
+       check use N = 7 out of reset
+   * - ``uoq_tb.sv``
+     - latency probe
+     - A probe is also recorded by mode and thread; its check of exactly 4
+       cycles is unchanged
+     - So the latency in SMT mode is reported
+   * - ``uoq_tb.sv``
+     - workload
+     - After the switch to SMT, three ops of each thread in turn, with the
+       other idle, must each reach allocation in exactly 4 cycles; register
+       6 is read back; ``FIGURE smt_empty_latency_cycles``
+     - The empty-queue latency at the reset value in SMT mode, measured
+       before only in single-thread mode
+   * - ``uoq_tb.sv``
+     - smt
+     - The phase at the reset value reads register 6 first and fails under
+       7.9 ops a cycle
+     - The goal that sign-off reads
+   * - ``uoq_tb.sv``
+     - smt
+     - A phase at a written 2, with release 1.3's stimulus, prints
+       ``FIGURE smt_mixed_bound2_ops_per_cycle`` and fails outside
+       6.333 +/- 0.01
+     - Keeps release 1.3's figure under a name of its own
+   * - ``uoq_tb.sv``
+     - registers
+     - The reset read-back of address 6 expects 7
+     - New reset value
+   * - ``uoq_tb.sv``
+     - core_reset
+     - The write before the reset, and the writes during and just after it
+       (rounds 0 and 4), use 2 instead of 7; the read-back after the reset
+       expects 7
+     - A written value equal to the reset value would not show the reset
+       acting
+   * - ``uoq_tb.sv``
+     - core_reset
+     - A phase writes 2, resets the core, reads back 7, then runs the mixed
+       case with no write: thread 1 waits exactly 7 choices, at 8.0 ops a
+       cycle
+     - The choice out of reset follows 7 until software writes the field
+   * - ``uoq_tb.sv``
+     - detector
+     - One cycle before the one-op loop's front end is enabled
+     - W5: the front end took the new group size a cycle late at one seed
+       in six. The check is unchanged
+   * - ``uoq_wait_bound_tb.sv``
+     - all
+     - The bound record, the register image and the starting bound use 7
+     - New reset value
+   * - ``uoq_wait_bound_tb.sv``
+     - bound2
+     - The reset read-back expects 7; a mixed phase at the reset value
+       (waits of exactly 7, 8.0 ops a cycle); 2 is written before the
+       traffic instead of taken from reset
+     - The run took 2 from reset
+   * - ``uoq_wait_bound_tb.sv``
+     - core_reset
+     - The bound before the mid-traffic reset is 2 (was 7) and is measured
+       at 7 after it (was 2); values written during the reset are 2 to 6
+       (were 3 to 7) and after it 6, 5, 0, 4, 3, 2, 1, 0 (were 7, 6, 0, 4,
+       3, 2, 1, 0)
+     - Every written value differs from the reset value
+   * - ``uoq_reg_port_tb.sv``
+     - unit bench
+     - Models register 6 (reset 7) and checks the effective bound output
+       every cycle; the loop over reserved addresses starts at 7
+     - It expected address 6 to read 0 and had failed since release 1.2,
+       unseen, since neither make nor sign-off ran it (W7). The checks of
+       the fix now run it
+
+On the patched RTL, the twelve runs of the design's bench and the twelve of
+the wait bound bench pass in the simulator and in sign-off's Verilator runs
+(2.81 s for the twelve, the longest 0.60 s), with 99.8% of lines and 99.3%
+of branches covered, and 96 more runs of the design's bench (seeds 101 to
+108) and 66 of the wait bound bench pass. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (S8)
+     - Release 1.4 bench
+   * - ``smt_mixed_ops_per_cycle`` (at the reset value)
+     - 6.333
+     - 8.000
+   * - ``smt_mixed_bound7_ops_per_cycle``
+     - 8.000
+     - 8.000
+   * - ``smt_mixed_bound2_ops_per_cycle``
+     - not measured
+     - 6.333
+   * - ``empty_latency_cycles``, ``smt_empty_latency_cycles``
+     - 4, not measured
+     - 4, 4
+   * - ``stream_ops_per_cycle``, ``replay_ops_per_cycle``
+     - 8.000, 8.000
+     - 8.000, 8.000
+
+The other bounds written in the smt run give 5.000 (0 and 1), 7.000 (3),
+7.400 (4), 7.667 (5) and 7.857 (6), as the specification's table.
+
+The detector run at seeds 1 to 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - Pass
+     - Fail, first message
+   * - release 1.3's bench, release 1.3's RTL
+     - 53
+     - 11 (seeds 1, 7, 13 and every sixth to 61): "the loop's ops did not
+       transfer in groups of 8, 7 and 8"
+   * - release 1.3's bench, patched RTL
+     - 0
+     - 64: "thread T with ops waited 3 choices ..., wait bound 2", the old
+       bench's bound against the new reset value
+   * - release 1.4's bench, patched RTL
+     - 64
+     - 0; at seed 13 the groups are now 8, 7 and 8
+
+On release 1.3's RTL the new bench fails 8 of its 12 runs, among them smt
+("read of address 6 returned 00000002, expected 00000007"; "mixed case at
+the reset value of the wait bound delivered 6.333 ops a cycle, under 7.9"),
+registers and core_reset, and the wait bound bench fails its registers,
+bound2, core_reset and raise runs. On RTL that makes a lone thread wait a
+cycle in SMT mode (``tests/cases/smt_lone_thread_waits.patch``, ``make
+smt_latency_bad``) the workload run fails with "op of thread 1 transferred
+at edge 1918 into an empty queue is not in the bundle in cycle 1922". With
+the new bench, sign-off's mutant check on the patched RTL catches 23 of 30
+(76.7%) over all modules and 20 of 20 in control logic, with the same seven
+survivors as release 1.3 (rows 1, 6, 15, 17, 20, 22 and 23).
+
+Fix stage
+---------
+
+``make metal_fix`` rebuilds release 1.3's routed layout from ``rtl/`` and the
+layout scripts, synthesizes the patched RTL and applies the fix
+(specification, Metal-only fix). Its mapping report (run G10, the same in
+run S9):
+
+.. code-block:: text
+
+   changed inputs 2
+   spares used 2 in clusters 36
+   farthest logic cell from a complete cluster after the fix 17.9 um (limit 20)
+   u_regs.wait_bound[0]$_SDFFE_PP0P_/D (was _26274_), 28.1 um of pin distance
+     spare spare_36_ao22_0 AO22x1_ASAP7_75t_R cluster 36 at 87.99 56.03, 7.4 um from the register
+     connect spare_36_ao22_0/A1 to _05558_
+     connect spare_36_ao22_0/A2 to spare_36_high
+     connect spare_36_ao22_0/B1 to _26274_
+     connect spare_36_ao22_0/B2 to spare_36_high
+   u_regs.wait_bound[2]$_SDFFE_PP0P_/D (was _26280_), 41.5 um of pin distance
+     spare spare_36_xnor2_0 XNOR2x2_ASAP7_75t_R cluster 36 at 88.10 55.48, 7.3 um from the register
+     connect spare_36_xnor2_0/A to net563
+     connect spare_36_xnor2_0/B to _26280_
+
+``_05558_`` is the output of the core reset synchronizer's third stage
+(high in reset) and ``net563`` its inverse. The synthesized patch itself
+held six gates (two ``AND2x2``, an ``AND4x1``, an ``INVx1`` and two
+``AO221x1``), since synthesis rebuilds the write enable without the reset;
+the mapping reuses the old inputs and needs one spare a bit. The routing,
+the splice and the check of the database:
+
+.. code-block:: text
+
+   spares used 2
+   cells added 0
+   cells removed 0
+   cells resized 0
+   cells moved 0
+   nets rerouted 8
+   router violations 0
+   def_splice: 6 nets replaced, 2 added, 0 vias added
+   def_splice: wiring changed on M1 M2 M3 M4, vias VIA12 VIA23 VIA34
+   wiring faults 0
+   supply faults 0
+   def_splice: build/fix/pnr/final.def and build/fix/pnr/fix_spliced.def are equal, 55494 nets
+
+The rerouted nets are the two old inputs, the two new outputs, the two
+reset nets that gain a load (``_05558_``, 9 pins, and ``net563``) and
+cluster 36's two tie nets. The masks that changed are M1 (via landings
+only, no M1 wire), V1, M2, V2, M3, V3 and M4. In the scratch copy every
+other net, 54,616 of them with 1.49 million shapes, was held as special
+wiring, and the touched nets were routed in 3.5 s with no violation. The
+whole stage takes under a minute after the start layout.
+
+Before the fix was made on the released database, a first version built its
+database from the spliced DEF. That database timed 4.8 ps worse at SS in
+the flow's own timing, 1.4 ps worse in hold, and wrote an abstract with the
+supply pins first, so not byte for byte release 1.3's. The same happened
+with the unchanged DEF of release 1.3 read back, so it came from the DEF
+round trip and not from the fix. The stage now applies the connections to
+the released database and encodes the touched nets' wiring there from the
+spliced DEF, and checks that the database's DEF equals the spliced one.
+
+Not checked
+-----------
+
+* The fix's XNOR gives the OR of the reset and the old input only because
+  the old input is low whenever the reset is high. Sign-off's equivalence
+  check proves the fixed netlist equal to the resynthesized patched RTL
+  for every register state, and the design's bench and the netlist
+  simulations exercise it, but no separate argument was written for it.
+* The mapping tries one gate, or one gate with an inverter, per changed
+  input, and cannot yet take a cluster's spare flop for a new register. A
+  patch that needs more stops the stage (``make metal_fix_bad`` shows it on
+  a three-bit parity).
+* The touched nets are rerouted whole. A fix that adds a load to a long net
+  whose wiring reaches M5 or above cannot use that net, and takes another
+  net with the same function or stops.
+* The flow's own timing of a database read back from DEF differs from the
+  route stage's by 4.8 ps at SS (see Fix stage). Sign-off reads the DEF,
+  and the fixed database is built from the released one, so neither the
+  sign-off figures nor the views depend on it, but the cause inside the
+  DEF round trip was not traced.
+* The waiting thread's latency at the reset value (11 cycles, 13 across its
+  own lock) is stated from the choice rules and reached by the bench's
+  mixed phases, which check waits of exactly 7 choices, not measured as a
+  figure of its own.

@@ -15,7 +15,8 @@ FIX_MAKE := ECO_FINAL=1 PNR_DIR=$(FIX_PNR_DIR) RTL_FILES="$(ECO_RTL_FILES)" CHEC
 FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_START_DIR)/final.v \
   $(FIX_START_DIR)/5_cts.scan
 
-.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim reg_port_sim_bad
+.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim reg_port_sim_bad \
+  bench_reset_value_bad def_splice_bad
 
 metal_fix: $(FIX_PNR_DIR)/6_route.odb
 
@@ -117,4 +118,23 @@ smt_latency_bad: $(ECO_SRC)/stamp tests/cases/smt_lone_thread_waits.patch $(CHEC
 	grep -m 3 -E 'empty queue' $(FIX_BAD_DIR)/latency/sim.log
 	grep -q -E 'op of thread 1 transferred at edge [0-9]+ into an empty queue is not in the bundle' \
 	  $(FIX_BAD_DIR)/latency/sim.log
+
+# The patched bench must fail on release 1.3's RTL at the reset value, in
+# the smt run.
+bench_reset_value_bad: $(ECO_SRC)/stamp $(CHECKS_DIR)/cells/asap7_R.v
+	mkdir -p $(FIX_BAD_DIR)/reset_value
+	! $(call rtl_sim,$(FIX_BAD_DIR)/reset_value/sim.log,uoq_tb,$(XCHECK_RTL_MODELS) $(RTL_FILES) \
+	  $(ECO_SRC)/tb/uoq_model.sv $(ECO_SRC)/tb/uoq_tb.sv +test=smt +seed=5)
+	grep -E '^(BENCH FAIL|FIGURE smt_mixed_ops_per_cycle)' $(FIX_BAD_DIR)/reset_value/sim.log
+	grep -q 'read of address 6 returned 00000002, expected 00000007' $(FIX_BAD_DIR)/reset_value/sim.log
+	grep -q '^FIGURE smt_mixed_ops_per_cycle 6.333' $(FIX_BAD_DIR)/reset_value/sim.log
+
+# The comparison of the database's DEF with the spliced one must fail on
+# the start's DEF.
+def_splice_bad: $(FIX_PNR_DIR)/final.def $(FIX_START_DIR)/final.def flow/eco/def_splice.py
+	mkdir -p $(FIX_BAD_DIR)
+	! python3 flow/eco/def_splice.py --compare $(FIX_PNR_DIR)/final.def $(FIX_START_DIR)/final.def \
+	  > $(FIX_BAD_DIR)/compare.log 2>&1
+	cat $(FIX_BAD_DIR)/compare.log
+	grep -q -E '^def_splice: (net \S+ differs|.* differ outside their nets)' $(FIX_BAD_DIR)/compare.log
 endif
