@@ -61,7 +61,7 @@ include flow/eco/fix.mk
 # measured from the layout and the power goal from the workload on the
 # routed netlist, and on the metal-only fix of release 1.4
 CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
-CI_FIX_CHECKS ?= lock,design,bench,coverage,mutants,frozen,power,goals
+CI_FIX_CHECKS ?= lock,design,bench,coverage,mutants,placement,frozen,power,goals
 
 .PHONY: test test-function test-layout equivalence-place early
 
