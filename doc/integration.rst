@@ -364,16 +364,16 @@ parent's floorplan and routing stand. Two spares of cluster 36 are used:
 ``fix_spare_36_ao22_0_Y`` and ``fix_spare_36_xnor2_0_Y``. The two flops keep
 their names, whose suffix still reads as a reset to 0 although they now
 reset to 1. Eight nets were rerouted on M2 to M4. The other 58 clusters are
-complete and every logic cell lies within 17.9 um of one.
+complete and every logic cell lies within 18.0 um of one (run S9).
 
 The scan chains, their order and their polarity are unchanged. The two
 flops capture a new function, so the expected responses of test patterns
 that capture into them must be generated again from the delivered netlist.
 
 The netlist, the parasitics and the timing models were written again from
-the fixed layout. No port's timing moved by more than 0.3 ps at any corner
-(largest at SS, a setup arc of ``dec_slot``), and the models are within the
-views' tolerance of release 1.3's.
+the fixed layout (run S9). No port's timing moved by more than 0.3 ps at any
+corner (largest at SS, a setup arc of ``dec_slot``), and the models are
+within the views' tolerance of release 1.3's.
 
 Changes in release 1.3
 ----------------------

@@ -1598,9 +1598,9 @@ plan of record. A cluster holds one ``AO22x1`` and one ``NOR2x1``, so a
 plain OR for each bit would take two clusters or three spares. The stage
 takes as few clusters as it can, then as few spares, then the least wire,
 and requires every logic cell to stay within 20 um of a cluster that the
-fix leaves complete: with cluster 36 in use the farthest cell lies 17.9 um
-from one, while clusters 15 and 36 together would leave 159 cells over
-20 um. An XNOR that stands in for an OR counts 20 um of wire against it, and
+fix leaves complete: with cluster 36 in use the spare check reads 18.0 um
+for the farthest cell (run S9, 14.8 um in the register block), while
+clusters 15 and 36 together would leave 159 cells over 20 um. An XNOR that stands in for an OR counts 20 um of wire against it, and
 is taken here because the plain form costs a spare.
 
 The fix routes on M2 to M4, with M1 and V1 only where the router reaches a

@@ -384,6 +384,16 @@ clock tree.
      - 0
      - 9,928
      - 56,327
+   * - S9
+     - release 1.4, clean checkout, release 1.3's layout and the fix
+     - sign-off OPEN for both (28 and 29 pass, mutants open), recorded
+     - +48.1
+     - 0
+     - +9.6 (func and shift FF)
+     - 0
+     - 0
+     - 9,928
+     - 56,327
 
 Records
 -------

@@ -278,6 +278,104 @@ round trip and not from the fix. The stage now applies the connections to
 the released database and encodes the touched nets' wiring there from the
 spliced DEF, and checks that the database's DEF equals the spliced one.
 
+Sign-off
+--------
+
+Run S9 built release 1.3's layout from a clean checkout of 77ff9fd with an
+empty home folder, applied the fix, and signed off both layouts with
+``--record`` in 40 minutes (``make signoff PNR_THREADS=4``). Release 1.3's
+configuration ended as in S8. The fix's configuration:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       12 of 12 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  goals        7 of 7 items passed
+   SIGNOFF OPEN uoq_fix (not signed off): 29 passed; open: mutants; not applicable: antenna, levels, faults, record
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=8
+
+The frozen check passed on ports, pins, pin order, outline, clock tree and
+base layers, and on V4, M5, V5, M6, V6 and M7 with no change. The mutant
+check drew the same rows as release 1.3's and left the same seven
+survivors; the pending row was tried again and stays, since sign-off's own
+proof still ends undecided on rows 6, 20 and 23. The project's own checks
+passed on both layouts: scan shift through all 17 chains (445 or 446 flops
+a core chain, the two changed flops in their places), the four-state reset
+simulation, the SRAM clock benches, the SLVT share, the floorplan, the GDS
+layers, the abstract, and the spare check with the spares used:
+
+.. code-block:: text
+
+   PASS spare clusters: 58 complete of 59, 1 in use by the fix, each 16 spare cells and a tie-low and a tie-high cell on its own tie nets
+   PASS spare used spare_36_ao22_0: AO22x1_ASAP7_75t_R of cluster 36, 1 loads, for u_regs.wait_bound[0]$_SDFFE_PP0P_/D
+   PASS spare used spare_36_xnor2_0: XNOR2x2_ASAP7_75t_R of cluster 36, 1 loads, for u_regs.wait_bound[2]$_SDFFE_PP0P_/D
+   PASS spare reach: 52033 logic cells, at most 18.0 um from a complete cluster (input8244)
+   PASS spare reach u_regs: 212 cells, at most 14.8 um from a complete cluster
+
+The register block's reach grew from 13.6 to 14.8 um with cluster 36 in
+use, and the block's worst stays 18.0 um. The fix's own estimate (17.9 um)
+measures from component boxes in the DEF and differs in the last digit.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (S8)
+     - Release 1.4 (S9)
+   * - Setup slack at SS, functional
+     - +48.1 ps
+     - +48.1 ps
+   * - Hold slack at FF, functional and shift
+     - +9.7 ps
+     - +9.6 ps
+   * - Port skew, clock skew
+     - 13.0 ps, 23.3 ps
+     - 13.0 ps, 23.3 ps
+   * - ``smt_mixed_ops_per_cycle`` at the reset value
+     - 6.333
+     - 8.000
+   * - ``smt_mixed_bound7_ops_per_cycle``, ``smt_mixed_bound2_ops_per_cycle``
+     - 8.000, not measured
+     - 8.000, 6.333
+   * - Empty-queue latency, single-thread and SMT
+     - 4, not measured
+     - 4, 4
+   * - Power on the workload
+     - 106.9 mW
+     - 104.7 mW (the workload run gained the SMT latency phase, so its
+       activity differs)
+   * - Leakage, static drop
+     - 3.132 mW, 1.15%
+     - 3.132 mW, 1.13%
+   * - Placed cells, cell area
+     - 53,119, 7,477 um2
+     - 53,119, 7,477 um2
+   * - Cells added, removed, resized, moved; nets rerouted
+     - not applicable
+     - 0, 0, 0, 0; 8
+   * - Complete spare clusters, farthest logic cell
+     - 59, 18.0 um
+     - 58, 18.0 um
+   * - Mutants caught by the design's bench, control logic
+     - 23 of 30, 20 of 20
+     - 23 of 30, 20 of 20
+   * - Abstract
+     - release 1.2's byte for byte
+     - release 1.3's byte for byte
+   * - Timing models
+     - written in S8
+     - within 0.3 ps of release 1.3's at every arc
+
+
 Not checked
 -----------
 
