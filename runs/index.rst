@@ -394,6 +394,17 @@ clock tree.
      - 0
      - 9,928
      - 56,327
+   * - R5
+     - release 1.4, clean checkout of 0506569
+     - sign-off OPEN for both (29 and 30 pass incl. record), release FAIL
+       on mutants alone
+     - +48.1
+     - 0
+     - +9.6 (func and shift FF)
+     - 0
+     - 0
+     - 9,928
+     - 56,327
 
 Records
 -------
@@ -411,7 +422,7 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S3)*
 * *Hold cells by path class (H1 to H4)*
 * *Sign-off from a clean checkout (S4)*
-* *Formal search on the surviving mutants* (F1 to F4)
+* *Formal search on the surviving mutants* (F1 to F5)
 * *Release 1.0 (R1)*
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
 * *Release 1.2: programmable SMT wait bound* (G5 to G7, S7, R3)

@@ -394,6 +394,49 @@ repeated in F4. The interpolation run that the target starts on row 19,
 slot 7, candidate 1 was not waited for, since reachability had proved that
 copy.
 
+Rows 6, 20 and 23 on the patched RTL of release 1.4 (F5)
+--------------------------------------------------------
+
+Release 1.4 changes only the reset value of the wait bound, but the loop
+copies were proved by reachability from reset, so the targets were run
+again on the patched RTL, a copy of ``rtl/`` with ``eco/rtl.patch``
+applied, named by ``FORMAL_RTL`` (``make -f formal/formal.mk formal_copies
+formal_wait_bound FORMAL_RTL=...``, run F5, about an hour on six cores
+beside sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+     - Method, time
+   * - Row 6
+     - proved equal in every state
+     - SAT check of the difference outputs with every flop free
+   * - Row 19, slots 0 to 5, every candidate
+     - proved equal
+     - property-directed reachability, 500 to 771 s each
+   * - Row 19, slot 7, candidates 0 to 3 alone
+     - proved equal
+     - property-directed reachability, 358 to 908 s each
+   * - Row 22, slot 0
+     - proved equal
+     - the difference outputs are constant after structural hashing, and a
+       SAT check of their OR is unsatisfiable
+   * - Row 22, slots 1 to 3, 6 and 7
+     - proved equal
+     - property-directed reachability, 1 to 46 s each
+   * - Row 22, slots 4 and 5
+     - proved equal
+     - interpolation, 70 s and 32 s (property-directed reachability
+       undecided after 1,800 s, as in F4)
+
+Rows 6, 20 and 23 therefore change no output on the RTL of release 1.4
+either, which gives 23 of 27 (85.2%) for the fix's configuration too. The
+interpolation run that the target starts on row 19, slot 7, candidate 1
+was stopped at frame 8 after 25 minutes, since reachability had proved
+that copy.
+
 Not checked
 -----------
 

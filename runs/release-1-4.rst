@@ -322,6 +322,32 @@ The register block's reach grew from 13.6 to 14.8 um with cluster 36 in
 use, and the block's worst stays 18.0 um. The fix's own estimate (17.9 um)
 measures from component boxes in the DEF and differs in the last digit.
 
+Release run
+-----------
+
+Run R5 checked out the release commit 0506569 into a clean folder and ran
+``make signoff PNR_THREADS=4`` with an empty home folder in 32 minutes:
+SIGNOFF OPEN for release 1.3's layout (29 pass, the record among them) and
+for the fixed layout (30 pass), only the mutant row open, and every own
+check passing on both. ``signoff run signoff/uoq_fix.toml --release`` on
+that build (14 minutes):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  frozen       12 of 12 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL uoq_fix (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+The release bar fails on the mutants alone, at 76.7% (23 of 30) by the
+design's bench, 20 of 20 in control logic, as in releases 1.0 to 1.3. CI
+(``.ci/run``, which calls ``make test``) passed on a clean clone of
+0506569 with an empty home folder in 15.2 minutes, with the fix stage, the
+fix's sign-off checks (lock, design, bench, coverage, mutants, placement,
+frozen, power and goals) and its own checks and bad inputs.
+
 Before and after
 ----------------
 
