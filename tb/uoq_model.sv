@@ -6,6 +6,8 @@ package uoq_model_pkg;
   // LOOP_CANDIDATES of the design, which the bench may not read
   localparam int CANDIDATES = 4;
   localparam int NEVER = 32'h3fff_ffff;
+  // SMT_WAIT_BOUND after a core reset
+  localparam int WAIT_BOUND_RESET = 7;
 
   typedef struct packed {
     logic         no_replay;
@@ -165,7 +167,7 @@ package uoq_model_pkg;
       parity_status = 0;
       inject_armed = 0;
       inject_index = 0;
-      wait_bound = 2;
+      wait_bound = WAIT_BOUND_RESET;
       use_clock = 0;
       complaint = "";
       for (int t = 0; t < 2; t++) begin

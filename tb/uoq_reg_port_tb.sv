@@ -42,6 +42,7 @@ module uoq_reg_port_tb;
   logic        parity_check_enable;
   logic [3:0]  lsd_threshold;
   logic [6:0]  lsd_length_limit;
+  logic [2:0]  smt_wait_bound;
   logic        inject_armed;
   logic [4:0]  inject_index;
   logic        inject_done;
@@ -90,6 +91,7 @@ module uoq_reg_port_tb;
     .parity_check_enable(parity_check_enable),
     .lsd_threshold(lsd_threshold),
     .lsd_length_limit(lsd_length_limit),
+    .smt_wait_bound(smt_wait_bound),
     .inject_armed(inject_armed),
     .inject_index(inject_index),
     .inject_done(inject_done),
@@ -160,6 +162,7 @@ module uoq_reg_port_tb;
   logic        model_parity_check;
   logic [3:0]  model_threshold;
   logic [6:0]  model_length_limit;
+  logic [2:0]  model_wait_bound;
   logic [23:0] model_parity_status;
   logic        model_inject_armed;
   logic [4:0]  model_inject_index;
@@ -176,6 +179,7 @@ module uoq_reg_port_tb;
       4'd4: value = {23'd0, model_inject_armed, 3'd0, model_inject_index};
       4'd5: value = {9'd0, locked[1] ? locked_length_1 : 7'd0, 1'b0, locked[0] ? locked_length_0 : 7'd0,
                      4'd0, smt_change_pending, smt_mode_active, locked};
+      4'd6: value[2:0] = model_wait_bound;
       default: value = 32'd0;
     endcase
     return value;
@@ -183,6 +187,10 @@ module uoq_reg_port_tb;
 
   function automatic logic [3:0] effective_threshold(input logic [3:0] value);
     return (value == 4'd0) ? 4'd1 : value;
+  endfunction
+
+  function automatic logic [2:0] effective_wait_bound(input logic [2:0] value);
+    return (value == 3'd0) ? 3'd1 : value;
   endfunction
 
   function automatic logic [6:0] effective_length(input logic [6:0] value);
@@ -237,6 +245,9 @@ module uoq_reg_port_tb;
       if (lsd_length_limit !== effective_length(model_length_limit)) begin
         fail($sformatf("lsd_length_limit %0d, expected %0d", lsd_length_limit, effective_length(model_length_limit)));
       end
+      if (smt_wait_bound !== effective_wait_bound(model_wait_bound)) begin
+        fail($sformatf("smt_wait_bound %0d, expected %0d", smt_wait_bound, effective_wait_bound(model_wait_bound)));
+      end
       if (inject_armed !== model_inject_armed || inject_index !== model_inject_index) begin
         fail("injection outputs differ from the model");
       end
@@ -273,6 +284,7 @@ module uoq_reg_port_tb;
       model_parity_check = 1'b1;
       model_threshold = 4'd4;
       model_length_limit = 7'd64;
+      model_wait_bound = 3'd7;
       model_parity_status = 24'd0;
       model_inject_armed = 1'b0;
       model_inject_index = 5'd0;
@@ -286,6 +298,7 @@ module uoq_reg_port_tb;
           4'd1: model_threshold = access_write_data[3:0];
           4'd2: model_length_limit = access_write_data[6:0];
           4'd3: clear = access_write_data[23:0];
+          4'd6: model_wait_bound = access_write_data[2:0];
           default: ;
         endcase
       end
@@ -602,6 +615,7 @@ module uoq_reg_port_tb;
     expect_register(4'd3, 32'h0000_0000);
     expect_register(4'd4, 32'h0000_0000);
     expect_register(4'd5, 32'h0000_0000);
+    expect_register(4'd6, 32'h0000_0007);
 
     write_register(4'd0, 32'hffff_fff4);
     expect_register(4'd0, 32'h0000_0004);
@@ -689,7 +703,18 @@ module uoq_reg_port_tb;
     locked <= 2'b00;
     smt_change_pending <= 1'b0;
 
-    for (int address = 6; address < 16; address++) begin
+    write_register(4'd6, 32'h0000_0000);
+    expect_register(4'd6, 32'h0000_0000);
+    if (smt_wait_bound !== 3'd1) begin
+      fail("a wait bound of 0 does not act as 1");
+    end
+    write_register(4'd6, 32'hffff_fffa);
+    expect_register(4'd6, 32'h0000_0002);
+    if (smt_wait_bound !== 3'd2) begin
+      fail("wait bound 2 not at the output");
+    end
+
+    for (int address = 7; address < 16; address++) begin
       write_register(4'(address), 32'hffff_ffff);
       expect_register(4'(address), 32'h0000_0000);
     end

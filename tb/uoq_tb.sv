@@ -203,6 +203,7 @@ module uoq_tb;
   int          probe_index;
   uoq_epoch    probe_epoch;
   int          latency_seen;
+  int          latency_smt [2];
 
   // register port state
   bit          control_in_flight;
@@ -509,7 +510,7 @@ module uoq_tb;
   // acknowledge, so edges in that window may use the old or the new bound.
   function automatic void bound_range(int from, int to, output int low, output int high);
     int settled = -NEVER;
-    int value = 2;
+    int value = WAIT_BOUND_RESET;
     foreach (bound_writes[i])
       if (bound_writes[i].stop < from && bound_writes[i].stop >= settled) begin
         settled = bound_writes[i].stop;
@@ -817,7 +818,7 @@ module uoq_tb;
     reset_write.start = n;
     reset_write.stop = n;
     reset_write.old_bound = model.effective_wait_bound();
-    reset_write.new_bound = 2;
+    reset_write.new_bound = WAIT_BOUND_RESET;
     bound_writes.push_back(reset_write);
     choice_edges.delete();
     model.reset();
@@ -996,6 +997,8 @@ module uoq_tb;
                 bundle_new[0].payload === probe_epoch.ops[probe_index].payload))
             fail($sformatf("op of thread %0d transferred at edge %0d into an empty queue is not in the bundle in cycle %0d",
                            probe_thread, probe_edge, m));
+          else if (model.smt)
+            latency_smt[probe_thread] = 4;
           else if (latency_seen < 0)
             latency_seen = 4;
           probe_active = 0;
@@ -1563,6 +1566,20 @@ module uoq_tb;
     drain();
 
     set_mode(1);
+
+    // latency into an empty queue in SMT mode, each thread with the other idle
+    for (int t = 0; t < 2; t++) begin
+      fe_enable[t] = 1;
+      fe_enable[1 - t] = 0;
+      push_straight(t, 3);
+      wait_program(t);
+      wait_empty();
+    end
+    reg_check(6);
+    if (latency_smt[0] != 4 || latency_smt[1] != 4)
+      fail($sformatf("decode-to-allocation latency through an empty queue in SMT mode not measured as 4 (thread 0 %0d, thread 1 %0d)",
+                     latency_smt[0], latency_smt[1]));
+
     fe_group[0] = GROUP_FULL;
     fe_group[1] = GROUP_RANDOM;
     fe_bubble[1] = 150;
@@ -1576,6 +1593,7 @@ module uoq_tb;
     $display("FIGURE stream_ops_per_cycle %0.3f", stream_rate);
     $display("FIGURE replay_ops_per_cycle %0.3f", replay_rate);
     $display("FIGURE empty_latency_cycles %0d", latency_seen);
+    $display("FIGURE smt_empty_latency_cycles %0d", latency_smt[0] > latency_smt[1] ? latency_smt[0] : latency_smt[1]);
     if (stream_rate < 8.0) fail($sformatf("streaming delivered %0.3f ops a cycle, not 8", stream_rate));
     if (replay_rate < 8.0) fail($sformatf("replay delivered %0.3f ops a cycle, not 8", replay_rate));
   endtask
@@ -1876,10 +1894,12 @@ module uoq_tb;
       drain();
     end
 
-    // a replaying thread beside a slow one
+    // a replaying thread beside a slow one, at the reset value of the bound
+    reg_check(6);
     start_mixed(13);
     measure_mixed(150, mixed_rate);
     $display("FIGURE smt_mixed_ops_per_cycle %0.3f", mixed_rate);
+    if (mixed_rate < 7.9) fail($sformatf("mixed case at the reset value of the wait bound delivered %0.3f ops a cycle, under 7.9", mixed_rate));
 
     // the same at every bound, each written in mid-traffic
     foreach (bounds[i]) begin
@@ -1893,6 +1913,16 @@ module uoq_tb;
         $display("mixed case at wait bound %0d: %0.3f ops a cycle", bounds[i], mixed_rate);
       end
     end
+    redirect_now(0);
+    drain();
+
+    // the choice of release 1.3, written before the traffic starts
+    reg_write(6, 2);
+    start_mixed(13);
+    measure_mixed(150, mixed_rate);
+    $display("FIGURE smt_mixed_bound2_ops_per_cycle %0.3f", mixed_rate);
+    if (mixed_rate < 19.0 / 3.0 - 0.01 || mixed_rate > 19.0 / 3.0 + 0.01)
+      fail($sformatf("mixed case at wait bound 2 delivered %0.3f ops a cycle, not 6.333", mixed_rate));
     redirect_now(0);
     drain();
     fe_group[1] = GROUP_RANDOM;
@@ -2096,7 +2126,7 @@ module uoq_tb;
   endtask
 
   task automatic test_registers();
-    int reset_values [7] = '{32'hb, 32'h4, 32'h40, 0, 0, 0, 32'h2};
+    int reset_values [7] = '{32'hb, 32'h4, 32'h40, 0, 0, 0, WAIT_BOUND_RESET};
     logic [31:0] data;
     quiet_traffic();
     for (int address = 0; address < 16; address++) begin
@@ -2364,10 +2394,10 @@ module uoq_tb;
     wait_program(0);
     drain();
 
-    // the bound in mid-traffic, returned to 2 by a core reset
+    // the bound in mid-traffic, returned to its reset value by a core reset
     set_mode(1);
     start_mixed(between(2, 30));
-    reg_write(6, 7);
+    reg_write(6, 2);
     step(20);
     measure_mixed(150, rate);
     core_reset(between(1, 12));
@@ -2391,7 +2421,7 @@ module uoq_tb;
 
     // bound written while the core logic is in reset and in its first cycles after it
     for (int round = 0; round < 8; round++) begin
-      int value = round % 4 == 0 ? 7 : round % 4 == 1 ? 0 : between(1, 6);
+      int value = round % 4 == 0 ? 2 : round % 4 == 1 ? 0 : between(1, 6);
       int acks = acks_seen;
       if (round < 3) begin
         fork
@@ -2415,6 +2445,17 @@ module uoq_tb;
       redirect_now(0);
       drain();
     end
+
+    // out of a core reset the waits follow the reset value until the field is written
+    reg_write(6, 2);
+    core_reset(between(1, 12));
+    step(8);
+    reg_check(6);
+    set_mode(1);
+    start_mixed(between(2, 30));
+    measure_mixed(150, rate);
+    redirect_now(0);
+    drain();
     reg_write(6, 2);
   endtask
 
@@ -2797,6 +2838,11 @@ module uoq_tb;
       uoq_epoch epoch;
       push_filler(0, 6);
       push_branches(0, 2 + 7 + 8, key);
+
+      // Resume just after the engine has chosen this cycle's offer, so that
+      // each size below is offered at the next edge whatever the phase of
+      // cfg_clk at which the register write returned.
+      step();
       fe_enable[0] = 1;
       fe_group[0] = GROUP_FIXED;
       foreach (sizes[i]) begin
@@ -2856,6 +2902,8 @@ module uoq_tb;
     lost_lock_edge = 0;
     probe_active = 0;
     latency_seen = -1;
+    latency_smt[0] = -1;
+    latency_smt[1] = -1;
     control_in_flight = 0;
     pcheck_uncertain = 0;
     status_write_in_flight = 0;

@@ -8,6 +8,7 @@ module uoq_wait_bound_tb;
   localparam int LOCK_BRANCH = 6;
   localparam int FIRST_CHECKED = 6;
   localparam int WATCHDOG_US = 60;
+  localparam int WAIT_BOUND_RESET = 7;
 
   typedef struct packed {
     logic         no_replay;
@@ -308,7 +309,7 @@ module uoq_wait_bound_tb;
 
   // bound of the wait states loaded at edge n, the larger or smaller one while a write may be landing
   function automatic int bound_at(int n, bit highest = 1);
-    int bound = 2;
+    int bound = WAIT_BOUND_RESET;
     int settled = -NEVER;
     foreach (changes[i])
       if (n > changes[i].stop && changes[i].stop >= settled) begin
@@ -519,7 +520,7 @@ module uoq_wait_bound_tb;
     image[0] = 32'hb;
     image[1] = 32'h4;
     image[2] = 32'h40;
-    image[6] = 32'h2;
+    image[6] = WAIT_BOUND_RESET;
   endfunction
 
   function automatic void apply_core_reset(int n);
@@ -532,11 +533,11 @@ module uoq_wait_bound_tb;
     end
     recent_edges.delete();
     smt = 0;
-    bound_value = 2;
+    bound_value = WAIT_BOUND_RESET;
     change.start = n;
     change.stop = n;
-    change.previous = 2;
-    change.written = 2;
+    change.previous = WAIT_BOUND_RESET;
+    change.written = WAIT_BOUND_RESET;
     change.judged = 1;
     changes.push_back(change);
     reset_image();
@@ -1007,7 +1008,15 @@ module uoq_wait_bound_tb;
     real rate;
     quiet();
     check_bound("reset value");
-    set_smt("bound 2");
+    set_smt("reset value");
+    start_mixed(between(1, 40), "reset value");
+    measure_mixed(WAIT_BOUND_RESET, "reset value", rate);
+    $display("reset value: %0.3f ops a cycle", rate);
+    stop_mixed("reset value");
+
+    // the choice of release 1.3, written before the traffic starts
+    set_bound(2, "bound 2");
+    check_bound("bound 2");
     start_mixed(between(1, 40), "bound 2");
     measure_mixed(2, "bound 2", rate);
     $display("FIGURE smt_mixed_bound2_ops_per_cycle %0.3f", rate);
@@ -1188,7 +1197,7 @@ module uoq_wait_bound_tb;
     quiet();
 
     // mid-traffic
-    set_bound(7, "core reset");
+    set_bound(2, "core reset");
     set_smt("core reset");
     start_mixed(between(1, 40), "core reset");
     step(between(10, 100));
@@ -1198,12 +1207,12 @@ module uoq_wait_bound_tb;
     check_bound("after a core reset");
     set_smt("after a core reset");
     start_mixed(between(1, 40), "after a core reset");
-    measure_mixed(2, "after a core reset", rate);
+    measure_mixed(WAIT_BOUND_RESET, "after a core reset", rate);
     stop_mixed("after a core reset");
 
     // write raised during the reset
     for (int round = 0; round < 3; round++) begin
-      int value = between(3, 7);
+      int value = between(2, 6);
       int acks = acks_seen;
       fork
         core_reset(between(16, 30));
@@ -1223,9 +1232,10 @@ module uoq_wait_bound_tb;
 
     // write in the first cycles after it
     for (int delay = 0; delay < 8; delay++) begin
-      int value = delay == 2 ? 0 : 7 - delay;
+      int values [8] = '{6, 5, 0, 4, 3, 2, 1, 0};
+      int value = values[delay];
       int acks = acks_seen;
-      set_bound(between(3, 7), "before the reset");
+      set_bound(between(2, 6), "before the reset");
       core_reset(between(2, 6));
       #(real'(delay) * 1.25 + 0.1);
       reg_handshake(1, 6, 32'(value), unused, done, 1);
@@ -1435,7 +1445,7 @@ module uoq_wait_bound_tb;
     cfg_reset_first = 4;
     cfg_reset_last = NEVER;
     smt = 0;
-    bound_value = 2;
+    bound_value = WAIT_BOUND_RESET;
     lowered_below_exact = 0;
     lowered_below_seen = 0;
     split_exact = 0;

@@ -1,15 +1,22 @@
 # Metal-only fix on the spare cells of a routed layout
 #
 # The patches in eco/ give the new RTL, synthesized as for a functional ECO
-# in $(ECO_SYNTH_DIR). The fix starts from this checkout's routed layout in
+# in $(ECO_SYNTH_DIR). With no patch in eco/, the stage runs on its test
+# patch, which changes two reset values in the register block. The fix starts from this checkout's routed layout in
 # $(PNR_DIR), or from the folder that FIX_START_DIR names (6_route.odb,
 # final.def, final.v and 5_cts.scan of a route stage). Its layout goes to
 # $(FIX_PNR_DIR) under the route stage's names, so that the later stages run
 # on it with $(FIX_MAKE).
 
+FIX_TEST_PATCH := tests/cases/fix_reset_values.patch
+ifeq ($(strip $(ECO_PATCHES)),)
+ECO_PATCHES := $(FIX_TEST_PATCH)
+endif
+
 FIX_DIR := $(BUILD)/fix
 FIX_START_DIR ?= $(PNR_DIR)
 FIX_PNR_DIR := $(FIX_DIR)/pnr
+FIX_BAD_DIR := $(FIX_DIR)/bad
 FIX_MAKE := ECO_FINAL=1 PNR_DIR=$(FIX_PNR_DIR) RTL_FILES="$(ECO_RTL_FILES)" CHECKS_DIR=$(FIX_DIR)/checks \
   SPARES_USED=$(FIX_PNR_DIR)/spares_used.txt
 FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_START_DIR)/final.v \
@@ -21,24 +28,32 @@ FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_
 metal_fix: $(FIX_PNR_DIR)/6_route.odb
 
 # the block's own checks on the fixed layout and the patched RTL
-checks_fix: $(FIX_PNR_DIR)/final.def reg_port_sim
+checks_fix: $(FIX_PNR_DIR)/final.def
 	$(MAKE) $(FIX_MAKE) checks CHECK_STAGE=final
 
-# The register port's unit bench, which release 1.4's patch takes to the
-# new reset value. Its release 1.3 copy expects address 6 to read 0.
+# The register port's unit bench, on the RTL
 REG_PORT_RTL = uoq_sync.sv uoq_reset_sync.sv uoq_regs.sv uoq_reg_port.sv
 
-reg_port_sim: $(ECO_SRC)/stamp
+reg_port_sim:
 	mkdir -p $(FIX_DIR)/checks/reg_port
-	$(call rtl_sim,$(FIX_DIR)/checks/reg_port/sim.log,uoq_reg_port_tb,$(addprefix $(ECO_SRC)/rtl/,$(REG_PORT_RTL)) \
-	  $(ECO_SRC)/tb/uoq_reg_port_tb.sv +seed=1) || { tail -5 $(FIX_DIR)/checks/reg_port/sim.log; exit 1; }
+	$(call rtl_sim,$(FIX_DIR)/checks/reg_port/sim.log,uoq_reg_port_tb,$(addprefix rtl/,$(REG_PORT_RTL)) \
+	  tb/uoq_reg_port_tb.sv +seed=1) || { tail -5 $(FIX_DIR)/checks/reg_port/sim.log; exit 1; }
 	grep -x 'BENCH PASS' $(FIX_DIR)/checks/reg_port/sim.log
 
-# The bench must fail on release 1.3's RTL, whose bound resets to 2.
-reg_port_sim_bad: $(ECO_SRC)/stamp
+# RTL whose wait bound resets to 2, as in release 1.3
+RESET_2_DIR = $(FIX_BAD_DIR)/reset_2
+
+$(RESET_2_DIR)/stamp: tests/cases/wait_bound_reset_2.patch $(RTL_FILES)
+	rm -rf $(RESET_2_DIR) && mkdir -p $(RESET_2_DIR)
+	cp -r rtl $(RESET_2_DIR)/
+	patch -p1 -d $(RESET_2_DIR) < tests/cases/wait_bound_reset_2.patch
+	touch $@
+
+# The bench must fail on that RTL.
+reg_port_sim_bad: $(RESET_2_DIR)/stamp
 	mkdir -p $(FIX_BAD_DIR)/reg_port
-	! $(call rtl_sim,$(FIX_BAD_DIR)/reg_port/sim.log,uoq_reg_port_tb,$(addprefix rtl/,$(REG_PORT_RTL)) \
-	  $(ECO_SRC)/tb/uoq_reg_port_tb.sv +seed=1)
+	! $(call rtl_sim,$(FIX_BAD_DIR)/reg_port/sim.log,uoq_reg_port_tb,$(addprefix $(RESET_2_DIR)/rtl/,$(REG_PORT_RTL)) \
+	  tb/uoq_reg_port_tb.sv +seed=1)
 	grep -m 1 'smt_wait_bound 2, expected 7' $(FIX_BAD_DIR)/reg_port/sim.log
 
 ifndef ECO_FINAL
@@ -80,7 +95,6 @@ $(FIX_PNR_DIR)/6_route.odb $(FIX_PNR_DIR)/final.def $(FIX_PNR_DIR)/final.v $(FIX
 	cat $(FIX_PNR_DIR)/reports/fix_checks.rpt
 	cp $(FIX_START_DIR)/5_cts.scan $(FIX_PNR_DIR)/5_cts.scan
 
-FIX_BAD_DIR = $(FIX_DIR)/bad
 
 # The spare check must fail on the fixed layout when the list of spares
 # used leaves one out.
@@ -96,10 +110,10 @@ check_spares_used_bad: $(FIX_PNR_DIR)/final.def $(FIX_PNR_DIR)/spares_used.txt s
 
 # The mapping must stop on a patch that a spare gate and an inverter cannot
 # make, and name the input.
-metal_fix_bad: $(FIX_START_FILES) eco/rtl.patch tests/cases/fix_parity_bit.patch flow/eco/spare_map.py
+metal_fix_bad: $(FIX_START_FILES) tests/cases/fix_parity_bit.patch flow/eco/spare_map.py
 	mkdir -p $(FIX_BAD_DIR)
 	$(MAKE) --no-print-directory eco_synth ECO_DIR=$(FIX_BAD_DIR)/eco \
-	  ECO_PATCHES="eco/rtl.patch tests/cases/fix_parity_bit.patch"
+	  ECO_PATCHES="tests/cases/fix_parity_bit.patch"
 	! python3 flow/eco/spare_map.py $(FIX_START_DIR)/final.v $(FIX_BAD_DIR)/eco/synth/$(TOP).v \
 	  $(FIX_START_DIR)/final.def $(FIX_BAD_DIR)/fix.tcl $(FIX_BAD_DIR)/fix.txt \
 	  $(SLOW_LIB_FILES) -- $(SC_LEF) $(MACRO_LEF) > $(FIX_BAD_DIR)/spare_map.log 2>&1
@@ -107,11 +121,11 @@ metal_fix_bad: $(FIX_START_FILES) eco/rtl.patch tests/cases/fix_parity_bit.patch
 	grep -q -E '^spare_map: u_regs.wait_bound\[0\]\S*/D needs more than a gate and an inverter' \
 	  $(FIX_BAD_DIR)/spare_map.log
 
-# The patched bench must fail on RTL that makes a lone thread wait a cycle
-# in SMT mode, at the empty-queue latency.
-smt_latency_bad: $(ECO_SRC)/stamp tests/cases/smt_lone_thread_waits.patch $(CHECKS_DIR)/cells/asap7_R.v
+# The bench must fail on RTL that makes a lone thread wait a cycle in SMT
+# mode, at the empty-queue latency.
+smt_latency_bad: tests/cases/smt_lone_thread_waits.patch $(CHECKS_DIR)/cells/asap7_R.v
 	rm -rf $(FIX_BAD_DIR)/latency && mkdir -p $(FIX_BAD_DIR)/latency
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(FIX_BAD_DIR)/latency/
+	cp -r rtl tb $(FIX_BAD_DIR)/latency/
 	patch -p1 -d $(FIX_BAD_DIR)/latency < tests/cases/smt_lone_thread_waits.patch
 	! $(call rtl_sim,$(FIX_BAD_DIR)/latency/sim.log,uoq_tb,$(XCHECK_RTL_MODELS) \
 	  $(addprefix $(FIX_BAD_DIR)/latency/,$(RTL_FILES) tb/uoq_model.sv tb/uoq_tb.sv) +test=workload +seed=1)
@@ -119,12 +133,12 @@ smt_latency_bad: $(ECO_SRC)/stamp tests/cases/smt_lone_thread_waits.patch $(CHEC
 	grep -q -E 'op of thread 1 transferred at edge [0-9]+ into an empty queue is not in the bundle' \
 	  $(FIX_BAD_DIR)/latency/sim.log
 
-# The patched bench must fail on release 1.3's RTL at the reset value, in
-# the smt run.
-bench_reset_value_bad: $(ECO_SRC)/stamp $(CHECKS_DIR)/cells/asap7_R.v
+# The design's bench must fail in its smt run on RTL whose wait bound
+# resets to 2.
+bench_reset_value_bad: $(RESET_2_DIR)/stamp $(CHECKS_DIR)/cells/asap7_R.v
 	mkdir -p $(FIX_BAD_DIR)/reset_value
-	! $(call rtl_sim,$(FIX_BAD_DIR)/reset_value/sim.log,uoq_tb,$(XCHECK_RTL_MODELS) $(RTL_FILES) \
-	  $(ECO_SRC)/tb/uoq_model.sv $(ECO_SRC)/tb/uoq_tb.sv +test=smt +seed=5)
+	! $(call rtl_sim,$(FIX_BAD_DIR)/reset_value/sim.log,uoq_tb,$(XCHECK_RTL_MODELS) $(addprefix $(RESET_2_DIR)/,$(RTL_FILES)) \
+	  tb/uoq_model.sv tb/uoq_tb.sv +test=smt +seed=5)
 	grep -E '^(BENCH FAIL|FIGURE smt_mixed_ops_per_cycle)' $(FIX_BAD_DIR)/reset_value/sim.log
 	grep -q 'read of address 6 returned 00000002, expected 00000007' $(FIX_BAD_DIR)/reset_value/sim.log
 	grep -q '^FIGURE smt_mixed_ops_per_cycle 6.333' $(FIX_BAD_DIR)/reset_value/sim.log

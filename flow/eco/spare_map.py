@@ -9,9 +9,11 @@ rebuilt from spare gates over nets of the layout: an existing net, one gate,
 or one gate with an inverter on its output or on one input. The nets that
 may feed a spare are the layout's nets whose values equal a net of the new
 input's cone, and those within a few gates of the old input, whose wiring
-lies on the layers that the fix may route. The plan takes as few clusters
-as it can, then as few spares, then the least wire, and keeps every logic
-cell within reach of a cluster that the fix leaves complete. It is written
+lies on the layers that the fix may route. The old input is rerouted by any
+fix, so it may feed a spare whatever its layers, but the script stops where
+its wiring lies above them. The plan takes as few clusters as it can, then
+as few spares, then the least wire, and keeps every logic cell within reach
+of a cluster that the fix leaves complete. It is written
 as Tcl data for the metal-only fix stage, and the script stops with a
 message where the spares cannot give what the patch needs.
 """
@@ -225,6 +227,15 @@ def main():
     if not changed:
         fail("the patch changes no register input")
 
+    # The register pin leaves the old input in every plan, so that net is
+    # rerouted anyway and may feed a spare even with wiring above the fix's
+    # layers. Such wiring stops the script once the form is known.
+    for _, _, old_net, _ in changed:
+        if old_net in old.keys:
+            nets = known.setdefault(old.keys[old_net], [])
+            if old_net not in nets:
+                nets.append(old_net)
+
     def cone_keys(net):
         """Keys of the new input's cone that some net of the layout carries."""
         keys = set()
@@ -408,6 +419,10 @@ def main():
         found = forms_of(new.values[new_net], keys)
         if not found:
             fail("%s/%s needs more than a gate and an inverter of the spare types" % (instance, pin))
+        above = sorted(layer for layer in net_layers.get(old_net, ()) if int(layer[1:]) > top)
+        if above:
+            fail("%s/%s: its old input %s, which the fix reroutes, has wiring on %s, above %s" % (
+                instance, pin, old_net, " ".join(above), TOP_LAYER))
         forms.append(found)
 
     # the fewest clusters, then the fewest spares, then the least wire
