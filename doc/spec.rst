@@ -1834,6 +1834,222 @@ centre through its rows. The gap has too few M4 tracks for the 71 pins of
 the register port as well (run B1), so those lie above it and the scan pins
 below it.
 
+Compact derivative
+------------------
+
+The compact derivative is the same design on a smaller die, for a product
+that places 96 copies of the block on each die. It keeps the height of the
+standard outline, so that each macro column still stacks six macros and the
+crossbars keep the horizontal tracks of the core's height (see Horizontal
+tracks), while their wires get shorter with the width. Its die is at most
+17,000 um2, which with the height of 111.51 um allows a width of 152.4 um.
+Registers, function and ports are those of release 1.4, and every pin stays
+on the same edge and layer and in the same order as in the standard
+outline. The flow builds it from the same netlist with ``OUTLINE=compact``,
+whose settings file changes only what is listed in this section.
+
+The standard outline's 46% starting utilization and 1.6:1 aspect are not
+targets of the derivative, which departs from both by design.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 152.388, 111.51
+     - 152.388 x 111.51 (16,992.8 um2)
+   * - Core
+     - 3.456, 2.16
+     - 151.308, 109.35
+     - 147.852 x 107.19 (2,738 sites of 0.054 um, 397 rows of 0.27 um)
+
+The die width is the largest multiple of the site width within 152.4 um.
+The west margin stays at 3.456 um, since the west pins above and below the
+gap rise to M6 there before they cross the macro columns, and the north and
+south margins stay at 2.16 um. Nothing crosses the east edge, so its margin
+is 1.08 um, the width of a macro halo. The die saves 2,878 um2 a copy
+against the standard's 19,871 um2, or 0.276 mm2 on a die of 96 copies. The
+aspect is 1.367 for the die and 1.379 for the core. The synthesized netlist
+of release 1.4 (5,979 um2 of cells and 2,451 um2 of macros) starts at 53.2%
+of the core, which the floorplan check holds within 1 point.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data flow is unchanged: the write aligner in the north half of the
+centre feeds all eight banks, and the read crossbar in the south half
+collects from all eight. Columns at the west and east edges keep both
+crossbars continuous across the centre and leave the north and south edges
+to the buses, so the derivative keeps the standard's four columns, banks
+and orientations (see Macro placement) and saves width in the channels and
+the east margin.
+
+Each outer column's pins need a short M5 jog in the channel, from the M4 pin
+to an M6 track over the inner column. A column has about 575 such wires
+over 107 um, or 5.4 a micron, against 15.6 M6 tracks a micron, so the jogs
+can share a few M5 columns. The channel is therefore 4.32 um, halos
+included, in place of 9.72 um. The strip of rows beside the outer column
+stays 1.62 um wide for the bank's own cells and the spare clusters, and
+the rows of the remaining 0.56 um are removed as in the standard outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Banks
+     - x (um), standard
+     - x (um), compact
+     - Orientation
+   * - West outer
+     - 0, 1
+     - 3.456
+     - 3.456
+     - MY
+   * - West inner
+     - 2, 3
+     - 19.278
+     - 13.878
+     - MY
+   * - East inner
+     - 4, 5
+     - 152.820
+     - 134.784
+     - R0
+   * - East outer
+     - 6, 7
+     - 168.642
+     - 145.206
+     - R0
+
+The centre between the inner columns' halos runs from 21.038 to 133.704 um
+and is 112.67 um wide, against 125.3 um in the standard outline. The
+clean-checkout build of the standard outline reports 9,932 um2 of design
+area after the clock tree, of which 7,481 um2 are standard cells. In the
+centre of the derivative, 12,077 um2, this is a cell density of 62%
+(estimate), against 55% in the standard's centre. The placer's target
+density is 0.64, just above that, for the reason given under Placement
+settings below.
+
+Tracks and pin escapes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The horizontal tracks of the centre are those of the standard outline
+(2,382 on M2, 2,233 on M4 and 1,674 on M6 over 107.19 um), and the
+crossbars' 2,850 wires are 10% shorter. The vertical tracks shrink with the
+width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks over the centre, standard (125.3 um)
+     - Tracks over the centre, compact (112.67 um)
+   * - M3
+     - 0.036
+     - 3,480
+     - 3,129
+   * - M5
+     - 0.048
+     - 2,610
+     - 2,347
+   * - M7
+     - 0.064
+     - 1,957
+     - 1,760
+
+The north and south pins are spread over the M5 tracks between the inner
+columns' halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - M5 tracks apart, standard
+     - M5 tracks apart, compact
+     - Pins a track, compact
+   * - North
+     - 1,125
+     - 2.32
+     - 2.09
+     - 0.48
+   * - South
+     - 1,201
+     - 2.17
+     - 1.95
+     - 0.51
+
+Each pin still has a free M5 track on both sides. The west pins on M4 (7 in
+the gap, 71 above it and 34 below it) keep their spans, since the height is
+unchanged, and the outer columns' wires cross the inner columns on M6 as
+before, about 575 wires a side against about 1,350 free M6 tracks over an
+inner column.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and macro straps (see Power grid). Two
+things change.
+
+* The M5 straps over the logic are 5.7 um apart, in place of 5.4 um, with
+  the first pair 0.663 um from the core's west edge. This is ten cells of
+  the global router's 0.57 um grid, and it puts each strap pair in the
+  middle of a cell. At 5.4 um some pairs straddled a cell boundary, where
+  their via stacks down to the M2 rails take M4 tracks from the boundary's
+  capacity, and every edge that the global route left over capacity in
+  runs K2 to K6 lay on such a boundary.
+* The centre gets 11 M7 pairs, about 10.4 um apart, in place of 12.
+
+The same power flows through 11% less centre area, and the rails' run to
+the nearest strap is 6% longer, so the logic's share of the drop grows by
+about (5.7 / 5.4)^2 x 1.11 = 1.24 times. The macros, whose grid is unchanged,
+dominate the drop, so the sign-off drop is expected near the standard's
+1.15%, well within the limit of 2.5% per rail (estimate). An M5 pitch of
+10.8 um, which halves the via stacks, was rejected, because the flow's
+estimate rose to 3.0% (run K3).
+
+Placement settings
+~~~~~~~~~~~~~~~~~~
+
+The horizontal layers are fuller than in the standard outline (M4 about
+68% against 63% of the held-back capacity at the global route), since the
+same horizontal wiring meets a denser centre. Two settings follow from
+that.
+
+* The placer's target density is 0.64 and it swells cells where the routes
+  would take more than 70% of the tracks (0.8 in the standard outline).
+* The global route after repair gets the same number of rounds as the first
+  one, in both outlines.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters keep their lattice and dense-region pitches (see Spare
+cells), so their number follows the area: 54 clusters in the derivative
+against 66 in the standard outline. Each has the same 16 cells and two tie
+cells. The 20 um reach is checked on the placed and routed derivative in
+the same way. The 17 scan chains (16 in ``core_clk``, one in ``cfg_clk``)
+are stitched by location as in the standard outline, with the same chain
+lengths.
+
+Stall timing
+~~~~~~~~~~~~
+
+``alloc_stall`` enters at the middle of the south edge (x = 77.4 um against
+89.1 um in the standard outline) and reaches the read gates, the bundle and
+the register enables across the centre. The farthest enable is about 56 um
+to the side instead of 63 um, so the stall's path gets shorter. At placement
+it meets the clock with 82 ps, against 60 ps in the standard outline (runs
+K9 and G11).
+
 Power grid
 ----------
 
