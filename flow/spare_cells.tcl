@@ -290,6 +290,75 @@ while {1} {
   set samples $updated
 }
 
+# Pruning. A point goes when every sample within its reach keeps another
+# point within the sample's own reach. Coverage points are tried first, then
+# the lattice, then the dense lattice, which serves the units where a fix is
+# most likely. Within a kind the point that covers the fewest samples goes
+# first, and of those the one added last. A drop only ever takes cover away,
+# so a point found needed stays needed and one pass in this order suffices.
+set covers {}
+set cover_counts [lrepeat [llength $samples] 0]
+foreach point $points {
+  lassign $point point_x point_y
+  set covered {}
+  set index 0
+  foreach sample $samples {
+    lassign $sample x y limit
+    if {abs($point_x - $x) + abs($point_y - $y) <= $limit} {
+      lappend covered $index
+      lset cover_counts $index [expr {[lindex $cover_counts $index] + 1}]
+    }
+    incr index
+  }
+  lappend covers $covered
+}
+
+set order {}
+set index 0
+foreach point $points covered $covers {
+  set rank [lsearch -exact {coverage lattice dense} [lindex $point 2]]
+  lappend order [list $index $rank [llength $covered]]
+  incr index
+}
+set order [lsort -decreasing -integer -index 0 $order]
+set order [lsort -integer -index 2 $order]
+set order [lsort -integer -index 1 $order]
+
+set dropped [dict create]
+foreach entry $order {
+  set index [lindex $entry 0]
+  set needed 0
+  foreach sample [lindex $covers $index] {
+    if {[lindex $cover_counts $sample] < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    continue
+  }
+  foreach sample [lindex $covers $index] {
+    lset cover_counts $sample [expr {[lindex $cover_counts $sample] - 1}]
+  }
+  dict set dropped $index 1
+}
+
+set proposed [dict create lattice 0 dense 0 coverage 0]
+set pruned [dict create lattice 0 dense 0 coverage 0]
+set kept {}
+set index 0
+foreach point $points {
+  set kind [lindex $point 2]
+  dict incr proposed $kind
+  if {[dict exists $dropped $index]} {
+    dict incr pruned $kind
+  } else {
+    lappend kept $point
+  }
+  incr index
+}
+set points $kept
+
 # Sites taken by taps, end caps, fixed and firm cells and hard blockages.
 # Movable cells are ignored, since detailed placement moves the logic off
 # the fixed clusters.
@@ -456,6 +525,10 @@ foreach point $points {
 puts $report ""
 puts $report [format "clusters %d: lattice %d, dense %d, coverage %d" $index \
   [dict get $kinds lattice] [dict get $kinds dense] [dict get $kinds coverage]]
+puts $report [format "before pruning %d: lattice %d, dense %d, coverage %d" [llength $order] \
+  [dict get $proposed lattice] [dict get $proposed dense] [dict get $proposed coverage]]
+puts $report [format "pruned %d: lattice %d, dense %d, coverage %d" [dict size $dropped] \
+  [dict get $pruned lattice] [dict get $pruned dense] [dict get $pruned coverage]]
 foreach box $dense_boxes {
   lassign $box left bottom right top prefixes
   puts $report [format "dense box %-32s %8.3f %8.3f to %8.3f %8.3f" [join $prefixes " "] \
@@ -501,7 +574,7 @@ if {$worst > $limit} {
   error [format "spare cells: a row site lies %.1f um from every cluster, over %s um" [microns $worst] $::env(SPARE_REACH_LIMIT)]
 }
 puts "spare cells: $index clusters ([dict get $kinds lattice] lattice, [dict get $kinds dense] dense,\
-  [dict get $kinds coverage] coverage), [expr {$index * [llength $cluster_cells]}] spare cells"
+  [dict get $kinds coverage] coverage), [dict size $dropped] pruned, [expr {$index * [llength $cluster_cells]}] spare cells"
 
 # share of spare cells among the placed logic cells, ties not counted
 proc spare_share {} {
