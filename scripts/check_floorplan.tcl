@@ -6,6 +6,28 @@ foreach file $settings_files {
   source $file
 }
 
+# A derivative outline must state its own starting utilization, so the
+# value inherited from the standard settings is dropped and its file read
+# again, then the extra settings again on top.
+set outline standard
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set outline $::env(OUTLINE)
+}
+if {$outline ne "standard"} {
+  unset -nocomplain ::env(CORE_UTILIZATION)
+  source flow/settings/$outline.tcl
+  if {[info exists ::env(CHECK_SETTINGS)]} {
+    foreach file $::env(CHECK_SETTINGS) {
+      source $file
+    }
+  }
+}
+
+# die limits of each derivative: height, largest width and largest area
+set outline_limits {
+  compact {111.51 152.4 17000}
+}
+
 set design $::env(CHECK_DESIGN)
 if {[file extension $design] eq ".def"} {
   foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -53,11 +75,15 @@ proc routing_level {name} {
 
 # settings against the targets
 set problems {}
-if {$::env(CORE_UTILIZATION) != 46} {
-  lappend problems "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
-}
-if {abs($::env(CORE_ASPECT_RATIO) * 1.6 - 1.0) > 1e-3} {
-  lappend problems "CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO)"
+if {$outline eq "standard"} {
+  if {$::env(CORE_UTILIZATION) != 46} {
+    lappend problems "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
+  }
+  if {abs($::env(CORE_ASPECT_RATIO) * 1.6 - 1.0) > 1e-3} {
+    lappend problems "CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO)"
+  }
+} elseif {![info exists ::env(CORE_UTILIZATION)] || ![string is double -strict $::env(CORE_UTILIZATION)]} {
+  lappend problems "no CORE_UTILIZATION in flow/settings/$outline.tcl"
 }
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
   lappend problems "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
@@ -69,11 +95,10 @@ if {$::env(SCAN_CHAINS) != 17 || $::env(SCAN_CHAIN_CLOCKS) ne "core_clk 16 cfg_c
   lappend problems "scan chains $::env(SCAN_CHAINS) ($::env(SCAN_CHAIN_CLOCKS))"
 }
 result settings [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems ", "] : "utilization, aspect, top layer, pin layers and chains as specified"}]
+  [expr {[llength $problems] ? [join $problems ", "] : [expr {$outline eq "standard" ? \
+    "utilization, aspect, top layer, pin layers and chains as specified" : \
+    "$outline outline with its own utilization of $::env(CORE_UTILIZATION) %, top layer, pin layers and chains as specified"}]}]
 
-# The outline is frozen with the RTL. The starting utilization counts the
-# current synthesized netlist's cells and macros over the frozen core, and may
-# move by 1 point before the outline has to be derived again.
 proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
@@ -87,11 +112,47 @@ proc same_box {actual expected} {
   return 1
 }
 
-result outline [expr {[same_box [box_um $die] $::env(DIE_AREA)] && [same_box [box_um $core] $::env(CORE_AREA)]}] \
-  [format "die {%s} (frozen {%s}), core {%s} (frozen {%s})" \
+# The standard outline is frozen with the RTL. A derivative is held to its
+# own settings and to its die limits.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set outline_faults {}
+if {![same_box [box_um $die] $::env(DIE_AREA)]} {
+  lappend outline_faults "die differs from the settings"
+}
+if {![same_box [box_um $core] $::env(CORE_AREA)]} {
+  lappend outline_faults "core differs from the settings"
+}
+set limit_text ""
+if {$outline ne "standard"} {
+  if {![dict exists $outline_limits $outline]} {
+    lappend outline_faults "no die limits for the $outline outline"
+  } else {
+    lassign [dict get $outline_limits $outline] height_limit width_limit area_limit
+    if {abs($die_height - $height_limit) > 0.0005} {
+      lappend outline_faults [format "die height %.3f um, not %.2f" $die_height $height_limit]
+    }
+    if {$die_width > $width_limit + 0.0005} {
+      lappend outline_faults [format "die width %.3f um over %.1f" $die_width $width_limit]
+    }
+    if {$die_area > $area_limit} {
+      lappend outline_faults [format "die area %.0f um2 over %.0f" $die_area $area_limit]
+    }
+    set limit_text [format ", height %.2f um, width at most %.1f um, area at most %.0f um2" \
+      $height_limit $width_limit $area_limit]
+  }
+}
+result outline [expr {[llength $outline_faults] == 0}] \
+  [format "%s%s die {%s} (settings {%s}), core {%s} (settings {%s}), die %.3f x %.3f um, %.0f um2%s" \
+    [expr {[llength $outline_faults] ? "[join $outline_faults {, }]: " : ""}] $outline \
     [join [lmap v [box_um $die] {format %.3f $v}]] $::env(DIE_AREA) \
-    [join [lmap v [box_um $core] {format %.3f $v}]] $::env(CORE_AREA)]
+    [join [lmap v [box_um $core] {format %.3f $v}]] $::env(CORE_AREA) \
+    $die_width $die_height $die_area $limit_text]
 
+# The starting utilization counts the current synthesized netlist's cells
+# and macros over the core, and may move by 1 point before the outline has
+# to be derived again.
 set netlist_area 0.0
 set netlist [open $::env(SYNTH_NETLIST_FILES)]
 while {[gets $netlist line] >= 0} {
@@ -109,15 +170,34 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
 }
 set starting [expr {100.0 * $netlist_area / $core_area}]
-result utilization [expr {abs($starting - 46.0) <= 1.0}] \
-  [format "starting %.2f %% in the frozen core (46 +/- 1), placed %.2f %%, core %.3f x %.3f um" \
-    $starting [expr {100.0 * $placed_area / $core_area}] [um [$core dx]] [um [$core dy]]]
+set placed [expr {100.0 * $placed_area / $core_area}]
+if {$outline eq "standard"} {
+  set target 46.0
+} elseif {[info exists ::env(CORE_UTILIZATION)] && [string is double -strict $::env(CORE_UTILIZATION)]} {
+  set target $::env(CORE_UTILIZATION)
+} else {
+  set target ""
+}
+if {$target eq ""} {
+  result utilization 0 [format "starting %.2f %% in the %s core, but flow/settings/%s.tcl states no CORE_UTILIZATION" \
+    $starting $outline $outline]
+} else {
+  result utilization [expr {abs($starting - $target) <= 1.0}] \
+    [format "starting %.2f %% in the %s core (%g +/- 1), placed %.2f %%, core %.3f x %.3f um" \
+      $starting $outline $target $placed [um [$core dx]] [um [$core dy]]]
+}
 
-# aspect within 1 %
+# The standard keeps 1.6:1 within 1 %. A derivative keeps the height and
+# narrows the die, so it only has to keep its long edges north and south.
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
-result aspect [expr {abs($core_aspect / 1.6 - 1.0) <= 0.01 && abs($die_aspect / 1.6 - 1.0) <= 0.01}] \
-  [format "core %.3f, die %.3f (1.6 +/- 1 %%), long edges north and south" $core_aspect $die_aspect]
+if {$outline eq "standard"} {
+  result aspect [expr {abs($core_aspect / 1.6 - 1.0) <= 0.01 && abs($die_aspect / 1.6 - 1.0) <= 0.01}] \
+    [format "core %.3f, die %.3f (1.6 +/- 1 %%), long edges north and south" $core_aspect $die_aspect]
+} else {
+  result aspect [expr {$core_aspect > 1.0 && $die_aspect > 1.0}] \
+    [format "core %.3f, die %.3f, long edges north and south" $core_aspect $die_aspect]
+}
 
 # macros: count, columns at the west and east edges, halos
 set macros {}
@@ -140,10 +220,35 @@ set column_sizes {}
 foreach x [lsort -integer [dict keys $columns]] {
   lappend column_sizes [llength [dict get $columns $x]]
 }
-set outer_west [expr {[lindex [lsort -integer [dict keys $columns]] 0] == [$core xMin]}]
-set macro_ok [expr {[llength $macros] == 24 && $west == 12 && $column_sizes eq {6 6 6 6} && $outer_west}]
+set column_x [lsort -integer [dict keys $columns]]
+set outer_west [expr {[lindex $column_x 0] == [$core xMin]}]
+set outer_east 0
+set channel_text ""
+set channels_ok 0
+
+# The outer columns stand at the core edges, the east one on the site grid.
+# The channel between the columns of a side is the settings' width rounded
+# up to whole sites, and may gain one more site where a column snaps.
+if {[llength $column_x] == 4} {
+  set macro_width [[[lindex $macros 0] getMaster] getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set east_margin [expr {[$core xMax] - [lindex $column_x 3] - $macro_width}]
+  set outer_east [expr {$east_margin >= 0 && $east_margin < $site_width}]
+  set channel_west [um [expr {[lindex $column_x 1] - [lindex $column_x 0] - $macro_width}]]
+  set channel_east [um [expr {[lindex $column_x 3] - [lindex $column_x 2] - $macro_width}]]
+  set channel_limit [expr {$::env(MACRO_CHANNEL_WIDTH) + 2 * [um $site_width] + 0.0005}]
+  set channels_ok 1
+  foreach channel [list $channel_west $channel_east] {
+    if {$channel < $::env(MACRO_CHANNEL_WIDTH) - 0.0005 || $channel > $channel_limit} {
+      set channels_ok 0
+    }
+  }
+  set channel_text [format ", channels %.3f and %.3f um (settings %s), centre %.3f um" $channel_west $channel_east \
+    $::env(MACRO_CHANNEL_WIDTH) [um [expr {[lindex $column_x 2] - [lindex $column_x 1] - $macro_width}]]]
+}
+set macro_ok [expr {[llength $macros] == 24 && $west == 12 && $column_sizes eq {6 6 6 6} && $outer_west && $outer_east && $channels_ok}]
 result macros $macro_ok \
-  "[llength $macros] macros of [lsort -unique [lmap macro $macros {[$macro getMaster] getName}]], $west west, columns of $column_sizes"
+  "[llength $macros] macros of [lsort -unique [lmap macro $macros {[$macro getMaster] getName}]], $west west, columns of $column_sizes[expr {$outer_west && $outer_east ? { at the core edges} : {, outer columns off the core edges}}]$channel_text"
 
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo_x [expr {round($halo_x * $dbu)}]
@@ -396,7 +501,7 @@ set lengths {}
 set chained 0
 set seen [dict create]
 lassign $::env(SCAN_CHAIN_CLOCKS) first_clock first_count second_clock second_count
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set wanted_clock [expr {$chain < $first_count ? $first_clock : $second_clock}]
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -460,7 +565,7 @@ if {[llength $plain_flops]} {
 }
 result "scan chains" [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] ", "] : \
-    "17 chains, $first_clock $shortest to $longest flops, $second_clock [lindex $lengths end], no clock mixed, none of $first_stages synchronizer first stages at an end"}]
+    "$::env(SCAN_CHAINS) chains, $first_clock $shortest to $longest flops, $second_clock [lindex $lengths end], no clock mixed, none of $first_stages synchronizer first stages at an end"}]
 
 # scan enable: a buffer tree from the port to every scan flop and clock gate
 set gates 0

@@ -34,7 +34,11 @@ if {[llength $argv] != 1} {
 }
 set lef_file [lindex $argv 0]
 
-# frozen outline
+# outline of the settings, the standard or a derivative by OUTLINE
+set outline standard
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set outline $::env(OUTLINE)
+}
 set settings [file join [file dirname [file normalize [info script]]] .. flow settings floorplan.tcl]
 if {[catch {source $settings} message]} {
   puts "FAIL lef size: cannot read $settings: $message"
@@ -293,11 +297,11 @@ set expected [format "%g x %g um" [expr {double($width) / $dbu}] [expr {double($
 if {[llength $size] != 2} {
   result "lef size" 0 "no SIZE, expected $expected"
 } elseif {round([lindex $size 0] * $dbu) != $width || round([lindex $size 1] * $dbu) != $height} {
-  result "lef size" 0 "SIZE [lindex $size 0] x [lindex $size 1] um, expected the frozen die of $expected"
+  result "lef size" 0 "SIZE [lindex $size 0] x [lindex $size 1] um, expected the $outline die of $expected"
 } elseif {[llength $origin] != 2 || [lindex $origin 0] != 0 || [lindex $origin 1] != 0} {
   result "lef size" 0 "ORIGIN [join $origin], expected 0 0"
 } else {
-  result "lef size" 1 "SIZE $expected as the frozen die"
+  result "lef size" 1 "SIZE $expected as the $outline die"
 }
 
 # port groups
@@ -450,6 +454,53 @@ dict for {problem names} $layer_problems {
 }
 if {![dict size $layer_problems]} {
   result "lef pin layers" 1 "north and south on M5, west on M4, VDD and VSS on M7"
+}
+
+# Slot order west to east on the long edges, with the bus-level pins
+# between the two middle slots. The bus widths come from the abstract.
+proc pin_x {name} {
+  global pin_shapes
+  if {![dict exists $pin_shapes $name]} {
+    return ""
+  }
+  lassign [lindex [dict get $pin_shapes $name] 0] owner layer x0 y0 x1 y1
+  return [expr {($x0 + $x1) / 2}]
+}
+set disorder {}
+set spans {}
+foreach {bus centre_patterns} {dec_slot {dec_thread dec_ready* dec_power_down*} alloc_slot {alloc_stall}} {
+  set width [llength [lsearch -all -glob $pin_names "$bus\\\[*"]]
+  if {$width < 2} {
+    lappend disorder "$bus has $width pins"
+    continue
+  }
+  set previous ""
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set x [pin_x "$bus\[$bit\]"]
+    if {$x eq "" || ($previous ne "" && $x <= $previous)} {
+      lappend disorder "$bus\[$bit\] out of order"
+      break
+    }
+    set previous $x
+  }
+  set middle [expr {$width / 2}]
+  set low [pin_x "$bus\[[expr {$middle - 1}]\]"]
+  set high [pin_x "$bus\[$middle\]"]
+  lappend spans [format "%s from %.3f to %.3f um" $bus [expr {[pin_x "$bus\[0\]"] / double($dbu)}] \
+    [expr {[pin_x "$bus\[[expr {$width - 1}]\]"] / double($dbu)}]]
+  foreach pattern $centre_patterns {
+    foreach name [lsearch -all -inline -glob $pin_names $pattern] {
+      set x [pin_x $name]
+      if {$x eq "" || $low eq "" || $high eq "" || $x <= $low || $x >= $high} {
+        lappend disorder "$name off the centre of $bus"
+      }
+    }
+  }
+}
+if {[llength $disorder]} {
+  result "lef slot order" 0 [join [lrange $disorder 0 3] ", "]
+} else {
+  result "lef slot order" 1 "slot 0 west, ascending east, bus-level pins between the middle slots ([join $spans {, }])"
 }
 
 # supplies

@@ -1,0 +1,73 @@
+# checks of a derivative outline against its own settings, and of its
+# timing models against the standard's
+
+.PHONY: check_floorplan_compact_bad check_lef_compact_bad compare_views compare_views_bad
+
+ifeq ($(OUTLINE),standard)
+check_floorplan_compact_bad check_lef_compact_bad:
+	@echo "$@ judges a derivative outline, so it runs with OUTLINE=compact"
+	@exit 1
+else
+
+# The check must fail the outline of the derivative's placement on the
+# standard's die, and of the derivative's placement judged by the standard
+# settings.
+check_floorplan_compact_bad: $(PNR_DIR)/3_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_compact_bad.tcl
+	mkdir -p $(CHECKS_DIR)/floorplan_bad
+	$(PNR_ENV) BAD_DESIGN=$(CHECKS_DIR)/floorplan_bad/standard_die.odb \
+	  $(call pnr_run,$(CHECKS_DIR)/floorplan_bad/standard_die.log,tests/cases/floorplan_compact_bad.tcl)
+	! $(PNR_ENV) CHECK_DESIGN=$(CHECKS_DIR)/floorplan_bad/standard_die.odb \
+	  $(call pnr_run,$(CHECKS_DIR)/floorplan_bad/check_standard_die.log,scripts/check_floorplan.tcl)
+	grep "^FAIL outline: die differs from the settings, die width [0-9.]* um over [0-9.]*, die area [0-9]* um2 over " \
+	  $(CHECKS_DIR)/floorplan_bad/check_standard_die.log
+	! $(PNR_ENV) OUTLINE=standard CHECK_DESIGN=$(PNR_DIR)/3_place.odb \
+	  $(call pnr_run,$(CHECKS_DIR)/floorplan_bad/check_standard_settings.log,scripts/check_floorplan.tcl)
+	grep "^FAIL outline: die differs from the settings, core differs from the settings: standard " \
+	  $(CHECKS_DIR)/floorplan_bad/check_standard_settings.log
+
+# The check must fail on the derivative's abstract with the stall pin moved
+# to the west edge, and on an abstract of the standard's size.
+check_lef_compact_bad: $(LEF_CHECKED) views/uoq.lef scripts/check_lef.tcl tests/cases/lef_pin_moved.tcl
+	mkdir -p $(CHECKS_DIR)/lef_bad
+	tclsh tests/cases/lef_pin_moved.tcl $(LEF_CHECKED) $(CHECKS_DIR)/lef_bad/pin_moved.lef
+	! tclsh scripts/check_lef.tcl $(CHECKS_DIR)/lef_bad/pin_moved.lef > $(CHECKS_DIR)/lef_bad/pin_moved.txt
+	grep "^FAIL lef pin edges: 1 port of the south group at the west edge: alloc_stall$$" $(CHECKS_DIR)/lef_bad/pin_moved.txt
+	! tclsh scripts/check_lef.tcl views/uoq.lef > $(CHECKS_DIR)/lef_bad/standard_size.txt
+	grep "^FAIL lef size: SIZE [0-9.]* x [0-9.]* um, expected the $(OUTLINE) die of " $(CHECKS_DIR)/lef_bad/standard_size.txt
+endif
+
+# timing models of two hand-offs, judged by port group where the parent
+# times them
+VIEWS_A ?= views
+VIEWS_B ?= $(HANDOFF_DIR)
+VIEWS_LABELS ?= standard $(OUTLINE)
+VIEWS_TRANSITION ?= 10
+VIEWS_LOAD ?= 5
+VIEWS_PERIODS ?= core_clk 1250 cfg_clk 10000
+VIEWS_TOLERANCE_PCT ?= 2
+VIEWS_CAP_TOLERANCE ?= 1.0
+VIEWS_ARGS = -transition $(VIEWS_TRANSITION) -load $(VIEWS_LOAD) -periods "$(VIEWS_PERIODS)" \
+  -tolerance_pct $(VIEWS_TOLERANCE_PCT) -cap_tolerance $(VIEWS_CAP_TOLERANCE)
+
+compare_views: scripts/compare_views.tcl
+	mkdir -p $(CHECKS_DIR)
+	tclsh scripts/compare_views.tcl $(VIEWS_ARGS) -labels "$(VIEWS_LABELS)" -report $(CHECKS_DIR)/compare_views.txt \
+	  $(VIEWS_A) $(VIEWS_B)
+
+# The comparison must fail on the committed models with the slow corner's
+# setup constraints of alloc_stall raised by 50 ps and the pin
+# redirect_thread removed. The stall is a group of one pin, so its worst
+# setup rises by exactly the 50 ps, twice the core_clk tolerance.
+compare_views_bad: scripts/compare_views.tcl tests/cases/views_arc_raised.tcl $(wildcard views/uoq_*.lib)
+	mkdir -p $(CHECKS_DIR)/views_bad
+	tclsh tests/cases/views_arc_raised.tcl views $(CHECKS_DIR)/views_bad
+	! tclsh scripts/compare_views.tcl $(VIEWS_ARGS) -labels "committed raised" \
+	  -report $(CHECKS_DIR)/views_bad/compare_views.txt views $(CHECKS_DIR)/views_bad > $(CHECKS_DIR)/views_bad/result.txt
+	cat $(CHECKS_DIR)/views_bad/result.txt
+	grep "^FAIL views slow: .*alloc_stall core_clk worst setup +50.00 ps, tolerance 25.0 ps" $(CHECKS_DIR)/views_bad/result.txt
+	grep "^FAIL views slow: .*pin redirect_thread missing in raised" $(CHECKS_DIR)/views_bad/result.txt
+	grep "^alloc_stall *slow *core_clk worst setup  *[-0-9.]*  *[-0-9.]*  *+50.00  *25.0  FAIL$$" \
+	  $(CHECKS_DIR)/views_bad/compare_views.txt
+	grep "^faults at slow: 2$$" $(CHECKS_DIR)/views_bad/compare_views.txt
+	grep "^PASS views typical: " $(CHECKS_DIR)/views_bad/result.txt
+	grep "^PASS views fast: " $(CHECKS_DIR)/views_bad/result.txt
