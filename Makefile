@@ -5,6 +5,23 @@ SHELL := /bin/bash
 TOP := uoq
 BUILD := build
 
+# The outline: the standard one, or a derivative chosen by name, with its
+# own settings file (flow/settings/OUTLINE.tcl) and its own build folder for
+# the layout and its checks. Synthesis is shared.
+OUTLINE ?= standard
+export OUTLINE
+ifeq ($(OUTLINE),standard)
+OUTLINE_DIR := $(BUILD)
+OUTLINE_FILES :=
+else
+OUTLINE_DIR := $(BUILD)/$(OUTLINE)
+OUTLINE_FILES := flow/settings/$(OUTLINE).tcl
+ifeq ($(wildcard $(OUTLINE_FILES)),)
+$(error OUTLINE=$(OUTLINE) has no settings file $(OUTLINE_FILES))
+endif
+endif
+OUTLINE_SETTINGS := flow/settings/outline.tcl $(OUTLINE_FILES)
+
 include flow/platform/platform.mk
 
 # sources, as design.json names them
@@ -57,22 +74,36 @@ include flow/eco/eco.mk
 include flow/checks.mk
 include flow/eco/fix.mk
 
-# continuous integration on the routed layout, since the outline goal is
-# measured from the layout and the power goal from the workload on the
-# routed netlist, and on the metal-only fix of release 1.4
+include flow/outline_checks.mk
+
+# Continuous integration runs on the routed layouts, since the outline goal
+# is measured from the layout and the power goal from the workload on the
+# routed netlist. The derivative shares the RTL and the benches, so its run
+# takes the checks that read the layout, with the bench for the goals. The
+# metal-only fix stage runs on its test patch.
 CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
-CI_FIX_CHECKS ?= lock,design,bench,coverage,mutants,placement,frozen,power,goals
+CI_COMPACT_CHECKS ?= lock,bench,placement,power,goals
+CI_FIX_CHECKS ?= lock,placement,frozen,equiv
 
-.PHONY: test test-function test-layout equivalence-place early
+.PHONY: test test-function test-layout test-compact test-compact-outline equivalence-place early
 
-test: test-function test-layout
+test: test-function test-layout test-compact
 
 test-function: $(PNR_DIR)/final.def $(FIX_PNR_DIR)/final.def eco_synth
 	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run signoff/uoq_fix.toml --only $(CI_FIX_CHECKS) --out $(BUILD)/signoff/ci-fix
 
 test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks_final checks_bad check_lef_bad \
-  checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim_bad bench_reset_value_bad def_splice_bad
+  checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim reg_port_sim_bad bench_reset_value_bad \
+  def_splice_bad
+
+test-compact:
+	$(MAKE) test-compact-outline OUTLINE=compact
+
+test-compact-outline: $(PNR_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_COMPACT_CHECKS) --out $(BUILD)/signoff/ci-$(OUTLINE)
+	$(MAKE) early check_floorplan check_floorplan_compact_bad checks_final check_lef check_lef_compact_bad \
+	  compare_views compare_views_bad
 
 # the block's own checks on the routed layout
 .PHONY: checks_final
@@ -83,4 +114,4 @@ equivalence-place: $(PNR_DIR)/3_place.v
 	$(MAKE) equivalence NETLIST=$(PNR_DIR)/3_place.v
 
 early: $(PNR_DIR)/3_place.def
-	signoff run signoff/uoq.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-early-$(OUTLINE)

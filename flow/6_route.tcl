@@ -53,12 +53,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 detailed_placement
 tee -file $reports/6_global_route_repaired.rpt \
-  [list global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt]
+  [list global_route -end_incremental -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+    -congestion_report_file $reports/6_congestion_repaired.rpt]
 estimate_parasitics -global_routing
 
 # The detailed router gets no route with overflow.
 source $::env(ROUTE_OVERFLOW_TCL)
 set overflow [route_overflow $reports/6_global_route_repaired.rpt]
+puts "route: $overflow tracks of global route overflow after repair"
 if {$overflow > 0} {
   error "route: $overflow tracks of global route overflow after repair"
 }

@@ -1,6 +1,6 @@
 # clock tree, routing, GDS, timing after routing and hand-off views
 
-PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/scan_reorder.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(HOLD_REPAIR_TCL)
+PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/scan_reorder.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(OUTLINE_SETTINGS) $(HOLD_REPAIR_TCL)
 PNR_ROUTE_SCRIPTS = flow/6_route.tcl $(PNR_CTS_SCRIPTS) flow/settings/route.tcl $(POST_DETAIL_ROUTE_TCL) $(ROUTE_OVERFLOW_TCL)
 TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
@@ -61,7 +61,7 @@ endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_rule,$(mode),$(corner)))))
 
 # delay cells of the routed design by the path they sit on, at the fast corner
-HOLD_DIR ?= $(BUILD)/hold
+HOLD_DIR ?= $(OUTLINE_DIR)/hold
 hold_cells: $(HOLD_DIR)/hold_cells.rpt
 
 $(HOLD_DIR)/hold_cells.rpt: $(PNR_DIR)/6_route.odb $(PNR_DIR)/reports/timing_func_fast.rpt scripts/hold_cells.tcl \
@@ -102,15 +102,18 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 # holds them equal to the ones just built.
 VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
 
-# From release 1.4 the hand-off is the layout of the metal-only fix.
-.PHONY: views
-ifdef ECO_FINAL
-views: $(VIEW_FILES)
-	cp $^ views/
-else
-views: metal_fix
-	$(MAKE) $(FIX_MAKE) views
-endif
+# make views renews the views of both outlines: views/ for the standard and
+# views/OUTLINE/ for a derivative.
+VIEWS_DIR := views$(if $(OUTLINE_FILES),/$(OUTLINE))
+
+.PHONY: views views_outline
+views:
+	$(MAKE) views_outline OUTLINE=standard
+	$(MAKE) views_outline OUTLINE=compact
+
+views_outline: $(VIEW_FILES)
+	mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 handoff: $(HANDOFF_FILES) timing
 	cp $(PNR_DIR)/uoq_slow.spef $(PNR_DIR)/uoq_fast.spef $(PNR_DIR)/uoq_func.sdc $(PNR_DIR)/uoq_shift.sdc $(HANDOFF_DIR)/
@@ -120,7 +123,7 @@ handoff: $(HANDOFF_FILES) timing
 LEF_CHECKED ?= $(HANDOFF_DIR)/uoq.lef
 
 .PHONY: check_lef check_lef_bad
-check_lef: $(LEF_CHECKED) scripts/check_lef.tcl flow/settings/floorplan.tcl
+check_lef: $(LEF_CHECKED) scripts/check_lef.tcl flow/settings/floorplan.tcl $(OUTLINE_SETTINGS)
 	mkdir -p $(PNR_DIR)/logs
 	tclsh scripts/check_lef.tcl $< > $(PNR_DIR)/logs/check_lef.log || { cat $(PNR_DIR)/logs/check_lef.log; exit 1; }
 	cat $(PNR_DIR)/logs/check_lef.log
@@ -140,24 +143,26 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
 	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/floorplan_image.log,flow/floorplan_image.tcl)
 
-# The whole flow from synthesis to GDS, then sign-off of the block: release
-# 1.3's layout, and the metal-only fix of release 1.4 on it.
-SIGNOFF_OUT ?= $(BUILD)/signoff/uoq
-SIGNOFF_FIX_OUT ?= $(BUILD)/signoff/uoq_fix
-# the sign-off command, then the block's own checks on each routed design
-signoff: platform synth handoff route_image floorplan_image metal_fix
-	$(MAKE) $(FIX_MAKE) handoff route_image
+# The whole flow from synthesis to GDS, then sign-off of each outline, one
+# after the other: the command's run, then the block's own checks.
+OUTLINES := standard compact
+SIGNOFF_CONFIG := signoff/uoq$(if $(OUTLINE_FILES),_$(OUTLINE)).toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
+.PHONY: signoff_outline
+signoff: platform synth
 	status=0; \
-	signoff run signoff/uoq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/uoq_fix.toml --out $(SIGNOFF_FIX_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for outline in $(OUTLINES); do $(MAKE) signoff_outline OUTLINE=$$outline || status=1; done; \
+	exit $$status
+
+signoff_outline: handoff route_image floorplan_image
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
 	$(MAKE) sram_activity || status=1; \
-	$(MAKE) $(FIX_MAKE) check_gds_layers check_lef || status=1; \
-	$(MAKE) $(FIX_MAKE) checks CHECK_STAGE=final || status=1; \
-	$(MAKE) setup_without_sram SIGNOFF_OUT=$(SIGNOFF_FIX_OUT) || status=1; \
-	$(MAKE) sram_activity SIGNOFF_OUT=$(SIGNOFF_FIX_OUT) || status=1; \
+	$(if $(OUTLINE_FILES),$(MAKE) compare_views || status=1;) \
 	exit $$status
 
 # worst setup over the paths that touch no SRAM arc, from the run's endpoint tables

@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 straps at the kit's usual pitch. Half of it kept the rails' runs
 # shorter, but the via stacks down to M2 under every strap took a third of
 # M4's tracks at each strap column, which the crossbars need.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 
 # Each SRAM draws about 8 mA, which M6 cannot carry far within the drop
@@ -47,7 +47,7 @@ foreach {left right} $columns {
 }
 set centre_left [expr {[lindex $columns 1] + $macro_width}]
 set centre_right [lindex $columns 2]
-set centre_pairs [expr {round(($centre_right - $centre_left) / 10.8)}]
+set centre_pairs [expr {round(($centre_right - $centre_left) / $::env(PDN_M7_CENTRE_PITCH))}]
 set centre_pitch [expr {($centre_right - $centre_left) / $centre_pairs}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $centre_pitch \
   -offset [expr {$centre_left - $core_left + ($centre_pitch - $pair_width) / 2}] -number_of_straps $centre_pairs

@@ -17,6 +17,11 @@ set ::env(MACRO_CHANNEL_OPEN) 1.62
 # SRAM clock gates stay off rows narrower than this, the channel strips
 set ::env(SRAM_GATE_ROW_WIDTH) 5.0
 
+# power grid: M5 straps over the logic
+set ::env(PDN_M5_PITCH) 5.4
+set ::env(PDN_M5_OFFSET) 0.3
+set ::env(PDN_M7_CENTRE_PITCH) 10.8
+
 # a tie cell for each macro's write masks
 set ::env(TIE_HIGH_CELL) TIEHIx1_ASAP7_75t_R
 set ::env(MACRO_TIE_HIGH_PINS) {^wmask_in\[[0-9]+\]$}
@@ -31,3 +36,6 @@ set ::env(TAPCELL_DISTANCE) 30
 
 # scan flop swap
 set ::env(SCAN_ENABLE_PORT) scan_en
+
+# the outline's own settings, last
+source flow/settings/outline.tcl

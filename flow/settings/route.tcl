@@ -26,3 +26,6 @@ foreach vt {R L SL} {
     lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$vt
   }
 }
+
+# the outline's own settings, last
+source flow/settings/outline.tcl
