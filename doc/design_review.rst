@@ -778,3 +778,166 @@ plan was changed for every finding below before the fix was recorded.
      - minor
      - The row cites Latency and throughput.
      - Interface, Registers
+
+Compact derivative
+------------------
+
+The plan of release 1.5 (specification, Compact derivative) was reviewed
+after the placement and global-route trials that shaped it and before its
+first sign-off, by one reviewer who had no part in it and was given the
+requirements, the plan, the flow's settings and the reports of the placed
+and routed derivative. The reviewer recomputed the die, core, saving,
+aspect, starting utilization, centre width, track counts, pin spacing and
+drop factor and found them right. The findings below changed the plan, the
+grid, the spare-cell stage and the checks before the release was recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The plan's stall figures (82 ps against 60 ps) were ideal-clock
+       slacks to flops at placement. The limiting ends are the clock-gate
+       enables, where the routed derivative had 23.4 ps against the
+       standard's 44.6 ps in the flow's timing (run K9). The run from the
+       south pin to the farthest read gate is only 4.5% shorter, since its
+       vertical leg dominates.
+     - major
+     - The plan budgets the stall from the routed gate enables and states
+       the derivative's smaller margin. In the final floorplan (run K13)
+       the flow's timing gives 32.5 ps against 46.8 ps, and sign-off 36.3
+       ps at SS, the block's worst setup path in both outlines. No floor
+       above the period, uncertainty and derates of the limits is set, and
+       a metal-only fix must keep off the stall's nets (specification,
+       Metal-only fix).
+     - Sign-off setup at SS, both modes (run G11)
+   * - K2
+     - The flow's drop estimate of the derivative was 1.86% on both rails
+       against 1.60% and 1.46% in the standard, with the worst instances
+       in the logic, not at the macros. The plan's factor of 1.24 predicts
+       the mean drop but not the worst, and its claim that the macros
+       dominate was wrong.
+     - major
+     - The centre keeps the standard's 12 M7 pairs, about 9.6 um apart,
+       which brought the flow's estimate to 1.35% and 1.38% (run K13).
+       The claim is removed, and the plan gives the block's drop against
+       the whole 2.5% per rail, which the requirements assign to the block
+       as signed off with its M7 pins fed.
+     - Sign-off ir, 0.97% (run G11)
+   * - K3
+     - The plan promised release 1.4's function "from the same netlist",
+       while release 1.4 is a metal-only fix on release 1.3's spare cells,
+       which the derivative does not have. Which reset value the derivative
+       carries could not be read from the plan.
+     - major
+     - Release 1.5 folds release 1.4's change into ``rtl/`` and ``tb/``,
+       and both outlines are synthesized once from that RTL. Every spare
+       cell is unused. The derivative has its own sign-off configuration
+       with the same locked limits and the goal of at most 17,000 um2.
+     - Sign-off equiv, rtl and bench with the released testbench (run
+       G11), lock
+   * - K4
+     - The placer's routability mode raised its target density from 0.64
+       to 0.71 and then 0.84, so the stated cap never held, and the
+       plan's 62% was a figure after the clock tree.
+     - moderate
+     - The plan says what the placer does: it starts at 0.64 against the
+       53% it sees itself, and its routability mode raises the target
+       where it swells cells. The settings' comments give the derivative's
+       own figures.
+     - Placement log (run K13)
+   * - K5
+     - The requirements give 46% starting utilization and 1.6:1, which
+       cannot hold at 17,000 um2: 8,430 um2 at 46% needs 18,326 um2 of
+       core.
+     - moderate
+     - The plan states the departure with that arithmetic. The floorplan
+       check judges the derivative against its own 53% +/- 1 point and
+       its die limits, and the standard still against 46% and 1.6:1.
+     - check_floorplan and check_floorplan_compact_bad in CI
+   * - K6
+     - With one spare flop a cluster, the chains' lengths follow the
+       cluster count, so the derivative's chains are not those of the
+       standard and some change polarity at ``scan_out``.
+     - moderate
+     - The plan gives each outline's chain lengths, and the scan shift
+       check traces the chains from each outline's own netlist and record.
+       The integration notes give the derivative's chains.
+     - Own scan shift check through all 17 chains (run G11)
+   * - K7
+     - The standard outline, rebuilt from the folded RTL, laid 66
+       clusters, 1,056 spare cells or 2.004% of the placed logic cells,
+       over the 2% limit. The plan's counts contradicted the Spare cells
+       section.
+     - moderate
+     - The placement stage prunes every cluster that the coverage does not
+       need. The standard lays 54 clusters (1.67%), the derivative 46
+       (1.43%), with every logic cell within 18.1 um of a complete
+       cluster.
+     - Own spare check on both routed outlines (runs G11, G12)
+   * - K8
+     - The plan described a router setting (15% of M4 and M6 held back)
+       that the settings did not make, the global route after repair
+       reported no final overflow figure, and the routability probe's
+       reports came from an earlier run.
+     - moderate
+     - The setting and its sentence are gone, the route stage prints the
+       overflow after repair (0 in run K13), and the plan's figures come
+       from run K13 alone.
+     - Route log (run K13)
+   * - K9
+     - The horizontal budget left out the M4 tracks that the via stacks of
+       the M5 straps take. At a strap column the crossbars fill 71% of the
+       tracks, or 84% of what global routing may use.
+     - moderate
+     - The plan gives the capacity at a strap column, where every
+       overflow of the trials lay, and explains the pitch of 5.7 um on the
+       router's grid from it.
+     - Global route after repair, no overflow (run K13)
+   * - K10
+     - The channel count left out the gated SRAM clocks, the write-mask
+       ties, the west pins that drop to their buffers in the strip, and
+       the channel's M7 pair.
+     - minor
+     - The plan lists the channel's wires by kind against its 90 M5
+       tracks and the M6 tracks over the inner column.
+     - Router and sign-off DRC, no violation (run G11)
+   * - K11
+     - The claim of a free M5 track beside every pin cannot hold on the
+       south edge: 2,347 tracks hold at most 1,174 pins with none
+       adjacent, against 1,201.
+     - minor
+     - The plan states the number of adjacent south pins and that pin
+       access routed clean.
+     - Router and sign-off DRC at the south pin row (run G11)
+   * - K12
+     - The plan compared no hand-off view or port timing of the derivative
+       with the standard's, and left power, port skew, SLVT, DRC, LVS,
+       coverage and latency unaddressed.
+     - moderate
+     - The plan lists each target with its check, and the own check
+       ``compare_views`` judges each port group's timing against the
+       standard's in the direction that costs the chip. The integration
+       notes give the derivative's ports, latencies and power.
+     - compare_views and compare_views_bad, sign-off of the derivative
+       (run G11)
+   * - K13
+     - Nothing showed the east margin free to remove: the east macros end
+       1.1 um from the die edge.
+     - minor
+     - The abstract check confirms that no pin lies on the east edge and
+       that nothing passes the die, and the integration notes give the
+       east clearance.
+     - check_lef on the derivative's abstract (run G11)
+   * - K14
+     - The stall pin's x, the centre's width from macro to macro, the
+       spacing of the M7 pairs and the floorplan's utilization and aspect
+       settings were stated inconsistently.
+     - minor
+     - Corrected in the plan and the settings.
+     - Specification, Compact derivative

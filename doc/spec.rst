@@ -1444,6 +1444,13 @@ scan stitch, port buffering and repair:
    a sample lies farther than 19 um from every point (14 um in the dense
    boxes), a point is added at the usable spot within that reach that
    covers the most samples that are still uncovered.
+#. Every point whose samples all keep another point within their own
+   reach is then dropped, coverage points first, then those of the lattice
+   and last those of the dense lattice, each kind taking first the point
+   that covers the fewest samples. A point found needed stays needed, so
+   one pass in this order is enough. Without it the standard outline,
+   rebuilt from the RTL of release 1.5, laid 66 clusters and 2.004% of its
+   logic cells (design review, Compact derivative, K7).
 #. Each cluster is laid on free sites of the rows within 2.7 um of its
    point, nearest row first, within a window 40 sites wide, clear of taps,
    end caps, fixed cells and the other clusters. A point is first moved to
@@ -1466,25 +1473,37 @@ release 1.1.
 
    * - Figure
      - Limit
-     - Runs G9 and S8
+     - Runs G9 and S8 (release 1.3)
+     - Standard outline, release 1.5 (run G12)
+     - Compact derivative (run G11)
    * - Spare cells, tie cells not counted, among all placed cells with a
        signal pin
      - 1 to 2%
      - 944 of 53,119, 1.78%
+     - STD_SHARE
+     - 736 of 51,382, 1.43%
    * - Clusters
      -
      - 59: 32 on the lattice, 18 dense, 9 added for coverage
+     - 54: 24 on the lattice, 16 dense, 14 for coverage (12 pruned)
+     - 46: 21 on the lattice, 14 dense, 11 for coverage (8 pruned)
    * - Distance from a placed logic cell to the nearest complete cluster,
        Manhattan, from the cell's centre to the cluster's bounding box
      - at most 20 um
      - 18.0 um
+     - STD_REACH
+     - 18.1 um
    * - The same within the read control, register block, register port,
        ring control and loop detector
      -
      - 13.6 to 14.8 um
+     - STD_UNITS
+     - 13.3 to 15.6 um
    * - Farthest row site from a cluster
      - at most 20 um
      - 18.5 um
+     - STD_SITE
+     - 17.8 um
 
 The spare-cell check of the project reads a placed or routed DEF and groups
 the spares into clusters by name (``spare_<cluster>_<cell>``, the tie cells
@@ -1519,11 +1538,14 @@ first. A fix follows these steps:
    constant. The nets that may feed a spare are those whose values equal a
    net of the patch, and the nets within three gates of the changed input
    in the start, the old input's own driver among them, whose wiring lies
-   on the layers that the fix may route. A gate whose output no longer has
-   loads is thereby avoided where the old logic still serves. A patch that
-   needs more, a new register (which the stage does not yet map onto a
-   cluster's flop) or a type that no cluster within reach still holds stops
-   the stage with a message that names the input.
+   on the layers that the fix may route. The old input itself may feed a
+   spare whatever its layers, since the fix reroutes it anyway, but the
+   stage stops with a message that names its wiring if any lies above
+   those layers. A gate whose output no longer has loads is thereby avoided
+   where the old logic still serves. A patch that needs more, a new
+   register (which the stage does not yet map onto a cluster's flop) or a
+   type that no cluster within reach still holds stops the stage with a
+   message that names the input.
 #. The spares are taken from as few clusters as possible, then with as few
    spares and as little wire as possible, each within 20 um of the changed
    pin, and so that every logic cell stays within 20 um of a cluster that
@@ -1622,6 +1644,25 @@ testbench changes with the reset value (``eco/tb.patch``): the model and the
 register checks take 7, the mixed case is measured at the reset value and
 at a written bound of 2, and the empty-queue latency is checked at the reset
 value in both modes.
+
+Test patch
+~~~~~~~~~~
+
+From release 1.5 the change of release 1.4 is in the RTL, and the stage is
+tested on a patch of its own (``tests/cases/fix_reset_values.patch``) made
+on the standard outline's routed layout: parity checking is off out of
+reset and the loop threshold resets to 5, so one register bit is cleared
+and one set at reset. The stage makes it with two spares of one cluster,
+an ``AO22x1`` that ANDs the old input of ``parity_check_enable`` with the
+inverted reset and an ``XNOR2x2`` of the inverted reset and the old input of
+``threshold[0]``, and reroutes seven nets on M2 to M4. Sign-off's frozen,
+equivalence and placement checks judge it in continuous integration.
+
+The reverse of release 1.4's change, a reset value of 2, cannot be made on
+this layout: the old inputs of the bound's flops carry wiring on M5, which
+a fix on M2 to M4 would have to take away, and the stage stops on them. A
+later metal-only fix can likewise reach only the register inputs whose
+wiring the route stage left below M5.
 
 Floorplan
 ---------
@@ -1843,13 +1884,20 @@ standard outline, so that each macro column still stacks six macros and the
 crossbars keep the horizontal tracks of the core's height (see Horizontal
 tracks), while their wires get shorter with the width. Its die is at most
 17,000 um2, which with the height of 111.51 um allows a width of 152.4 um.
-Registers, function and ports are those of release 1.4, and every pin stays
-on the same edge and layer and in the same order as in the standard
-outline. The flow builds it from the same netlist with ``OUTLINE=compact``,
-whose settings file changes only what is listed in this section.
+Every pin stays on the same edge and layer and in the same order as in the
+standard outline.
 
-The standard outline's 46% starting utilization and 1.6:1 aspect are not
-targets of the derivative, which departs from both by design.
+Both outlines are built from one synthesized netlist of the same RTL,
+which from release 1.5 holds release 1.4's change (the wait bound resets to
+7), and both are judged with the same locked limits and testbench. Every
+spare cell of the derivative is unused. The flow builds the derivative with
+``OUTLINE=compact``, whose settings file changes only what is listed in
+this section.
+
+The standard outline's 46% starting utilization and 1.6:1 aspect cannot
+hold here, since 8,430 um2 of cells and macros at 46% would need 18,326 um2
+of core, more than the whole die. The derivative departs from both by
+design, and the floorplan check holds it to its own figures instead.
 
 Outline
 ~~~~~~~
@@ -1874,30 +1922,24 @@ The die width is the largest multiple of the site width within 152.4 um.
 The west margin stays at 3.456 um, since the west pins above and below the
 gap rise to M6 there before they cross the macro columns, and the north and
 south margins stay at 2.16 um. Nothing crosses the east edge, so its margin
-is 1.08 um, the width of a macro halo. The die saves 2,878 um2 a copy
-against the standard's 19,871 um2, or 0.276 mm2 on a die of 96 copies. The
-aspect is 1.367 for the die and 1.379 for the core. The synthesized netlist
-of release 1.4 (5,979 um2 of cells and 2,451 um2 of macros) starts at 53.2%
-of the core, which the floorplan check holds within 1 point.
+is 1.08 um, the width of a macro halo, and the east macros end 1.08 um from
+the die edge. The die saves 2,878 um2 a copy against the standard's 19,871
+um2, or 0.276 mm2 on a die of 96 copies. The aspect is 1.367 for the die
+and 1.379 for the core. The netlist of release 1.5 (5,979 um2 of cells and
+2,451 um2 of macros) starts at 53.2% of the core, and the floorplan check
+holds it within 1 point of 53%.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 
 The data flow is unchanged: the write aligner in the north half of the
 centre feeds all eight banks, and the read crossbar in the south half
-collects from all eight. Columns at the west and east edges keep both
-crossbars continuous across the centre and leave the north and south edges
-to the buses, so the derivative keeps the standard's four columns, banks
-and orientations (see Macro placement) and saves width in the channels and
-the east margin.
-
-Each outer column's pins need a short M5 jog in the channel, from the M4 pin
-to an M6 track over the inner column. A column has about 575 such wires
-over 107 um, or 5.4 a micron, against 15.6 M6 tracks a micron, so the jogs
-can share a few M5 columns. The channel is therefore 4.32 um, halos
-included, in place of 9.72 um. The strip of rows beside the outer column
-stays 1.62 um wide for the bank's own cells and the spare clusters, and
-the rows of the remaining 0.56 um are removed as in the standard outline.
+collects from all eight. Only six macros fit a column, and their pins lie
+on one M4 edge, which rules out turning them. Columns at the west and east
+edges keep both crossbars continuous across the centre and leave the north
+and south edges to the buses, so the derivative keeps the standard's four
+columns, banks and orientations (see Macro placement) and saves width in
+the channels and the east margin.
 
 .. list-table::
    :header-rows: 1
@@ -1928,22 +1970,56 @@ the rows of the remaining 0.56 um are removed as in the standard outline.
      - 145.206
      - R0
 
+The channel between the columns of a side is 4.32 um with its halos (4.342
+um from macro to macro on the site grid) in place of 9.72 um. It has 90 M5
+tracks, 33 of them over the 1.62 um strip of rows that stays beside the
+outer column for the bank's own cells. The rows of the remaining 0.56 um
+are removed as in the standard outline. The channel carries these wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires of one side
+     - Count
+     - Path
+   * - Data pins of the outer column's six macros (46 write, 46 read)
+     - 552
+     - M4 pin, M5 jog in the channel, M6 over the inner column
+   * - Row, enable and gated clock nets of the two outer banks
+     - 28
+     - as the data
+   * - Write masks tied high in the strip
+     - 276
+     - M4 pin to the tie cell in the strip
+   * - West ports that drop to their buffers in the strip (west side)
+     - 105
+     - M6 over the outer column, down to the strip and up again
+
+An M5 jog spans only the distance from a pin's M4 track to the nearest M6
+track, and the 580 wires that cross leave over 107 um, or 5.4 a micron,
+against 15.6 M6 tracks a micron, so the jogs share the channel's M5
+columns. Over an inner column the west side then takes about 690 of the
+1,350 M6 tracks that the macro straps leave. The channel carries one M7
+pair, which lands on the M6 straps and does not stack down to the strip.
+
 The centre between the inner columns' halos runs from 21.038 to 133.704 um
-and is 112.67 um wide, against 125.3 um in the standard outline. The
-clean-checkout build of the standard outline reports 9,932 um2 of design
-area after the clock tree, of which 7,481 um2 are standard cells. In the
-centre of the derivative, 12,077 um2, this is a cell density of 62%
-(estimate), against 55% in the standard's centre. The placer's target
-density is 0.64, just above that, for the reason given under Placement
-settings below.
+and is 112.67 um wide (114.83 um from macro to macro), against 125.3 um in
+the standard outline. After the clock tree the derivative has 9,789 um2 of
+design area (run K13), of which 7,338 um2 are standard cells, a density of
+61% over the centre's 12,077 um2, against 55% in the standard's centre.
 
 Tracks and pin escapes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The horizontal tracks of the centre are those of the standard outline
 (2,382 on M2, 2,233 on M4 and 1,674 on M6 over 107.19 um), and the
-crossbars' 2,850 wires are 10% shorter. The vertical tracks shrink with the
-width.
+crossbars' 2,850 wires are 10% shorter. At a column of M5 straps the via
+stacks down to the M2 rails take about a third of M4 (see Power grid), so
+there the three layers offer about 953 + 1,489 + 1,557 = 3,999 tracks, of
+which the crossbars fill 71%, or 84% of what global routing may use. These
+columns are where every overflow of the trials lay, so the M5 pitch is set
+on the global router's grid (see Power grid below). The vertical tracks
+shrink with the width.
 
 .. list-table::
    :header-rows: 1
@@ -1975,80 +2051,105 @@ columns' halos.
      - Pins
      - M5 tracks apart, standard
      - M5 tracks apart, compact
-     - Pins a track, compact
+     - Adjacent pairs, compact
    * - North
      - 1,125
      - 2.32
      - 2.09
-     - 0.48
+     - 0
    * - South
      - 1,201
      - 2.17
      - 1.95
-     - 0.51
+     - 54
 
-Each pin still has a free M5 track on both sides. The west pins on M4 (7 in
-the gap, 71 above it and 34 below it) keep their spans, since the height is
-unchanged, and the outer columns' wires cross the inner columns on M6 as
-before, about 575 wires a side against about 1,350 free M6 tracks over an
-inner column.
+On the south edge 2,347 tracks can hold at most 1,174 pins with none
+adjacent, so 54 pairs stand on neighbouring tracks. Their escapes routed
+with no violation. The west pins on M4 (7 in the gap, 71 above it and 34
+below it) keep their spans, since the height is unchanged.
 
 Power grid
 ~~~~~~~~~~
 
-The grid keeps its layers, widths and macro straps (see Power grid). Two
-things change.
+The grid keeps its layers, widths and macro straps (see Power grid), with
+two changes over the centre.
 
 * The M5 straps over the logic are 5.7 um apart, in place of 5.4 um, with
   the first pair 0.663 um from the core's west edge. This is ten cells of
-  the global router's 0.57 um grid, and it puts each strap pair in the
-  middle of a cell. At 5.4 um some pairs straddled a cell boundary, where
-  their via stacks down to the M2 rails take M4 tracks from the boundary's
-  capacity, and every edge that the global route left over capacity in
-  runs K2 to K6 lay on such a boundary.
-* The centre gets 11 M7 pairs, about 10.4 um apart, in place of 12.
+  the global router's 0.57 um grid and puts each strap pair in the middle
+  of a cell. At 5.4 um some pairs straddled a cell boundary, where their
+  via stacks take M4 tracks from the boundary's capacity, and every edge
+  that the global route left over capacity in runs K2 to K6 lay on such a
+  boundary.
+* The centre keeps the standard's 12 M7 pairs, about 9.6 um apart (the
+  centre pitch is a setting of the outline), since it draws the standard's
+  logic current in 11% less area.
 
-The same power flows through 11% less centre area, and the rails' run to
-the nearest strap is 6% longer, so the logic's share of the drop grows by
-about (5.7 / 5.4)^2 x 1.11 = 1.24 times. The macros, whose grid is unchanged,
-dominate the drop, so the sign-off drop is expected near the standard's
-1.15%, well within the limit of 2.5% per rail (estimate). An M5 pitch of
-10.8 um, which halves the via stacks, was rejected, because the flow's
-estimate rose to 3.0% (run K3).
+The drop limit of 2.5% per rail is the block's own, with its M7 pins fed.
+With 11 centre pairs the flow's estimate rose to 1.86% on both rails, with
+the worst instances in the logic, against 1.60% and 1.46% in the standard
+outline. With 12 it is 1.35% and 1.38% (run K13), and sign-off finds 0.97%
+(run G11). An M5 pitch of 10.8 um, which halves the via stacks, was
+rejected because the flow's estimate rose to 3.0% (run K3), and one of
+6.84 um with 14 M7 pairs gave 2.1% (run K12).
 
 Placement settings
 ~~~~~~~~~~~~~~~~~~
 
 The horizontal layers are fuller than in the standard outline (M4 about
-68% against 63% of the held-back capacity at the global route), since the
-same horizontal wiring meets a denser centre. Two settings follow from
-that.
-
-* The placer's target density is 0.64 and it swells cells where the routes
-  would take more than 70% of the tracks (0.8 in the standard outline).
-* The global route after repair gets the same number of rounds as the first
-  one, in both outlines.
+68% against 63% of what global routing may use), since the same horizontal
+wiring meets a denser centre. The placer starts at a target density of
+0.64 against the 53.4% that it counts itself, and swells cells where the
+routes would take more than 70% of the tracks (80% in the standard
+outline). Its routability mode raises the target as it swells cells, to
+0.71 and then 0.84 in run K13. In both outlines the global route after
+repair gets the same number of rounds as the first one, and the route
+stage prints the overflow that it leaves, which must be 0.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
 
 The spare clusters keep their lattice and dense-region pitches (see Spare
-cells), so their number follows the area: 54 clusters in the derivative
-against 66 in the standard outline. Each has the same 16 cells and two tie
-cells. The 20 um reach is checked on the placed and routed derivative in
-the same way. The 17 scan chains (16 in ``core_clk``, one in ``cfg_clk``)
-are stitched by location as in the standard outline, with the same chain
-lengths.
+cells), and the placement stage then prunes every cluster that the
+coverage does not need. The derivative lays 46 clusters (21 on the
+lattice, 14 dense, 11 for coverage, 8 pruned), 736 spare cells or 1.43% of
+its placed logic cells, and the standard outline 54 (1.67%). The 17 scan
+chains (16 in ``core_clk``, one in ``cfg_clk``) are stitched by location
+as in the standard outline. A chain's length follows the number of spare
+flops, one a cluster, so the derivative's ``core_clk`` chains hold 444 or
+445 flops and the standard's 445 or 446, and the polarity at ``scan_out``
+follows from each chain's own record. The integration notes give both.
 
 Stall timing
 ~~~~~~~~~~~~
 
-``alloc_stall`` enters at the middle of the south edge (x = 77.4 um against
-89.1 um in the standard outline) and reaches the read gates, the bundle and
-the register enables across the centre. The farthest enable is about 56 um
-to the side instead of 63 um, so the stall's path gets shorter. At placement
-it meets the clock with 82 ps, against 60 ps in the standard outline (runs
-K9 and G11).
+``alloc_stall`` enters at the middle of the centre on the south edge (x =
+77.4 um, against 89.1 um in the standard outline) and reaches the read
+gates, the bundle's gates and the register enables across the centre. The
+ends that limit it are the clock-gate enables. The run to the farthest
+read gate is about 56 um across and 91 um up, only 4.5% shorter than in
+the standard outline, because the vertical leg dominates, and the
+derivative's port buffer and repeaters take a little more. In the flow's
+routed timing at SS the stall meets the clock with 32.5 ps at the bundle's
+gate of slot 0, against 46.8 ps in the standard outline (run K13), and
+sign-off finds 36.3 ps (run G11). The stall is the worst setup path of both
+outlines, and a metal-only fix must keep off its nets.
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.4 holds for the derivative, with the same checks
+as for the standard outline. Sign-off judges it with its own configuration,
+which includes the locked limits and adds the die area of at most 17,000
+um2. The own checks of the standard outline run on it too: the floorplan
+check against its own rectangles and utilization, the spare check, scan
+shift through every chain, the four-state reset simulation, the SRAM clock
+benches, SLVT, the GDS layers and the abstract. ``compare_views`` compares
+its timing models with the standard's for each port group at 10 ps and 5
+fF, in the direction that costs the chip (a larger setup or hold, a later
+latest output at SS and an earlier earliest output at FF), within 2% of the
+clock period, the shift period for the scan ports, and fails on a data
+input whose capacitance is more than 1 fF larger.
 
 Power grid
 ----------
