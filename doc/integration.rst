@@ -4,8 +4,9 @@ Azogues-UOQ integration notes
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. The block holds
-56,327 instances without fill (run S8), of which 24 are
-``fakeregfile_32x46`` macros. The ports and their behaviour are specified
+51,649 logic cells (run G12) and 24 ``fakeregfile_32x46`` macros. From
+release 1.5 a compact derivative of 152.388 x 111.51 um is delivered beside
+it (Compact derivative, below). The ports and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
 that produced them, as listed in the run table (Runs).
@@ -168,17 +169,19 @@ arrival at the block's registers, from the pin, as sign-off measured it.
      - At TT
      - At FF
    * - ``core_clk``
-     - 295 ps
-     - 214 ps
-     - 168 ps
+     - 287 ps
+     - 208 ps
+     - 163 ps
    * - ``cfg_clk``
-     - 126 ps
-     - 87 ps
-     - 65 ps
+     - 135 ps
+     - 96 ps
+     - 75 ps
 
-In run S8 the clock skew inside the block was 23.3 ps and the skew at the
-port registers 13.0 ps (19.7 and 7.3 ps in release 1.2, run S7, and 301, 218
-and 171 ps of ``core_clk`` insertion). Release 1.0 had 293, 212 and 167 ps
+These are the standard outline of release 1.5 (run G12), where the clock
+skew inside the block is 32.0 ps and the skew at the port registers 16.3 ps.
+Releases 1.3 and 1.4 had 295, 214 and 168 ps of ``core_clk`` insertion,
+23.3 ps of skew and 13.0 ps at the port registers (run S8), and release 1.2
+19.7 and 7.3 ps (run S7, and 301, 218 and 171 ps of ``core_clk`` insertion). Release 1.0 had 293, 212 and 167 ps
 of ``core_clk`` insertion, 21.3 ps of skew and 10.1 ps at the port registers
 (run S4).
 
@@ -199,7 +202,8 @@ Timing model
 
 The committed timing models (``views/``) describe the functional mode.
 The table gives, for each port group, the worst input constraints and the
-range of the clock-to-output delay, read from the models of run S8 by
+range of the clock-to-output delay, read from the models of the standard
+outline of release 1.5 (run G12) by
 ``scripts/liberty_ports.py``. Constraints are taken at 10 ps of clock and
 data transition, and delays at 10 ps of clock transition into the 5 fF port
 load. They count from the block's clock pin, so they hold the insertion
@@ -218,45 +222,45 @@ edge at the pin.
    * - ``dec_slot``, ``dec_thread`` (inputs)
      - ``core_clk``
      - SS / TT / FF
-     - 226.8 / 149.4 / 106.9
-     - 194.8 / 148.8 / 125.3
+     - 215.7 / 133.3 / 94.1
+     - 220.7 / 159.6 / 128.0
      -
    * - ``dec_ready``, ``dec_power_down`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 490.0 to 635.7 / 348.9 to 442.0 / 267.4 to 332.7
+     - 447.4 to 616.4 / 319.0 to 434.8 / 244.8 to 329.3
    * - ``redirect_valid``, ``redirect_thread``
      - ``core_clk``
      - SS / TT / FF
-     - -38.5 / -47.4 / -47.9
-     - 165.1 / 132.9 / 114.2
+     - -56.9 / -58.4 / -57.6
+     - 169.1 / 135.4 / 116.6
      -
    * - ``alloc_stall`` (input)
      - ``core_clk``
      - SS / TT / FF
-     - 33.1 / 17.2 / 7.7
-     - 184.0 / 138.3 / 113.3
+     - 47.9 / 28.3 / 20.2
+     - 158.8 / 118.9 / 97.2
      -
    * - ``alloc_slot`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 384.0 to 536.0 / 273.0 to 375.9 / 208.7 to 284.9
+     - 384.1 to 539.7 / 273.8 to 378.7 / 210.0 to 295.0
    * - ``reg_*`` (inputs)
      - ``cfg_clk``
      - SS / TT / FF
-     - 422.3 / 275.8 / 198.2
-     - 4.5 / 9.6 / 10.1
+     - 368.9 / 241.5 / 172.3
+     - 20.6 / 21.8 / 19.7
      -
    * - ``reg_ack``, ``reg_rdata`` (outputs)
      - ``cfg_clk``
      - SS / TT / FF
      -
      -
-     - 226.0 to 442.5 / 157.6 to 290.2 / 118.5 to 206.5
+     - 257.2 to 471.8 / 180.7 to 311.4 / 136.8 to 221.9
 
 The hold times of the ``core_clk`` inputs are large because they count from
 the pin, ahead of about 300 ps of insertion at SS. The scan ports carry no
@@ -321,11 +325,11 @@ ports must be held idle.
      - Clock
      - Flops in each
      - Output
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+   * - 0 to 14
      - ``core_clk``
      - 445
      - Inverted
-   * - 2, 5, 7, 10, 13, 15
+   * - 15
      - ``core_clk``
      - 446
      - True
@@ -334,12 +338,163 @@ ports must be held idle.
      - 69
      - Inverted
 
-The scan flops have only an inverting output, so a chain of odd length
-delivers its data inverted. The chains are stitched again by clock branch
+These are the chains of the standard outline of release 1.5 (run G12). The
+chains hold the spare flops too, one a cluster, so their lengths follow the
+layout. The scan flops have only an inverting output, so a chain of odd
+length delivers its data inverted. The chains are stitched again by clock branch
 once the clock tree is built, and the order of each chain is written with
 the layout (``5_cts.scan`` in the build). Each ``scan_in`` port drives its
 chain through an ``HB4xp67`` delay cell, which meets hold in shift mode at
 FF against the input budget of the port.
+
+Compact derivative
+------------------
+
+The compact derivative (``uoq``, outline ``compact``) is the same block on
+a die of 152.388 x 111.51 um (16,992.8 um2), for a chip that places 96
+copies. Its registers, function, ports, reset values and constraints are
+those of the standard outline of release 1.5, which are release 1.4's, and
+it is built from the same netlist (Azogues-UOQ specification, Compact
+derivative). Software sees no difference. Its views are committed in
+``views/compact/`` and written by ``make handoff OUTLINE=compact`` into
+``build/compact/pnr/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard outline (run G12)
+     - Compact derivative (run G11)
+   * - Die
+     - 178.2 x 111.51 um, 19,871 um2
+     - 152.388 x 111.51 um, 16,992.8 um2
+   * - Core
+     - (3.456, 2.16) to (174.744, 109.35) um
+     - (3.456, 2.16) to (151.308, 109.35) um
+   * - ``dec_slot`` and ``alloc_slot`` pins, x span
+     - 26.4 to 151.7 um
+     - 21.1 to 133.7 um
+   * - West pins
+     - y as in the standard outline
+     - the same, on the same M4 tracks
+   * - East edge
+     - no pins, macros 3.456 um from the edge
+     - no pins, macros 1.08 um from the edge
+   * - M7 supply pins
+     - 22 a net
+     - 22 a net
+   * - Placed instances without fill
+     - 51,649 logic cells
+     - 51,382 logic cells
+   * - ``core_clk`` insertion at SS
+     - 287 ps
+     - 288 ps
+   * - Skew at the port registers
+     - 16.3 ps
+     - 13.7 ps
+   * - Power on the workload
+     - 104.7 mW (estimate)
+     - 104.6 mW (estimate)
+   * - Static drop, worst rail
+     - 1.13% (estimate)
+     - 0.97% (estimate)
+
+The origin is the lower left corner, the abstract is drawn and placed in
+R0, and the pins keep the standard's edges, layers and order. The
+derivative's ``dec_slot`` and ``alloc_slot`` pins are spread over a
+shorter span, so the parent's buses to them must be rebuilt, and bit
+``n`` is not at the same x as in the standard. The east macros end 1.08
+um from the die edge, and the block uses M1 to M7 over its whole area, so
+a neighbour must keep its own spacing on that side.
+
+Each port group's timing, read from the models at 10 ps of transition and
+5 fF of load as in Timing model, is given below against the standard's in
+ps. The derivative's own check (``compare_views``) passes every group
+within 2% of the clock period in the direction that costs the parent, and
+no data input's capacitance rises by more than 1 fF. The scan ports are
+timed in shift mode alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure, SS
+     - Standard
+     - Compact
+     - Figure, FF
+     - Standard
+     - Compact
+   * - ``dec_slot``, ``dec_thread``
+     - worst setup
+     - 215.7
+     - 218.2
+     - worst hold
+     - 128.0
+     - 127.8
+   * - ``dec_ready``, ``dec_power_down``
+     - latest output
+     - 616.4
+     - 623.0
+     - earliest output
+     - 244.8
+     - 256.9
+   * - ``redirect_*``
+     - worst setup
+     - -56.9
+     - -61.0
+     - worst hold
+     - 116.6
+     - 116.2
+   * - ``alloc_stall``
+     - worst setup
+     - 47.9
+     - 58.6
+     - worst hold
+     - 97.3
+     - 77.9
+   * - ``alloc_slot``
+     - latest output
+     - 539.7
+     - 549.0
+     - earliest output
+     - 210.0
+     - 213.6
+   * - ``reg_*`` inputs
+     - worst setup
+     - 368.9
+     - 452.3
+     - worst hold
+     - 19.7
+     - -1.2
+   * - ``reg_ack``, ``reg_rdata``
+     - latest output
+     - 471.8
+     - 425.9
+     - earliest output
+     - 136.8
+     - 115.8
+
+The derivative's ``alloc_stall`` needs 10.7 ps more setup at SS, within
+the port's budget, and its outputs come at most 9.3 ps later at SS.
+
+The derivative's 16 ``core_clk`` chains hold 444 flops (chains 0, 2, 4, 6,
+9, 11 and 13, output true) or 445 flops (chains 1, 3, 5, 7, 8, 10, 12, 14
+and 15, output inverted), and chain 16 holds the 69 ``cfg_clk`` flops,
+output inverted. Its 46 spare clusters are all unused.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 holds release 1.4's function in its RTL: the wait bound resets
+to 7, and the register map, ports and behaviour are release 1.4's. The
+standard outline is laid out again from that RTL, as a new base-layer
+release with the same outline, pins and supply straps, so its abstract
+(``views/uoq.lef``) is byte for byte release 1.4's. The netlist, the
+spare clusters (54, all unused), the scan chains (Scan) and the timing
+models are new, and test patterns must be generated again from the
+delivered netlist. Against release 1.4's models the worst figure of each
+port group moved by at most 25.8 ps (the hold of ``dec_slot`` at SS), within
+the budgets (Timing model).
 
 Changes in release 1.4
 ----------------------
@@ -497,20 +652,18 @@ at SS). The parent should time against the models as delivered.
 Known limitations
 -----------------
 
-* The block is not signed off. Its sign-off (run S8) ends in SIGNOFF OPEN
-  with one open item. The testbench catches 23 of 30 mutants over all
+* The block is not signed off. Its sign-off (runs G11 and G12 for release
+  1.5's two outlines) ends in SIGNOFF OPEN with one open item. The testbench catches 23 of 30 mutants over all
   modules, against the 85% needed, and 20 of 20 in control logic. A formal
   search proves three of the seven survivors equal at the ports, where the
   sign-off's own proof ends undecided, and four stay undecided (run record
   *Formal search on the surviving mutants*, runs F1, F3 and F4).
-* Under SMT at the reset value of ``SMT_WAIT_BOUND``, a thread replaying
-  beside one decoded at one op a cycle gets 5.33 ops a cycle, 6.33 in all.
-  With the field at 7 the block delivers 8 ops a cycle in that case.
 * The SRAM macros have a typical-only timing view, derated by 10% at SS and
   FF, and no layout. Timing through them, the power and the drop figures are
   estimates, and the GDS holds an empty cell for each macro.
-* The block holds 56,327 placed instances, against the 48,000 planned,
-  1,062 of them spare and tie cells.
+* The standard outline holds 51,649 placed logic cells and the compact
+  derivative 51,382, against the 48,000 planned, 972 and 828 of them spare
+  and tie cells.
 * The weaknesses listed in the Azogues-UOQ design review, section Listed
   weaknesses, are logic that the block carries without use at its ports.
 
@@ -518,8 +671,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed database into
-``build/pnr/handoff/``. The abstract and the three timing models are also
-committed in ``views/`` (``make views``), and every sign-off holds them
+``build/pnr/handoff/``, and ``make handoff OUTLINE=compact`` those of the
+compact derivative into ``build/compact/pnr/handoff/``. The abstract and
+the three timing models of each outline are also committed, in ``views/``
+and ``views/compact/`` (``make views``), and every sign-off holds them
 equal to the ones it has just rebuilt.
 
 .. list-table::

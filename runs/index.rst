@@ -10,8 +10,11 @@ count every placed instance without fill. Runs P1 to P3 and A0 to A7 used
 the RTL of the commit that set ``LOOP_CANDIDATES`` to 4, G1 to G4 the RTL
 of release 1.1 with the gated SRAM clocks, G5 and G6 the ECO of release
 1.2 on the layout of release 1.1, G8 and G9 the RTL of release 1.3, and
-G10 the metal-only fix of release 1.4 on the rebuilt layout of release 1.3.
-Where a cell says "not timed", "not run" or "not read", that figure was not
+G10 the metal-only fix of release 1.4 on the rebuilt layout of release 1.3,
+and K1 to K13, G11 and G12 the RTL of release 1.5 (K1 to K13 are the compact
+derivative's floorplan trials, whose overflow is given after the first
+global route and after repair, with "(flow)" marking the flow's own timing
+after routing). Where a cell says "not timed", "not run" or "not read", that figure was not
 taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
 clock tree.
@@ -405,6 +408,166 @@ clock tree.
      - 0
      - 9,928
      - 56,327
+   * - K1
+     - release 1.5, compact, channels 5.4 um, density 0.70
+     - global route, overflow after repair
+     - -4.0 (GR)
+     - not timed
+     - not timed
+     - 73 / 31
+     - not routed
+     - 9,833 (tree)
+     - not counted
+   * - K2
+     - K1 with channels 4.32 um
+     - global route, overflow after repair
+     - +2.7 (GR)
+     - not timed
+     - not timed
+     - 24 / 18
+     - not routed
+     - 9,797 (tree)
+     - not counted
+   * - K3
+     - K2 with M5 straps every 10.8 um
+     - global route, rejected on drop
+     - -14.0 (GR)
+     - not timed
+     - not timed
+     - 4 / 1
+     - not routed
+     - 9,790 (tree)
+     - not counted
+   * - K4
+     - K2 with a 1.08 um east margin
+     - global route, overflow after repair
+     - +9.5 (GR)
+     - not timed
+     - not timed
+     - 16 / 5
+     - not routed
+     - 9,802 (tree)
+     - not counted
+   * - K5
+     - K4 with target density 0.64
+     - global route, overflow after repair
+     - +12.0 (GR)
+     - not timed
+     - not timed
+     - 13 / 6
+     - not routed
+     - 9,843 (tree)
+     - not counted
+   * - K6
+     - K5 with 15% of M4 and M6 held back
+     - global route, overflow after repair
+     - +11.6 (GR)
+     - not timed
+     - not timed
+     - 9 / 6
+     - not routed
+     - 9,843 (tree)
+     - not counted
+   * - K7
+     - K5 with M5 straps every 5.7 um on the router's grid
+     - global route, overflow after repair
+     - -1.9 (GR)
+     - not timed
+     - not timed
+     - 2 / 1
+     - not routed
+     - 9,805 (tree)
+     - not counted
+   * - K8
+     - K7 with full rounds after repair
+     - global route, overflow after repair
+     - -1.9 (GR)
+     - not timed
+     - not timed
+     - 2 / 1
+     - not routed
+     - 9,805 (tree)
+     - not counted
+   * - K9
+     - K8 with routability target 0.7
+     - detailed route
+     - +13.3 (flow)
+     - not read
+     - +2.4 (flow)
+     - 1 / 0
+     - 0
+     - 9,814 (tree)
+     - not counted
+   * - K10
+     - K9 with 12 M7 pairs over the centre
+     - global route, overflow after repair
+     - +6.2 (GR)
+     - not timed
+     - not timed
+     - 4 / 2
+     - not routed
+     - not read
+     - not counted
+   * - K11
+     - K10 with M5 straps every 6.84 um
+     - detailed route
+     - +31.6 (flow)
+     - not read
+     - +2.2 (flow)
+     - 7 / 0
+     - 0
+     - 9,790 (tree)
+     - not counted
+   * - K12
+     - K11 with 14 M7 pairs
+     - detailed route, sign-off power and ir
+     - +22.8 (flow)
+     - not read
+     - +2.9 (flow)
+     - 0 / 0
+     - 0
+     - 9,806 (tree)
+     - not counted
+   * - K13
+     - K10 with spare clusters pruned
+     - detailed route
+     - +24.7 (flow)
+     - not read
+     - +2.7 (flow)
+     - 7 / 0
+     - 0
+     - 9,789 (tree)
+     - not counted
+   * - G11
+     - release 1.5 working tree, compact derivative
+     - sign-off FAIL on mutants and record only
+     - +36.3
+     - 0
+     - +8.3 (func and shift FF)
+     - 0
+     - 0
+     - 9,778
+     - 51,382 logic cells
+   * - G12
+     - release 1.5 working tree, standard outline
+     - sign-off FAIL on record only, mutants open
+     - +48.8
+     - 0
+     - +8.3 (func FF), +9.3 (shift FF)
+     - 0
+     - 0
+     - 9,836
+     - 51,649 logic cells
+   * - S10
+     - release 1.5, clean checkout of d2cdef7, both outlines
+     - sign-off OPEN for both (28 pass each), own checks pass
+     - +48.8 standard, +36.3 compact
+     - 0
+     - +8.3 (func FF) both
+     - 0
+     - 0
+     - 9,836 standard, 9,778 compact
+     - 51,649 and 51,382 logic cells
 
 Records
 -------
@@ -428,6 +591,9 @@ A record beside this table covers each of these:
 * *Release 1.2: programmable SMT wait bound* (G5 to G7, S7, R3)
 * *Release 1.3: spare cells in a base-layer revision* (G8, G9, S8, R4)
 * *Release 1.4: the wait bound's reset value as a metal-only fix* (G10, S9, R5)
+* *Release 1.5: compact derivative* (K1 to K13, G11, G12, S10, R6)
 
-The picture ``route.png`` shows the routed layout of run S8, and
-``floorplan.png`` its placed floorplan with the spare clusters in white.
+The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
+the placed floorplan of the standard outline of release 1.5 (run G12), and
+``compact-route.png`` and ``compact-floorplan.png`` those of the compact
+derivative (run G11), with the spare clusters in white.
