@@ -22,7 +22,7 @@ FIX_MAKE := ECO_FINAL=1 PNR_DIR=$(FIX_PNR_DIR) RTL_FILES="$(ECO_RTL_FILES)" CHEC
 FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_START_DIR)/final.v \
   $(FIX_START_DIR)/5_cts.scan
 
-.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim reg_port_sim_bad \
+.PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad metal_fix_layers_bad smt_latency_bad reg_port_sim reg_port_sim_bad \
   bench_reset_value_bad def_splice_bad
 
 metal_fix: $(FIX_PNR_DIR)/6_route.odb
@@ -120,6 +120,19 @@ metal_fix_bad: $(FIX_START_FILES) tests/cases/fix_parity_bit.patch flow/eco/spar
 	cat $(FIX_BAD_DIR)/spare_map.log
 	grep -q -E '^spare_map: u_regs.wait_bound\[0\]\S*/D needs more than a gate and an inverter' \
 	  $(FIX_BAD_DIR)/spare_map.log
+
+# The mapping must stop on a patch whose old inputs carry wiring above the
+# fix's layers, as the wait bound's do in the standard layout, and name it.
+metal_fix_layers_bad: $(FIX_START_FILES) tests/cases/wait_bound_reset_2.patch flow/eco/spare_map.py
+	mkdir -p $(FIX_BAD_DIR)
+	$(MAKE) --no-print-directory eco_synth ECO_DIR=$(FIX_BAD_DIR)/layers/eco \
+	  ECO_PATCHES="tests/cases/wait_bound_reset_2.patch"
+	! python3 flow/eco/spare_map.py $(FIX_START_DIR)/final.v $(FIX_BAD_DIR)/layers/eco/synth/$(TOP).v \
+	  $(FIX_START_DIR)/final.def $(FIX_BAD_DIR)/layers/fix.tcl $(FIX_BAD_DIR)/layers/fix.txt \
+	  $(SLOW_LIB_FILES) -- $(SC_LEF) $(MACRO_LEF) > $(FIX_BAD_DIR)/layers/spare_map.log 2>&1
+	cat $(FIX_BAD_DIR)/layers/spare_map.log
+	grep -q -E '^spare_map: u_regs.wait_bound\[[0-9]\]\S*/D: its old input \S+, which the fix reroutes, has wiring on M5' \
+	  $(FIX_BAD_DIR)/layers/spare_map.log
 
 # The bench must fail on RTL that makes a lone thread wait a cycle in SMT
 # mode, at the empty-queue latency.
