@@ -315,6 +315,21 @@ synthesis of each unit and overlap.
        (``make reg_port_sim``, and ``reg_port_sim_bad`` on release 1.3's).
      - None
      - Counted on release 1.4's bench against release 1.3's
+   * - W8
+     - A metal-only fix reaches only register inputs whose wiring the
+       route stage left below M5. In the standard outline of release 1.5
+       the data inputs of all three wait-bound flops have M5 wiring, so
+       release 1.4's change could not be made again in metal on it, and
+       nothing keeps the nets of likely fixes low.
+     - None in the design; the stage stops and names the wiring
+     - Found with the fix stage's test patch of release 1.5; the stop is
+       seen in ``make metal_fix_layers_bad``
+   * - W9
+     - Sign-off's own proof of mutant row 20 ends within its time in some
+       runs and not in others, so the mutant figure reads 23 or 24 of 30
+       from run to run (G11, G12, S10) with the same RTL and bench.
+     - None
+     - Seen across runs G11, G12 and S10
 
 SRAM clock gating
 -----------------

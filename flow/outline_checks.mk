@@ -49,7 +49,8 @@ VIEWS_CAP_TOLERANCE ?= 1.0
 VIEWS_ARGS = -transition $(VIEWS_TRANSITION) -load $(VIEWS_LOAD) -periods "$(VIEWS_PERIODS)" \
   -tolerance_pct $(VIEWS_TOLERANCE_PCT) -cap_tolerance $(VIEWS_CAP_TOLERANCE)
 
-compare_views: scripts/compare_views.tcl
+# the outline's own models are built first when they are the ones compared
+compare_views: scripts/compare_views.tcl $(if $(filter $(HANDOFF_DIR),$(VIEWS_B)),$(VIEW_FILES))
 	mkdir -p $(CHECKS_DIR)
 	tclsh scripts/compare_views.tcl $(VIEWS_ARGS) -labels "$(VIEWS_LABELS)" -report $(CHECKS_DIR)/compare_views.txt \
 	  $(VIEWS_A) $(VIEWS_B)

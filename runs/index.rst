@@ -568,6 +568,17 @@ clock tree.
      - 0
      - 9,836 standard, 9,778 compact
      - 51,649 and 51,382 logic cells
+   * - R6
+     - release 1.5, clean checkout of 7c492ec
+     - sign-off OPEN for both (29 pass each, record included), release FAIL
+       on mutants alone (76.7%)
+     - +48.8 standard, +36.3 compact
+     - 0
+     - +8.3 (func FF) both
+     - 0
+     - 0
+     - 9,836 standard, 9,778 compact
+     - 51,649 and 51,382 logic cells
 
 Records
 -------

@@ -311,6 +311,25 @@ Excerpts of the derivative's own checks in S10::
     PASS slvt share of logic: 2271 of 51382 logic cells, 4.42 % (at most 25 %)
     PASS views slow: every group within 2% of the clock period in the costly direction and 1.0 fF more on an input; 11 groups, 15 figures judged, ...
 
+Release run
+-----------
+
+R6 is a clean checkout of the release commit 7c492ec with an empty
+``HOME``. ``make signoff`` took both outlines from synthesis to GDS and
+signed off each (35 minutes with the release run), and ``signoff run
+signoff/uoq_compact.toml --release`` judged the derivative against the
+release bars::
+
+    SIGNOFF OPEN uoq (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF OPEN uoq_compact (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+    FAIL  mutants      1 of 2 items passed, 351 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL uoq_compact (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The record check passed in both runs of ``make signoff``, so R6 repeats
+S10's figures within 2%. The release run fails on the mutant bar alone
+(76.7%, control logic 100%), as in releases 1.0 to 1.4.
+
 Plan against measured
 ---------------------
 
