@@ -330,6 +330,22 @@ The record check passed in both runs of ``make signoff``, so R6 repeats
 S10's figures within 2%. The release run fails on the mutant bar alone
 (76.7%, control logic 100%), as in releases 1.0 to 1.4.
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make test``) on a clean clone of f131664 with an empty
+``HOME`` passed the standard outline's and the fix stage's tests and
+failed at ``compare_views`` for the derivative, whose timing models no
+earlier target had built::
+
+    FAIL views slow: no compact view build/compact/pnr/handoff/uoq_slow.lib
+
+The target now depends on the outline's own models. On a clean clone of
+17afcf4 the whole test passed in 24.0 minutes: both outlines' flows, the
+fix stage on its test patch, sign-off's partial runs on the standard, the
+fix and the derivative, both early runs, and every own check with its bad
+input.
+
 Plan against measured
 ---------------------
 
