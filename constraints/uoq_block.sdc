@@ -22,19 +22,19 @@ set outside [at_mean_arrival core_clk]
 
 # decode
 set_input_delay {*}$outside -min 0 [get_ports {dec_slot[*] dec_thread}]
-set_input_delay {*}$outside -max 560 [get_ports {dec_slot[*] dec_thread}]
+set_input_delay {*}$outside -max $dec_in [get_ports {dec_slot[*] dec_thread}]
 set_output_delay {*}$outside -min 0 [get_ports {dec_ready[*] dec_power_down[*]}]
-set_output_delay {*}$outside -max 620 [get_ports {dec_ready[*] dec_power_down[*]}]
+set_output_delay {*}$outside -max $dec_out [get_ports {dec_ready[*] dec_power_down[*]}]
 
 # redirect
 set_input_delay {*}$outside -min 0 [get_ports {redirect_valid redirect_thread}]
-set_input_delay {*}$outside -max 680 [get_ports {redirect_valid redirect_thread}]
+set_input_delay {*}$outside -max $redirect_in [get_ports {redirect_valid redirect_thread}]
 
 # allocation
 set_input_delay {*}$outside -min 0 [get_ports alloc_stall]
-set_input_delay {*}$outside -max 810 [get_ports alloc_stall]
+set_input_delay {*}$outside -max $alloc_in [get_ports alloc_stall]
 set_output_delay {*}$outside -min 0 [get_ports {alloc_slot[*]}]
-set_output_delay {*}$outside -max 810 [get_ports {alloc_slot[*]}]
+set_output_delay {*}$outside -max $alloc_out [get_ports {alloc_slot[*]}]
 
 # scan chains 0 to 15
 set scan_inputs {}
@@ -69,10 +69,10 @@ set_output_delay {*}$outside -max 5000 [get_ports {scan_out[16]}]
 # of being timed against a clock edge. The input delay of 0 only names the
 # domain, so that the timer counts these paths as constrained.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 1250 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency 1250 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # crossings
@@ -80,7 +80,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # clocks beside two-flop synchronizers. One core_clk period bounds each path,
 # so the data has settled before the synchronized request or acknowledge that
 # qualifies it is used, and a hold check between the clocks has no meaning.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

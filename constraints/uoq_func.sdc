@@ -1,5 +1,8 @@
+# the speed grade's period and budgets
+source [file join [file dirname [info script]] uoq_grades.sdc]
+
 # clocks
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

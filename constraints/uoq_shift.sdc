@@ -1,3 +1,6 @@
+# the speed grade's period, for the bounds of the resets and crossings
+source [file join [file dirname [info script]] uoq_grades.sdc]
+
 # clocks, both at the 100 MHz shift rate
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
