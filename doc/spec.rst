@@ -1891,7 +1891,7 @@ Both outlines are built from one synthesized netlist of the same RTL,
 which from release 1.5 holds release 1.4's change (the wait bound resets to
 7), and both are judged with the same locked limits and testbench. Every
 spare cell of the derivative is unused. The flow builds the derivative with
-``OUTLINE=compact``, whose settings file changes only what is listed in
+``VARIANT=compact``, whose settings file changes only what is listed in
 this section.
 
 The standard outline's 46% starting utilization and 1.6:1 aspect cannot
@@ -2150,6 +2150,238 @@ fF, in the direction that costs the chip (a larger setup or hold, a later
 latest output at SS and an earlier earliest output at FF), within 2% of the
 clock period, the shift period for the scan ports, and fails on a data
 input whose capacitance is more than 1 fF larger.
+
+900 MHz speed grade
+-------------------
+
+The product's faster bin runs the core clock at 900 MHz (1.111 ns) and
+places the block in the same slot of the chip's floorplan with the same
+pins. The grade therefore keeps the standard outline (178.2 x 111.51 um),
+its macros, its grid and its pins on the same edges and layers and in the
+same order, so that integration changes only the timing model. It is built
+from the same RTL as the 800 MHz standard outline and the compact
+derivative, which stay as released. The flow builds it with
+``VARIANT=900``, whose settings file changes only what is listed in this
+section, in its own build folder. Its synthesis is its own, at the grade's
+period, since synthesis maps the logic against the clock.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+Every functional port budget keeps its share of the 800 MHz period, rounded
+up to the next picosecond (budget x 1.111 / 1.25). The register port and
+the scan ports keep 5 ns, the shift mode and ``cfg_clk`` keep 10 ns, and
+the uncertainty stays 35 ps for setup and 10 ps for hold. The resets and
+the crossings are bounded by one ``core_clk`` period of the grade. The
+constraint files are the block's: ``uoq_grades.sdc`` holds the period and
+the budgets of both grades, and the grade's mode files only name the grade
+before they read the block's functional or shift constraints, so no port
+constraint is written twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - 800 MHz (ps)
+     - Share of the period
+     - 900 MHz (ps)
+     - Inside the block after uncertainty (ps)
+   * - ``dec_slot``, ``dec_thread`` in
+     - 560
+     - 0.448
+     - 498
+     - 578
+   * - ``dec_ready``, ``dec_power_down`` out
+     - 620
+     - 0.496
+     - 552
+     - 524
+   * - ``redirect_valid``, ``redirect_thread`` in
+     - 680
+     - 0.544
+     - 605
+     - 471
+   * - ``alloc_stall`` in
+     - 810
+     - 0.648
+     - 720
+     - 356
+   * - ``alloc_slot`` out
+     - 810
+     - 0.648
+     - 720
+     - 356
+
+Every window inside the block shrinks by 139 ps less the budget's own
+shrink, that is by 49 to 77 ps for the ports and by 139 ps for the paths
+between registers.
+
+Paths at 1.111 ns on the 800 MHz layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed 800 MHz standard layout of release 1.5, timed at SS with the
+grade's constraints (``make path_classes CLASS_SDC=constraints/uoq_900_func.sdc``,
+run N0), misses at 664 endpoints in 18 classes. Most start at the input
+register's ``group_thread``, whose fan-out to the entry state, the loop
+detector and the ring control passes a buffer tree of five stages (120 ps)
+before 25 to 30 levels of logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End class
+     - Endpoints
+     - Worst slack (ps)
+     - Start of the worst path
+   * - ``u_entry_state.boundary``
+     - 256
+     - -67.6
+     - ``u_input.group_thread``
+   * - ``u_regs.inject_armed``
+     - 1
+     - -63.6
+     - ``u_input.group_thread``
+   * - ``u_lsd.count_q``
+     - 32
+     - -62.8
+     - ``u_input.group_thread``
+   * - enables of the banks' SRAM read gates
+     - 6
+     - -61.3
+     - ``u_read_ctrl.state``
+   * - ``u_read_ctrl.state``
+     - 5
+     - -59.2
+     - ``u_read_ctrl.state``
+   * - ``u_entry_state.valid``
+     - 249
+     - -48.0
+     - ``u_input.group_thread``
+   * - ``u_ring_ctrl`` length, lock base, lock offset, locked, ready
+     - 39
+     - -44.8
+     - ``u_input.group_thread``
+   * - ``u_lsd`` lengths, captured, older, ops since
+     - 50
+     - -31.7
+     - ``u_input.group_thread``
+   * - ``u_bundle.held_status``
+     - 22
+     - -27.4
+     - SRAM read data
+   * - SRAM inputs
+     - 3
+     - -12.4
+     - ``u_ring_ctrl.lock_base``
+   * - enable of the bundle's gate of slot 0
+     - 1
+     - -2.2
+     - ``alloc_stall``
+
+Stall window
+~~~~~~~~~~~~
+
+On the 800 MHz layout at the grade's constraints, the stall's worst end is
+the enable of the bundle's gate of slot 0. The port's external delay of
+720 ps counts from the registers' mean clock arrival, 307.9 ps at SS with
+the late derate, so the stall starts at 1,027.9 ps. The gate's clock
+arrives at 154.0 ps with the early derate, since the gate stands at the
+head of the subtree of its slot's 148 flops (in the grade's first tree, run
+N1, one BUFx12 and eight leaf BUFx12), about 130 ps before the flops it
+clocks. The required time is 1,111 + 154.0 - 35 - 64.5 (the RVT gate's
+enable setup) = 1,165.5 ps, which leaves 137.6 ps from the port's external
+delay to the enable. The path takes 139.8 ps (the port's driver model 24.0, the
+port buffer 32.5, the stall's inverter to nine loads 25.2, the enable's
+AND-OR 30.6 and two inverters 27.7 including wire): -2.2 ps. The banks'
+read gates take the stall through the same tree, about 100 um up the west
+side; their clocks arrive at about 169 ps. In the grade's first layout
+(run N1: its own synthesis and SLVT in repair, RVT gates) every register
+path met after the clock tree, and the stall alone missed, by up to 20.1 ps
+at the read gates and 3.0 ps at the slot gates.
+
+The grade gains the picoseconds at the gate itself, which keeps the
+function: the stall still drives the same enables and holds the bundle at
+the next edge. The gates that the stall reaches, eight read gates, eight
+slot gates and the status gate of the bundle, are drawn in SLVT, whose
+enable setup at SS is 35 to 41 ps against 58 to 65 ps in RVT at the slews
+of these gates. That gives back 23 ps or so at every such end, and the
+stall tree's own buffers may take SLVT in repair. If that were not enough,
+the next step would be to move each such gate below the first buffer of
+its subtree (a gate of BUFx12's strength in its place), so that its clock
+arrives about 30 ps later with the same flops behind it, and then one gate
+for each leaf buffer; both change the clock tree only.
+
+Fixes of the register paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register paths need no RTL change. The 800 MHz netlist was mapped
+against 1.25 ns, where synthesis stopped with 2 ps to spare in its own
+layout estimate, so it left slower cells and deeper buffer trees on paths
+that met. The grade's synthesis maps against 1.111 ns and ends with 3 ps
+to spare in the same estimate, with 7.4% of its cells in SLVT against 3.7%.
+The 800 MHz flow bars SLVT from setup repair; the grade's lets repair use
+it, up to the quarter of instances that the specification allows. The
+worst classes have 60 to 68 ps to gain on paths of about 1,050 ps of logic,
+that is 6% to 7% of their delay, which the change from LVT to SLVT cells
+gives on its own at SS. Placement is not changed: the macros, the pins and
+the grid are the standard's, and the placement settings too.
+
+Estimates
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 800 MHz (run S10)
+     - 900 MHz estimate
+     - Basis
+   * - Setup at SS, worst
+     - +48.8 ps
+     - 0 to +30 ps
+     - the stall's ends after SLVT gates; register paths after synthesis
+       and repair at the grade's period
+   * - Hold at FF
+     - +8.3 ps
+     - about +8 ps
+     - hold does not depend on the period; the repair margin is the same
+   * - SLVT share of instances
+     - 4.3%
+     - 12% to 20%
+     - 7.4% in synthesis, then repair of about 600 failing ends
+   * - Power on the workload
+     - 104.7 mW
+     - 118 to 125 mW
+     - every switching figure and the SRAMs' charge a cycle times 1.125,
+       with leakage (3.1 mW at TT) doubled by SLVT
+   * - Static drop
+     - 1.13%
+     - about 1.3%
+     - the current rises with the power on the same grid
+   * - Cells placed
+     - 51,649
+     - about 52,000
+     - more repair buffers and larger cells
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+Every other target of release 1.5 holds for the grade: SS at 0.63 V and
+100 C with 5% OCV, hold at FF in both modes, SLVT at most 25% of
+instances, the drop at most 2.5% per rail, latency, throughput, the mixed
+SMT case at the reset value and at 7 written, spare cells 1 to 2% of the
+placed cells with every logic cell within 20 um of a complete cluster, DRC
+and LVS, no shape above M7, equivalence with the RTL and coverage. The
+power goal is at most 135 mW on the workload at 900 MHz, release 1.1's 120
+mW at 800 MHz at the same energy a cycle. Sign-off judges the grade with its
+own configuration, which includes the grade's locked limits. The own checks
+of the standard outline run on it too, and ``check_view_budgets`` checks the
+grade's timing models against its own budgets: for each functional port
+group at 10 ps and 5 fF, the worst setup at SS plus the mean clock arrival
+and the input budget, and the latest output at SS plus the output budget,
+each with the setup uncertainty, must fit in the period; the hold and the
+earliest output at FF must leave the hold uncertainty against the mean
+arrival at FF.
 
 Power grid
 ----------
