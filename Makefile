@@ -5,33 +5,45 @@ SHELL := /bin/bash
 TOP := uoq
 BUILD := build
 
-# The outline: the standard one, or a derivative chosen by name, with its
-# own settings file (flow/settings/OUTLINE.tcl) and its own build folder for
-# the layout and its checks. Synthesis is shared.
-OUTLINE ?= standard
-export OUTLINE
-ifeq ($(OUTLINE),standard)
-OUTLINE_DIR := $(BUILD)
-OUTLINE_FILES :=
+# The variant: the standard outline at 800 MHz, or one chosen by name, with
+# its own settings file (flow/settings/VARIANT.tcl) and its own build folder
+# (build/VARIANT): the compact derivative (compact) and the 900 MHz speed
+# grade of the standard outline (900). The variant names the outline the
+# layout is drawn in and the speed grade it is timed at.
+VARIANT ?= standard
+VARIANTS := standard compact 900
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT=$(VARIANT) is none of $(VARIANTS))
+endif
+ifeq ($(origin OUTLINE),command line)
+$(error OUTLINE follows from VARIANT: choose the compact derivative with VARIANT=compact)
+endif
+ifeq ($(VARIANT),standard)
+VARIANT_DIR := $(BUILD)
+VARIANT_FILES :=
 else
-OUTLINE_DIR := $(BUILD)/$(OUTLINE)
-OUTLINE_FILES := flow/settings/$(OUTLINE).tcl
-ifeq ($(wildcard $(OUTLINE_FILES)),)
-$(error OUTLINE=$(OUTLINE) has no settings file $(OUTLINE_FILES))
+VARIANT_DIR := $(BUILD)/$(VARIANT)
+VARIANT_FILES := flow/settings/$(VARIANT).tcl
 endif
-endif
-OUTLINE_SETTINGS := flow/settings/outline.tcl $(OUTLINE_FILES)
+VARIANT_SETTINGS := flow/settings/variant.tcl $(VARIANT_FILES)
+OUTLINE := $(if $(filter compact,$(VARIANT)),compact,standard)
+GRADE := $(if $(filter 900,$(VARIANT)),900,800)
+export VARIANT OUTLINE GRADE
 
 include flow/platform/platform.mk
 
 # sources, as design.json names them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC := constraints/uoq_func.sdc
-SDC_SHIFT := constraints/uoq_shift.sdc
+# the speed grade's constraints, whose period and budgets uoq_grades.sdc sets
+GRADE_NAME := $(if $(filter-out 800,$(GRADE)),_$(GRADE))
+SDC_FUNC := constraints/uoq$(GRADE_NAME)_func.sdc
+SDC_SHIFT := constraints/uoq$(GRADE_NAME)_shift.sdc
+SDC_VIEWS := constraints/uoq$(GRADE_NAME)_views.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-export SDC_FUNC SDC_SHIFT
+export SDC_FUNC SDC_SHIFT SDC_VIEWS
 
-SYNTH_DIR ?= $(BUILD)/synth
+# Synthesis is shared by the layouts of one speed grade.
+SYNTH_DIR ?= $(if $(GRADE_NAME),$(VARIANT_DIR),$(BUILD))/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 export SYNTH_NETLIST
 
@@ -98,7 +110,7 @@ test-layout: place equivalence-place early check_floorplan check_floorplan_bad c
   bench_reset_value_bad def_splice_bad
 
 test-compact:
-	$(MAKE) test-compact-outline OUTLINE=compact
+	$(MAKE) test-compact-outline VARIANT=compact
 
 test-compact-outline: $(PNR_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_COMPACT_CHECKS) --out $(BUILD)/signoff/ci-$(OUTLINE)

@@ -56,6 +56,7 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
 source flow/power_grid.tcl
 source flow/tie_cells.tcl
 source flow/scan_swap.tcl
+source flow/gate_vt.tcl
 
 report_design_area
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

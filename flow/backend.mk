@@ -1,6 +1,6 @@
 # clock tree, routing, GDS, timing after routing and hand-off views
 
-PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/scan_reorder.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(OUTLINE_SETTINGS) $(HOLD_REPAIR_TCL)
+PNR_CTS_SCRIPTS = flow/5_cts.tcl flow/scan_reorder.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(VARIANT_SETTINGS) $(HOLD_REPAIR_TCL)
 PNR_ROUTE_SCRIPTS = flow/6_route.tcl $(PNR_CTS_SCRIPTS) flow/settings/route.tcl $(POST_DETAIL_ROUTE_TCL) $(ROUTE_OVERFLOW_TCL)
 TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
@@ -55,13 +55,13 @@ check_gds_layers_bad:
 # timing on extracted parasitics, one session for each mode and corner
 define timing_rule
 $(PNR_DIR)/reports/timing_$(1)_$(2).rpt: $(PNR_DIR)/6_route.odb flow/timing.tcl $(SDC_FILES)
-	$$(PNR_ENV) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/uoq_$(1).sdc \
+	$$(PNR_ENV) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=$$(if $$(filter func,$(1)),$$(SDC_FUNC),$$(SDC_SHIFT)) \
 	  $$(call pnr_run,$(PNR_DIR)/logs/timing_$(1)_$(2).log,flow/timing.tcl)
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_rule,$(mode),$(corner)))))
 
 # delay cells of the routed design by the path they sit on, at the fast corner
-HOLD_DIR ?= $(OUTLINE_DIR)/hold
+HOLD_DIR ?= $(VARIANT_DIR)/hold
 hold_cells: $(HOLD_DIR)/hold_cells.rpt
 
 $(HOLD_DIR)/hold_cells.rpt: $(PNR_DIR)/6_route.odb $(PNR_DIR)/reports/timing_func_fast.rpt scripts/hold_cells.tcl \
@@ -72,7 +72,7 @@ $(HOLD_DIR)/hold_cells.rpt: $(PNR_DIR)/6_route.odb $(PNR_DIR)/reports/timing_fun
 
 # hand-off views, each corner's timing model in a session of its own
 define view_rule
-$(HANDOFF_DIR)/uoq_$(1).lib: $(PNR_DIR)/6_route.odb flow/views.tcl constraints/uoq_views.sdc $(SDC_FILES)
+$(HANDOFF_DIR)/uoq_$(1).lib: $(PNR_DIR)/6_route.odb flow/views.tcl $(SDC_FILES)
 	mkdir -p $(HANDOFF_DIR)
 	$$(PNR_ENV) VIEW_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $$(call pnr_run,$(PNR_DIR)/logs/views_$(1).log,flow/views.tcl)
@@ -102,16 +102,15 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 # holds them equal to the ones just built.
 VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
 
-# make views renews the views of both outlines: views/ for the standard and
-# views/OUTLINE/ for a derivative.
-VIEWS_DIR := views$(if $(OUTLINE_FILES),/$(OUTLINE))
+# make views renews the views of every variant: views/ for the standard
+# outline at 800 MHz and views/VARIANT/ for the others.
+VIEWS_DIR := views$(if $(VARIANT_FILES),/$(VARIANT))
 
-.PHONY: views views_outline
+.PHONY: views views_variant
 views:
-	$(MAKE) views_outline OUTLINE=standard
-	$(MAKE) views_outline OUTLINE=compact
+	for variant in $(VARIANTS); do $(MAKE) views_variant VARIANT=$$variant || exit 1; done
 
-views_outline: $(VIEW_FILES)
+views_variant: $(VIEW_FILES)
 	mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
@@ -123,7 +122,7 @@ handoff: $(HANDOFF_FILES) timing
 LEF_CHECKED ?= $(HANDOFF_DIR)/uoq.lef
 
 .PHONY: check_lef check_lef_bad
-check_lef: $(LEF_CHECKED) scripts/check_lef.tcl flow/settings/floorplan.tcl $(OUTLINE_SETTINGS)
+check_lef: $(LEF_CHECKED) scripts/check_lef.tcl flow/settings/floorplan.tcl $(VARIANT_SETTINGS)
 	mkdir -p $(PNR_DIR)/logs
 	tclsh scripts/check_lef.tcl $< > $(PNR_DIR)/logs/check_lef.log || { cat $(PNR_DIR)/logs/check_lef.log; exit 1; }
 	cat $(PNR_DIR)/logs/check_lef.log
@@ -143,26 +142,30 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/final.def flow/route_image.tcl
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
 	$(PNR_ENV) $(call view_run,$(PNR_DIR)/logs/floorplan_image.log,flow/floorplan_image.tcl)
 
-# The whole flow from synthesis to GDS, then sign-off of each outline, one
-# after the other: the command's run, then the block's own checks.
-OUTLINES := standard compact
-SIGNOFF_CONFIG := signoff/uoq$(if $(OUTLINE_FILES),_$(OUTLINE)).toml
+# The whole flow from synthesis to GDS, then sign-off of each variant, one
+# after the other: the command's run, then the block's own checks, and the
+# variant's own: the derivative's timing models against the standard's, the
+# speed grade's against its budgets.
+SIGNOFF_CONFIG := signoff/uoq$(if $(VARIANT_FILES),_$(VARIANT)).toml
+VARIANT_CHECKS_compact := compare_views
+VARIANT_CHECKS_900 := check_view_budgets
+VARIANT_CHECKS := $(VARIANT_CHECKS_$(VARIANT))
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-.PHONY: signoff_outline
+.PHONY: signoff_variant
 signoff: platform synth
 	status=0; \
-	for outline in $(OUTLINES); do $(MAKE) signoff_outline OUTLINE=$$outline || status=1; done; \
+	for variant in $(VARIANTS); do $(MAKE) signoff_variant VARIANT=$$variant || status=1; done; \
 	exit $$status
 
-signoff_outline: handoff route_image floorplan_image
+signoff_variant: handoff route_image floorplan_image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_floorplan check_gds_layers check_lef || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) setup_without_sram || status=1; \
 	$(MAKE) sram_activity || status=1; \
-	$(if $(OUTLINE_FILES),$(MAKE) compare_views || status=1;) \
+	$(if $(VARIANT_CHECKS),$(MAKE) $(VARIANT_CHECKS) || status=1;) \
 	exit $$status
 
 # worst setup over the paths that touch no SRAM arc, from the run's endpoint tables
@@ -186,3 +189,20 @@ sram_activity_bad:
 	tclsh tests/cases/sram_write_edge_excess.tcl > $(BUILD)/checks/sram_write_edge_excess.tcl
 	! tclsh scripts/sram_activity.tcl $(BUILD)/checks/sram_write_edge_excess.tcl > $(BUILD)/checks/sram_activity_bad.txt
 	grep -E '^FAIL sram activity: g_bank\[3\]\.u_bank\.g_word\[1\]\.u_sram\.u_macro: write clock edges' $(BUILD)/checks/sram_activity_bad.txt
+
+# setup endpoints of the routed layout by class, at a mode's constraints
+# (CLASS_SDC, by default the layout's own) below a slack bound in ps
+CLASS_SDC ?= $(SDC_FUNC)
+CLASS_SLACK ?= 0
+CLASS_PATHS ?= 20000
+CLASS_NAME ?= $(basename $(notdir $(CLASS_SDC)))
+.PHONY: path_classes
+path_classes: $(PNR_DIR)/6_route.odb scripts/path_classes.tcl $(SDC_FILES)
+	$(PNR_ENV) CLASS_SDC=$(CLASS_SDC) CLASS_SLACK=$(CLASS_SLACK) CLASS_PATHS=$(CLASS_PATHS) \
+	  CLASS_REPORT=$(PNR_DIR)/reports/classes_$(CLASS_NAME).txt \
+	  $(call pnr_run,$(PNR_DIR)/logs/classes_$(CLASS_NAME).log,scripts/path_classes.tcl)
+	cat $(PNR_DIR)/reports/classes_$(CLASS_NAME).txt
+# a script of one's own on the layout's environment, for inquiries
+.PHONY: probe
+probe:
+	$(PNR_ENV) $(call pnr_run,$(PROBE_LOG),$(PROBE_SCRIPT))

@@ -1,6 +1,6 @@
 include tools/checks_tools.mk
 
-CHECKS_DIR ?= $(OUTLINE_DIR)/checks
+CHECKS_DIR ?= $(VARIANT_DIR)/checks
 CHECK_STAGE ?= 3_place
 CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def

@@ -2,7 +2,7 @@ ifndef pnr_run
 include tools/layout_tools.mk
 endif
 
-PNR_DIR ?= $(OUTLINE_DIR)/pnr
+PNR_DIR ?= $(VARIANT_DIR)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FUNC)
 
@@ -15,7 +15,7 @@ PNR_ENV = DESIGN_NAME=$(TOP) \
   REPORTS_DIR=$(PNR_DIR)/reports
 
 PNR_FLOORPLAN_SCRIPTS = flow/1_floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl \
-  flow/power_grid.tcl flow/tie_cells.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(OUTLINE_SETTINGS)
+  flow/power_grid.tcl flow/tie_cells.tcl flow/scan_swap.tcl flow/gate_vt.tcl flow/settings/floorplan.tcl $(VARIANT_SETTINGS)
 PNR_PLACE_SCRIPTS = flow/3_place.tcl flow/sram_gates.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/settings/place.tcl
 
 .PHONY: floorplan place groute_probe place_image ir_estimate check_floorplan check_floorplan_bad
@@ -37,7 +37,7 @@ $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/3_place.log,flow/3_place.tcl)
 endif
 
-$(PNR_DIR)/reports/4_groute_probe.rpt: $(PNR_DIR)/3_place.odb flow/4_groute_probe.tcl flow/settings/groute.tcl $(OUTLINE_SETTINGS)
+$(PNR_DIR)/reports/4_groute_probe.rpt: $(PNR_DIR)/3_place.odb flow/4_groute_probe.tcl flow/settings/groute.tcl $(VARIANT_SETTINGS)
 	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/4_groute_probe.log,flow/4_groute_probe.tcl)
 
 $(PNR_DIR)/place.png $(PNR_DIR)/place_congestion.png &: $(PNR_DIR)/3_place.def flow/place_image.tcl

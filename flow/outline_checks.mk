@@ -5,7 +5,7 @@
 
 ifeq ($(OUTLINE),standard)
 check_floorplan_compact_bad check_lef_compact_bad:
-	@echo "$@ judges a derivative outline, so it runs with OUTLINE=compact"
+	@echo "$@ judges a derivative outline, so it runs with VARIANT=compact"
 	@exit 1
 else
 
@@ -20,7 +20,7 @@ check_floorplan_compact_bad: $(PNR_DIR)/3_place.odb scripts/check_floorplan.tcl 
 	  $(call pnr_run,$(CHECKS_DIR)/floorplan_bad/check_standard_die.log,scripts/check_floorplan.tcl)
 	grep "^FAIL outline: die differs from the settings, die width [0-9.]* um over [0-9.]*, die area [0-9]* um2 over " \
 	  $(CHECKS_DIR)/floorplan_bad/check_standard_die.log
-	! $(PNR_ENV) OUTLINE=standard CHECK_DESIGN=$(PNR_DIR)/3_place.odb \
+	! $(PNR_ENV) VARIANT=standard OUTLINE=standard CHECK_DESIGN=$(PNR_DIR)/3_place.odb \
 	  $(call pnr_run,$(CHECKS_DIR)/floorplan_bad/check_standard_settings.log,scripts/check_floorplan.tcl)
 	grep "^FAIL outline: die differs from the settings, core differs from the settings: standard " \
 	  $(CHECKS_DIR)/floorplan_bad/check_standard_settings.log
@@ -72,3 +72,14 @@ compare_views_bad: scripts/compare_views.tcl tests/cases/views_arc_raised.tcl $(
 	grep "^faults at slow: 2$$" $(CHECKS_DIR)/views_bad/compare_views.txt
 	grep "^PASS views typical: " $(CHECKS_DIR)/views_bad/result.txt
 	grep "^PASS views fast: " $(CHECKS_DIR)/views_bad/result.txt
+
+# timing models of a speed grade against the budgets of its locked limits
+VIEW_LIMITS ?= signoff/uoq$(GRADE_NAME).limits.toml
+VIEW_BUDGETS_DIR ?= $(HANDOFF_DIR)
+
+.PHONY: check_view_budgets check_view_budgets_bad
+check_view_budgets: scripts/check_view_budgets.tcl scripts/liberty_view.tcl scripts/limit_budgets.py $(VIEW_LIMITS) \
+    $(if $(filter $(HANDOFF_DIR),$(VIEW_BUDGETS_DIR)),$(VIEW_FILES))
+	mkdir -p $(CHECKS_DIR)
+	tclsh scripts/check_view_budgets.tcl -transition $(VIEWS_TRANSITION) -load $(VIEWS_LOAD) \
+	  $$(python3 scripts/limit_budgets.py $(VIEW_LIMITS)) -report $(CHECKS_DIR)/view_budgets.txt $(VIEW_BUDGETS_DIR)

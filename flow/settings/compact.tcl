@@ -1,4 +1,4 @@
-# The compact derivative (OUTLINE=compact): release 1.4's height, at most
+# The compact derivative (VARIANT=compact): release 1.4's height, at most
 # 152.4 um wide, pins on the same edges, layers and order. See the
 # specification, section Compact derivative.
 

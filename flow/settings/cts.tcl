@@ -24,5 +24,5 @@ set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# the outline's own settings, last
-source flow/settings/outline.tcl
+# the variant's own settings, last
+source flow/settings/variant.tcl

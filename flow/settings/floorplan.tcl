@@ -37,5 +37,5 @@ set ::env(TAPCELL_DISTANCE) 30
 # scan flop swap
 set ::env(SCAN_ENABLE_PORT) scan_en
 
-# the outline's own settings, last
-source flow/settings/outline.tcl
+# the variant's own settings, last
+source flow/settings/variant.tcl

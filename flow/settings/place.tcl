@@ -62,5 +62,5 @@ set ::env(SPARE_ROW_REACH) 2.7
 # supply drop estimate
 set ::env(SRAM_POWER) 0.0054
 
-# the outline's own settings, last
-source flow/settings/outline.tcl
+# the variant's own settings, last
+source flow/settings/variant.tcl

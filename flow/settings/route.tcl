@@ -27,5 +27,5 @@ foreach vt {R L SL} {
   }
 }
 
-# the outline's own settings, last
-source flow/settings/outline.tcl
+# the variant's own settings, last
+source flow/settings/variant.tcl

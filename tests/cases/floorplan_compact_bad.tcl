@@ -2,10 +2,10 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 
 # the derivative's placement on the standard's die
-set outline $::env(OUTLINE)
-set ::env(OUTLINE) standard
+set variant $::env(VARIANT)
+set ::env(VARIANT) standard
 source flow/settings/floorplan.tcl
-set ::env(OUTLINE) $outline
+set ::env(VARIANT) $variant
 
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(DIE_AREA) x0 y0 x1 y1
