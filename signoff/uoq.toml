@@ -1,4 +1,4 @@
-include = ["signoff/uoq.limits.toml", "signoff/uoq_block.toml"]
+include = ["signoff/uoq.limits.toml", "signoff/uoq_block.toml", "signoff/uoq_800mhz.toml"]
 design = "design.json"
 
 # The standard outline, routed in build/pnr.

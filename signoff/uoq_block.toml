@@ -1,5 +1,5 @@
-# What both outlines share: macros, modes, benches, crossings and the goals
-# of releases 1.1 to 1.4.
+# What every variant shares: macros, benches, crossings and the goals of
+# releases 1.2 and 1.4. The modes and the power goal follow the speed grade.
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
@@ -15,14 +15,6 @@ name = "fakeregfile_32x46"
 lef = "build/platform/asap7_m7/lef/fakeregfile_32x46.lef"
 lib = { typical = "build/platform/asap7_m7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["tb/fakeregfile_32x46.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/uoq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/uoq_shift.sdc"]
 
 # the wait bound's own bench, beside the design's
 [[extra_bench]]
@@ -84,9 +76,3 @@ min = 7.9
 [[goal]]
 figure = "bench_smt_mixed_bound7_ops_per_cycle"
 min = 7.9
-
-# Release 1.1's own target, from gating the SRAM clocks. Like the figure of
-# release 1.0 it rests on the macro's stated power, so it is an estimate.
-[[goal]]
-figure = "power_mw"
-max = 120.0

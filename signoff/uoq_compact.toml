@@ -1,4 +1,4 @@
-include = ["signoff/uoq.limits.toml", "signoff/uoq_block.toml"]
+include = ["signoff/uoq.limits.toml", "signoff/uoq_block.toml", "signoff/uoq_800mhz.toml"]
 design = "design.json"
 
 # The compact derivative, routed in build/compact/pnr (make OUTLINE=compact).

@@ -1,4 +1,4 @@
-include = ["signoff/uoq.limits.toml", "signoff/uoq_block.toml"]
+include = ["signoff/uoq.limits.toml", "signoff/uoq_block.toml", "signoff/uoq_800mhz.toml"]
 design = "tests/cases/fix_design.json"
 
 # The metal-only fix stage's test: the patch in tests/cases that changes two
