@@ -65,7 +65,7 @@ set_output_delay {*}$outside -max 5000 [get_ports {scan_out[16]}]
 
 # resets
 # Both resets are asynchronous to the clocks and enter through their own
-# two-flop synchronizers, so each is bounded by one core_clk period instead
+# three-flop synchronizers, so each is bounded by one core_clk period instead
 # of being timed against a clock edge. The input delay of 0 only names the
 # domain, so that the timer counts these paths as constrained.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
