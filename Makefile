@@ -96,10 +96,11 @@ include flow/outline_checks.mk
 CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,power,goals
 CI_COMPACT_CHECKS ?= lock,bench,placement,power,goals
 CI_FIX_CHECKS ?= lock,placement,frozen,equiv
+CI_900_CHECKS ?= lock,bench,placement,frozen,power,goals
 
-.PHONY: test test-function test-layout test-compact test-compact-outline equivalence-place early
+.PHONY: test test-function test-layout test-compact test-compact-outline test-900 test-900-grade equivalence-place early
 
-test: test-function test-layout test-compact
+test: test-function test-layout test-compact test-900
 
 test-function: $(PNR_DIR)/final.def $(FIX_PNR_DIR)/final.def eco_synth
 	signoff run signoff/uoq.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
@@ -113,9 +114,20 @@ test-compact:
 	$(MAKE) test-compact-outline VARIANT=compact
 
 test-compact-outline: $(PNR_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_COMPACT_CHECKS) --out $(BUILD)/signoff/ci-$(OUTLINE)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_COMPACT_CHECKS) --out $(BUILD)/signoff/ci-$(VARIANT)
 	$(MAKE) early check_floorplan check_floorplan_compact_bad checks_final check_lef check_lef_compact_bad \
 	  compare_views compare_views_bad
+
+# The 900 MHz grade has its own synthesis and layout. Its run takes the
+# checks that read the layout, the frozen pins against the standard's, the
+# workload's power at its period and the goals.
+test-900:
+	$(MAKE) test-900-grade VARIANT=900
+
+test-900-grade: $(PNR_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_900_CHECKS) --out $(BUILD)/signoff/ci-$(VARIANT)
+	$(MAKE) early check_floorplan checks_final check_lef gate_vt_bad check_view_budgets check_view_budgets_bad \
+	  abstract_equal abstract_equal_bad
 
 # the block's own checks on the routed layout
 .PHONY: checks_final
@@ -126,4 +138,4 @@ equivalence-place: $(PNR_DIR)/3_place.v
 	$(MAKE) equivalence NETLIST=$(PNR_DIR)/3_place.v
 
 early: $(PNR_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-early-$(OUTLINE)
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/ci-early-$(VARIANT)

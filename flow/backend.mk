@@ -101,6 +101,8 @@ $(HANDOFF_DIR)/uoq.def: $(PNR_DIR)/final.def
 # The abstract and the timing models are committed in views/, and sign-off
 # holds them equal to the ones just built.
 VIEW_FILES = $(HANDOFF_DIR)/uoq.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner).lib)
+REFERENCE_FILES = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/uoq_$(corner)_reference.txt)
+$(REFERENCE_FILES): $(HANDOFF_DIR)/uoq_%_reference.txt: $(HANDOFF_DIR)/uoq_%.lib
 
 # make views renews the views of every variant: views/ for the standard
 # outline at 800 MHz and views/VARIANT/ for the others.
@@ -110,7 +112,7 @@ VIEWS_DIR := views$(if $(VARIANT_FILES),/$(VARIANT))
 views:
 	for variant in $(VARIANTS); do $(MAKE) views_variant VARIANT=$$variant || exit 1; done
 
-views_variant: $(VIEW_FILES)
+views_variant: $(VIEW_FILES) $(REFERENCE_FILES)
 	mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
@@ -148,7 +150,7 @@ $(PNR_DIR)/floorplan.png: $(PNR_DIR)/3_place.def flow/floorplan_image.tcl
 # speed grade's against its budgets.
 SIGNOFF_CONFIG := signoff/uoq$(if $(VARIANT_FILES),_$(VARIANT)).toml
 VARIANT_CHECKS_compact := compare_views
-VARIANT_CHECKS_900 := check_view_budgets
+VARIANT_CHECKS_900 := check_view_budgets abstract_equal
 VARIANT_CHECKS := $(VARIANT_CHECKS_$(VARIANT))
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 

@@ -68,3 +68,9 @@ check_floorplan_bad: $(PNR_DIR)/3_place.odb
 	grep -q "^FAIL settings" $(PNR_DIR)/logs/check_floorplan_bad_settings.log
 
 include flow/backend.mk
+
+# The clock-gate Vt step must stop on a pattern that matches no gate.
+.PHONY: gate_vt_bad
+gate_vt_bad: $(PNR_DIR)/2_floorplan.odb flow/gate_vt.tcl tests/cases/gate_vt_bad.tcl
+	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/logs/gate_vt_bad.log,tests/cases/gate_vt_bad.tcl)
+	grep "^gate_vt stopped: gate_vt: no clock gate matches u_bundle.g_slot\*.u_missing.u_cell$$" $(PNR_DIR)/logs/gate_vt_bad.log

@@ -1,5 +1,6 @@
-# checks of a derivative outline against its own settings, and of its
-# timing models against the standard's
+# checks of a variant: a derivative outline against its own settings and its
+# timing models against the standard's, a speed grade's timing models
+# against its budgets and its abstract against the standard's
 
 .PHONY: check_floorplan_compact_bad check_lef_compact_bad compare_views compare_views_bad
 
@@ -79,7 +80,40 @@ VIEW_BUDGETS_DIR ?= $(HANDOFF_DIR)
 
 .PHONY: check_view_budgets check_view_budgets_bad
 check_view_budgets: scripts/check_view_budgets.tcl scripts/liberty_view.tcl scripts/limit_budgets.py $(VIEW_LIMITS) \
-    $(if $(filter $(HANDOFF_DIR),$(VIEW_BUDGETS_DIR)),$(VIEW_FILES))
+    $(if $(filter $(HANDOFF_DIR),$(VIEW_BUDGETS_DIR)),$(VIEW_FILES) $(REFERENCE_FILES))
 	mkdir -p $(CHECKS_DIR)
 	tclsh scripts/check_view_budgets.tcl -transition $(VIEWS_TRANSITION) -load $(VIEWS_LOAD) \
 	  $$(python3 scripts/limit_budgets.py $(VIEW_LIMITS)) -report $(CHECKS_DIR)/view_budgets.txt $(VIEW_BUDGETS_DIR)
+
+# The check must fail on the committed models of the grade with the slow
+# corner's setup of alloc_stall raised by 100 ps and the pin redirect_thread
+# removed, and on a reference file without the input driver's delays.
+check_view_budgets_bad: scripts/check_view_budgets.tcl scripts/liberty_view.tcl scripts/limit_budgets.py \
+    tests/cases/views_arc_raised.tcl $(VIEW_LIMITS)
+	mkdir -p $(CHECKS_DIR)/budgets_bad
+	tclsh tests/cases/views_arc_raised.tcl views/$(VARIANT) $(CHECKS_DIR)/budgets_bad 100
+	cp views/$(VARIANT)/uoq_*_reference.txt $(CHECKS_DIR)/budgets_bad/
+	! tclsh scripts/check_view_budgets.tcl -transition $(VIEWS_TRANSITION) -load $(VIEWS_LOAD) \
+	  $$(python3 scripts/limit_budgets.py $(VIEW_LIMITS)) -report $(CHECKS_DIR)/budgets_bad/view_budgets.txt \
+	  $(CHECKS_DIR)/budgets_bad > $(CHECKS_DIR)/budgets_bad/result.txt
+	cat $(CHECKS_DIR)/budgets_bad/result.txt
+	grep "^FAIL view budgets: slow: alloc_stall worst setup at [0-9.]* ps [0-9.]* ps against [0-9.]* ps, -[0-9.]* ps$$" \
+	  $(CHECKS_DIR)/budgets_bad/result.txt
+	grep "^FAIL view budgets: slow: pin redirect_thread of group redirect missing$$" $(CHECKS_DIR)/budgets_bad/result.txt
+	grep -v "driver_" views/$(VARIANT)/uoq_fast_reference.txt > $(CHECKS_DIR)/budgets_bad/uoq_fast_reference.txt
+	! tclsh scripts/check_view_budgets.tcl -transition $(VIEWS_TRANSITION) -load $(VIEWS_LOAD) \
+	  $$(python3 scripts/limit_budgets.py $(VIEW_LIMITS)) -report $(CHECKS_DIR)/budgets_bad/view_budgets.txt \
+	  $(CHECKS_DIR)/budgets_bad > $(CHECKS_DIR)/budgets_bad/result.txt
+	grep "^FAIL view budgets: fast: group dec_in: no driver_slew_min of input dec_slot$$" $(CHECKS_DIR)/budgets_bad/result.txt
+
+# The grade's abstract must equal the standard outline's committed one, and
+# the comparison must fail on that abstract with the stall pin moved.
+.PHONY: abstract_equal abstract_equal_bad
+abstract_equal: $(HANDOFF_DIR)/uoq.lef views/uoq.lef
+	cmp $(HANDOFF_DIR)/uoq.lef views/uoq.lef
+	@echo "PASS abstract: $(HANDOFF_DIR)/uoq.lef equals views/uoq.lef"
+
+abstract_equal_bad: views/uoq.lef tests/cases/lef_pin_moved.tcl
+	mkdir -p $(CHECKS_DIR)/lef_bad
+	tclsh tests/cases/lef_pin_moved.tcl views/uoq.lef $(CHECKS_DIR)/lef_bad/standard_pin_moved.lef
+	! cmp $(CHECKS_DIR)/lef_bad/standard_pin_moved.lef views/uoq.lef

@@ -15,8 +15,8 @@ write_timing_model -library_name uoq_$corner -cell_name uoq $::env(HANDOFF_DIR)/
 
 # The port budgets count from the clock arrival at the register nearest the
 # registers' mean, late against a setup and early against a hold, and the
-# limits drive every input from a BUFx2. The parent needs both beside the
-# model, which leaves the drivers out.
+# limits drive every input from a BUFx2. The parent needs both, with the
+# driver's delay and slew, beside the model, which leaves the drivers out.
 proc rising_arrival {pin clock} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
@@ -57,8 +57,22 @@ dict for {load times} $bare {
   lassign [dict get $driver $name] low high
   dict set driver $name [list [expr {min($low, $early - $bare_early)}] [expr {max($high, $late - $bare_late)}]]
 }
+set slews [dict create]
+foreach port $inputs {
+  regsub {\[[0-9]+\]$} [get_full_name $port] {} name
+  set low [get_property $port slew_min]
+  set high [get_property $port slew_max]
+  if {[dict exists $slews $name]} {
+    lassign [dict get $slews $name] old_low old_high
+    set low [expr {min($low, $old_low)}]
+    set high [expr {max($high, $old_high)}]
+  }
+  dict set slews $name [list $low $high]
+}
 dict for {name range} $driver {
   puts $arrivals [format "core_clk driver_min %.2f %s" [lindex $range 0] $name]
   puts $arrivals [format "core_clk driver_max %.2f %s" [lindex $range 1] $name]
+  puts $arrivals [format "core_clk driver_slew_min %.2f %s" [lindex [dict get $slews $name] 0] $name]
+  puts $arrivals [format "core_clk driver_slew_max %.2f %s" [lindex [dict get $slews $name] 1] $name]
 }
 close $arrivals

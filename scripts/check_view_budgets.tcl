@@ -106,7 +106,7 @@ proc read_reference {path} {
   foreach line $lines {
     lassign $line line_clock key value port
     if {$key in {mean_arrival reference_early reference_late} && [llength $line] == 3 ||
-        $key in {driver_min driver_max} && [llength $line] == 4} {
+        $key in {driver_min driver_max driver_slew_min driver_slew_max} && [llength $line] == 4} {
       if {![string is double -strict $value]} {
         error "$path: line not understood: $line"
       }
@@ -125,7 +125,7 @@ proc read_reference {path} {
   return $found
 }
 
-# the driver's delay over a group's inputs
+# the driver's delay or slew over a group's inputs
 proc driver_delay {reference kind ports} {
   set values {}
   foreach port $ports {
@@ -134,7 +134,7 @@ proc driver_delay {reference kind ports} {
     }
     lappend values [dict get $reference [list $kind $port]]
   }
-  if {$kind eq "driver_min"} {
+  if {$kind in {driver_min driver_slew_min}} {
     return [tcl::mathfunc::min {*}$values]
   }
   return [tcl::mathfunc::max {*}$values]
@@ -146,7 +146,8 @@ proc driver_delay {reference kind ports} {
 # the latest output are judged at SS, hold and the earliest output at FF,
 # where an input's external delay and an output's required hold are 0.
 set report [open $report_file w]
-puts $report "timing models in $folder against the port budgets, tables read at $transition ps and $load fF"
+puts $report "timing models in $folder against the port budgets, tables read at $transition ps and $load fF,"
+puts $report "an input's constraints at its driver's slew"
 puts $report "period $period ps, uncertainty $setup_uncertainty ps setup and $hold_uncertainty ps hold, clock $clock"
 puts $report ""
 set row_format "%-12s %-7s %-9s %-26s %9s %9s %9s %9s  %s"
@@ -166,6 +167,29 @@ foreach {corner kinds} {slow {setup latest} fast {hold earliest}} {
   set early [dict get $reference reference_early]
   set late [dict get $reference reference_late]
   set figures [group_figures $view]
+
+  # An input's constraints are read again at the slew of its driver, the
+  # largest against a setup and the smallest against a hold.
+  set input_figures [dict create]
+  foreach group $groups {
+    lassign $group name direction ports
+    if {$direction ne "input"} continue
+    set kind [expr {$corner eq "slow" ? "driver_slew_max" : "driver_slew_min"}]
+    if {[catch {driver_delay $reference $kind $ports} slew]} {
+      lappend faults "$corner: group $name: $slew"
+      continue
+    }
+    dict set point constrained_pin_transition $slew
+    if {[catch {group_figures [read_view $library]} slewed]} {
+      lappend faults "$corner: cannot read $library at $slew ps: $slewed"
+      continue
+    }
+    foreach key [dict keys $slewed [list $name *]] {
+      dict set input_figures $key [dict get $slewed $key]
+    }
+    dict set input_figures [list $name slew] $slew
+  }
+  dict set point constrained_pin_transition $transition
 
   # every pin of a group must be in the model
   set present {}
@@ -187,14 +211,15 @@ foreach {corner kinds} {slow {setup latest} fast {hold earliest}} {
       if {$direction eq "input" && $kind ni {setup hold}} continue
       if {$direction eq "output" && $kind ni {latest earliest}} continue
       set key [list $name $clock $kind]
-      if {![dict exists $figures $key]} {
+      set source [expr {$direction eq "input" ? $input_figures : $figures}]
+      if {![dict exists $source $key]} {
         lappend faults "$corner: group $name has no $kind arc to $clock"
         continue
       }
-      set model [dict get $figures $key]
+      set model [dict get $source $key]
       switch $kind {
         setup {
-          set figure "worst setup"
+          set figure [format "worst setup at %.1f ps" [dict get $input_figures [list $name slew]]]
           set arrival $late
           if {[catch {driver_delay $reference driver_max $ports} driver_max]} {
             lappend faults "$corner: group $name: $driver_max"
@@ -204,7 +229,7 @@ foreach {corner kinds} {slow {setup latest} fast {hold earliest}} {
           set margin [expr {$limit - $model}]
         }
         hold {
-          set figure "worst hold"
+          set figure [format "worst hold at %.1f ps" [dict get $input_figures [list $name slew]]]
           set budget 0
           set arrival $early
           if {[catch {driver_delay $reference driver_min $ports} driver_min]} {

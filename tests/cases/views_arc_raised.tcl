@@ -1,4 +1,7 @@
-lassign $argv source_folder bad_folder
+lassign $argv source_folder bad_folder raise
+if {$raise eq ""} {
+  set raise 50.0
+}
 file mkdir $bad_folder
 foreach corner {typical fast} {
   file copy -force [file join $source_folder uoq_$corner.lib] $bad_folder
@@ -8,7 +11,7 @@ set input [open [file join $source_folder uoq_slow.lib]]
 set lines [split [read $input] \n]
 close $input
 
-# both setup constraint tables of alloc_stall raised by 50 ps, and the whole
+# both setup constraint tables of alloc_stall raised, by 50 ps unless given, and the whole
 # pin redirect_thread removed
 set output {}
 set pin ""
@@ -39,7 +42,7 @@ foreach line $lines {
     } elseif {$setup && [regexp {^\s*(rise|fall)_constraint\(} $line]} {
       set raising 1
     } elseif {$raising && [regexp {^(\s*values\()?\s*"([^"]*)"(.*)$} $line -> head numbers tail]} {
-      set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value + 50.0}]}] ,]
+      set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value + $raise}]}] ,]
       set line "$head\"$numbers\"$tail"
       if {[string match "*;*" $tail]} {
         set raising 0
