@@ -330,6 +330,20 @@ synthesis of each unit and overlap.
        from run to run (G11, G12, S10) with the same RTL and bench.
      - None
      - Seen across runs G11, G12 and S10
+   * - W10
+     - The 900 MHz grade spends 21.2% of its logic cells in SLVT against
+       the limit of 25%, since setup repair may take SLVT there. A later
+       base-layer change of the grade that needs more repair has 3.8
+       points left.
+     - None; a metal-only fix uses RVT spares and adds none
+     - The SLVT check of the grade's routed layout (run G13)
+   * - W11
+     - The 900 MHz grade has its own synthesis, placement, scan order and
+       spare cells, so a metal-only fix, test patterns and timing views of
+       one grade cannot serve the other.
+     - None
+     - By construction of the grade's flow variant (specification, 900 MHz
+       speed grade)
 
 SRAM clock gating
 -----------------
@@ -956,3 +970,144 @@ grid, the spare-cell stage and the checks before the release was recorded.
      - minor
      - Corrected in the plan and the settings.
      - Specification, Compact derivative
+
+900 MHz speed grade
+-------------------
+
+The plan of release 1.6 (specification, 900 MHz speed grade) was reviewed
+after the timing analysis of the 800 MHz layout at the grade's constraints
+(run N0) and the first two trials (N1, N2), and before the grade's first
+sign-off. One reviewer who had no part in it was given the requirements,
+the plan, both grades' locked limits, the constraints and the reports of
+the 800 MHz layout timed at 1.111 ns, and ran two timing sessions of its
+own on that layout. The reviewer recomputed every port budget, window,
+share and bound and found them right (GR11). The findings below changed
+the plan, the check of the timing models and the grade's sign-off
+configuration before the release was recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR1
+     - The SLVT gates alone would not give the stall a margin at the
+       banks' read gates. Each read gate leads its macro pins by 120 to
+       140 ps, because one of its four leaves clocks the bank's read-row
+       registers 100 um away, and its RVT enable setup is 68.3 ps at that
+       clock slew. SLVT gains about 22 ps for a rising enable and 16 to 18
+       ps for a falling one, against a miss of 20.1 ps after the tree in
+       run N1: about +2 ps.
+     - major
+     - The plan counts the gain by edge, adds that the SLVT gate's faster
+       clock to gated clock (27.3 against 44.3 ps) lets the tree clock it
+       about 17 ps later, and sets a target of at least +15 ps at every
+       stall end after the tree and after routing, with the gate moved
+       below its first buffer as the next step.
+     - +25.9 ps after the tree and +32.9 ps after routing in the flow's
+       timing (run N2); sign-off +38.1 ps at the read gate of bank 5, both
+       edges (run G13)
+   * - GR2
+     - The port budgets count from the registers' clock, so a shift of the
+       grade's insertion moves every port window. N1's estimate after the
+       tree was 23 to 27 ps later than the 800 MHz flow's at the same
+       stage.
+     - major
+     - The plan states the grade's insertion, and the integration notes
+       give the mean arrival and the reference register's arrival of both
+       grades at every corner, with the budgets, views, power and scan
+       order of the grade.
+     - Sign-off mean arrival 285.2, 207.1 and 163.3 ps at SS, TT and FF
+       against the standard's 287, 208 and 163 ps (run G13)
+   * - GR3
+     - The plan's basis for the register paths (6 to 7% of 1,050 ps) was
+       wrong: the worst path had 575.8 ps of its cell delay in SLVT
+       already, so the gain had to come from its LVT half, at 13%. Hold
+       cells, the SLVT share and the clock's own OCV on 290 ps of
+       insertion were left unbounded.
+     - major
+     - Basis restated; the SLVT share is judged on logic cells as well as
+       on all instances; hold at FF in both modes is in the estimates.
+     - Register paths +46 ps or more after routing, hold +7.4 ps
+       functional and +8.6 ps shift at FF, SLVT 21.2% of logic cells (run
+       G13, W10)
+   * - GR4
+     - The check of the timing models added no clock arrival on the
+       output side and left open which arrival counts, while sign-off
+       counts each input budget from the reference register's late arrival
+       (307.9 against a midway mean of 287.3 ps) and the limits drive each
+       input from a BUFx2 (24 to 29 ps at SS).
+     - moderate
+     - The plan states the four conditions. ``views.tcl`` writes the
+       reference register's early and late arrival and the driver's
+       smallest and largest delay by input beside each model, and
+       ``check_view_budgets`` uses them. On the grade's models the stall's
+       margin reads +44.5 ps against +38.1 ps in sign-off.
+     - check_view_budgets and check_view_budgets_bad (a stall arc raised
+       by 100 ps, a pin removed, a reference file without the drivers)
+   * - GR5
+     - Nothing checked that the grade's outline, pins and abstract equal
+       the standard's, or that the 800 MHz layouts stay as released after
+       the constraint and flow changes.
+     - moderate
+     - The grade's sign-off holds its outline, ports, pins and pin order
+       frozen against the routed standard; ``abstract_equal`` compares the
+       abstracts byte for byte; the 800 MHz routed DEFs were compared
+       before and after each change, and ``make views`` renews their views
+       unchanged.
+     - Sign-off frozen on the grade, abstract_equal and abstract_equal_bad,
+       make views (runs G13, S11)
+   * - GR6
+     - Shift hold at FF was missing from the estimates, with the scan
+       inputs' delay cells sized for the 800 MHz tree and SLVT scan flops
+       shortening scan links.
+     - moderate
+     - Shift hold is in the estimates and judged at FF; the chains are
+       stitched again by branch after the grade's own tree.
+     - Sign-off shift hold +8.6 ps at FF; scan shift through all 17 chains
+       on the grade's netlist (run G13)
+   * - GR7
+     - The second fallback (one gate per leaf) is a netlist change, not a
+       clock-tree change, and needs shared enable nets and checks on every
+       clone.
+     - minor
+     - Stated in the plan; not needed, since the first fix met the target.
+     - Specification, 900 MHz speed grade, Stall window
+   * - GR8
+     - At 900 MHz each macro draws about 8.5 mA against the 8 mA for which
+       the macros' grid reach was sized.
+     - minor
+     - The plan states it and leaves it to sign-off's drop map.
+     - Sign-off drop 1.17% (run G13)
+   * - GR9
+     - The power estimate doubled the leakage: the 3.1 mW at TT is the
+       macros', and the cells leak about 0.04 mW, so SLVT adds about 0.2
+       mW.
+     - minor
+     - Basis corrected, power corner TT stated, and the source of the 135
+       mW goal given.
+     - Sign-off power 114.3 mW with 3.2 mW of leakage (run G13)
+   * - GR10
+     - Ambiguities: the sections on the stall, clock gating and budgets
+       gave 1.25 ns figures without naming the grade; the stall window
+       mixed the 800 MHz layout with N1's tree and called the reference
+       register's late arrival the mean; synthesis gave two slack figures;
+       the SLVT share had no denominator; a comment in the constraints
+       called the reset synchronizers two-flop.
+     - minor
+     - Each corrected in the plan, the Timing budgets section and the
+       constraints.
+     - Specification, 900 MHz speed grade and Timing budgets
+   * - GR11
+     - Budgets recomputed (x 1.111/1.25, rounded up: 498, 552, 605, 720
+       and 720 ps), windows after uncertainty (578, 524, 471 and 356 ps),
+       the resets' and crossings' bound of one period and the register and
+       scan ports' 5 ns: no fault.
+     - none
+     - None.
+     - Locked limits of the grade; sign-off sdc and constrained checks
+       (run G13)

@@ -2283,48 +2283,89 @@ Stall window
 
 On the 800 MHz layout at the grade's constraints, the stall's worst end is
 the enable of the bundle's gate of slot 0. The port's external delay of
-720 ps counts from the registers' mean clock arrival, 307.9 ps at SS with
-the late derate, so the stall starts at 1,027.9 ps. The gate's clock
-arrives at 154.0 ps with the early derate, since the gate stands at the
-head of the subtree of its slot's 148 flops (in the grade's first tree, run
-N1, one BUFx12 and eight leaf BUFx12), about 130 ps before the flops it
-clocks. The required time is 1,111 + 154.0 - 35 - 64.5 (the RVT gate's
-enable setup) = 1,165.5 ps, which leaves 137.6 ps from the port's external
-delay to the enable. The path takes 139.8 ps (the port's driver model 24.0, the
-port buffer 32.5, the stall's inverter to nine loads 25.2, the enable's
-AND-OR 30.6 and two inverters 27.7 including wire): -2.2 ps. The banks'
-read gates take the stall through the same tree, about 100 um up the west
-side; their clocks arrive at about 169 ps. In the grade's first layout
-(run N1: its own synthesis and SLVT in repair, RVT gates) every register
-path met after the clock tree, and the stall alone missed, by up to 20.1 ps
-at the read gates and 3.0 ps at the slot gates.
+720 ps counts from the clock of the register nearest the registers' mean
+arrival, taken late in a setup check: 307.9 ps at SS, against a mean of
+287.3 ps midway between early and late. The stall therefore starts at
+1,027.9 ps. The gate's clock arrives at 154.0 ps with the early derate,
+since the gate stands at the head of the subtree of its slot's registers
+(in the grade's first tree, run N1, one BUFx12 and eight leaf BUFx12),
+about 130 ps before the registers it clocks. The required time is 1,111 +
+154.0 - 35 - 64.5 (the RVT gate's enable setup) = 1,165.5 ps, which leaves
+137.6 ps from the port's external delay to the enable. The path takes 139.8
+ps (the port's driver model 24.0, the port buffer 32.5, the stall's
+inverter to nine loads 25.2, the enable's AND-OR 30.6 and two inverters
+27.7 including wire): -2.2 ps. The falling enable has +5.8 ps there, with a
+setup of 48.7 ps.
 
-The grade gains the picoseconds at the gate itself, which keeps the
-function: the stall still drives the same enables and holds the bundle at
-the next edge. The gates that the stall reaches, eight read gates, eight
-slot gates and the status gate of the bundle, are drawn in SLVT, whose
-enable setup at SS is 35 to 41 ps against 58 to 65 ps in RVT at the slews
-of these gates. That gives back 23 ps or so at every such end, and the
-stall tree's own buffers may take SLVT in repair. If that were not enough,
-the next step would be to move each such gate below the first buffer of
-its subtree (a gate of BUFx12's strength in its place), so that its clock
-arrives about 30 ps later with the same flops behind it, and then one gate
-for each leaf buffer; both change the clock tree only.
+The banks' read gates take the stall through the same tree, about 100 um
+up the west side. Each drives one BUFx12 and four leaf BUFx12: three leaves
+for the bank's macros and one for the bank's five read-row registers,
+which stand near the bundle about 100 um east of the macros. The gate's
+clock therefore leads its macro pins by 120 to 140 ps, and at 150 to 160 ps
+of clock slew its RVT enable setup is 68.3 ps. On the 800 MHz layout the
+read gate of bank 7 has -0.2 ps. In the grade's first layout (run N1: its
+own synthesis and SLVT in repair, RVT gates) every register path met after
+the clock tree, and the stall alone missed, by up to 20.1 ps at the read
+gates and 3.0 ps at the slot gates.
+
+The grade gains the picoseconds at the gates, which keeps the function:
+the stall still drives the same enables and holds the bundle at the next
+edge. The 17 gates that the stall reaches (eight read gates, eight slot
+gates and the bundle's status gate) are drawn in SLVT. At the slews of
+these gates the SLVT enable setup is about 22 ps smaller for a rising
+enable and 16 to 18 ps for a falling one. The SLVT gate is also faster from
+clock to gated clock (27.3 ps against 44.3 ps at SS), so once the tree
+builder balances its registers with the rest, the gate is clocked about 17
+ps later. The target is at least +15 ps at every stall end, rising and
+falling, after the tree and after routing. If that were missed, the next
+step would be to move each such gate below the first buffer of its subtree
+(a gate of BUFx12's strength in its place), so that its clock arrives about
+30 ps later with the same registers behind it. That changes the clock tree
+only. One gate per leaf buffer would add about 80 gates on the stall's net,
+one more buffer level on it and gates clocked near the mean, whose enable
+hold at FF becomes a register's: a netlist change whose clones must share
+the enable and test-enable nets, with equivalence and gate setup and hold
+checked on every clone.
+
+In run N2 the stall ends have +25.9 ps after the tree and +32.9 ps after
+routing in the flow's timing, and sign-off finds +38.1 ps at the read gate
+of bank 5, the grade's worst setup path (run G13).
 
 Fixes of the register paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register paths need no RTL change. The 800 MHz netlist was mapped
-against 1.25 ns, where synthesis stopped with 2 ps to spare in its own
-layout estimate, so it left slower cells and deeper buffer trees on paths
-that met. The grade's synthesis maps against 1.111 ns and ends with 3 ps
-to spare in the same estimate, with 7.4% of its cells in SLVT against 3.7%.
-The 800 MHz flow bars SLVT from setup repair; the grade's lets repair use
-it, up to the quarter of instances that the specification allows. The
-worst classes have 60 to 68 ps to gain on paths of about 1,050 ps of logic,
-that is 6% to 7% of their delay, which the change from LVT to SLVT cells
-gives on its own at SS. Placement is not changed: the macros, the pins and
-the grid are the standard's, and the placement settings too.
+against 1.25 ns, where synthesis ended 2 ps inside the period in its own
+layout estimate (wires, tree and port buffers), so it left slower cells
+and deeper buffer trees on paths that met. The grade's synthesis maps
+against 1.111 ns and ends 3 ps inside it by the same estimate, with 7.4% of
+its cells in SLVT against 3.7%. The worst slack that synthesis reports with
+ideal clocks and unbuffered nets (-185.7 ps) does not count, since it has
+no wire, tree or buffering. The 800 MHz flow bars SLVT from setup repair;
+the grade's lets repair use it, within the quarter of logic cells that the
+specification allows.
+
+The worst path of the 800 MHz layout at 1.111 ns (``u_input.group_thread``
+to ``u_entry_state.boundary``, -67.6 ps) already has 575.8 ps of its cell
+delay in SLVT and 512.9 ps in LVT. The gain must come from the LVT half,
+which LVT to SLVT makes 17 to 19% faster at SS, about 85 to 95 ps if every
+LVT cell of the ``group_thread`` cones is swapped, so the class can close
+with about 20 ps to spare. The clock costs that path 35.9 ps (launch 314.0
+ps late, capture 264.3 ps early, 13.8 ps back by reconvergence), which
+depends on the insertion, not on the period. The grade's synthesis maps
+those cones afresh, and in run N2 the path ends with +68.5 ps after routing
+(31 levels, all SLVT). Placement is not changed: the macros, the pins and
+the grid are the standard's, and so are the placement settings.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The port budgets count from the registers' clock, so a change of the
+grade's insertion moves every port window by as much. The grade keeps the
+standard's tree settings, and its mean register arrival at sign-off is
+285.2, 207.1 and 163.3 ps at SS, TT and FF (run G13), within 2 ps of the
+standard outline's. The integration notes give both, and the chip's tree
+balances each grade against its own.
 
 Estimates
 ~~~~~~~~~
@@ -2338,30 +2379,40 @@ Estimates
      - Basis
    * - Setup at SS, worst
      - +48.8 ps
-     - 0 to +30 ps
-     - the stall's ends after SLVT gates; register paths after synthesis
-       and repair at the grade's period
-   * - Hold at FF
+     - at least +15 ps
+     - the stall's ends after SLVT gates (the target above); register
+       paths after synthesis and repair at the grade's period
+   * - Hold at FF, functional and shift
      - +8.3 ps
      - about +8 ps
-     - hold does not depend on the period; the repair margin is the same
-   * - SLVT share of instances
+     - hold does not depend on the period, and the repair margin is the
+       same; N1 needed 782 hold cells after the tree against 617 in the
+       800 MHz flow, as faster cells shorten the shortest paths
+   * - SLVT share of logic cells
      - 4.3%
-     - 12% to 20%
-     - 7.4% in synthesis, then repair of about 600 failing ends
-   * - Power on the workload
+     - 12% to 22%
+     - 7.4% in synthesis, then repair of about 660 failing ends
+   * - Power on the workload at TT
      - 104.7 mW
-     - 118 to 125 mW
-     - every switching figure and the SRAMs' charge a cycle times 1.125,
-       with leakage (3.1 mW at TT) doubled by SLVT
+     - 118 to 121 mW
+     - (104.7 - 3.1) x 1.125 for switching and the SRAMs' charge a cycle,
+       with the macros' 3.1 mW of leakage unchanged and the cells' 0.04
+       mW raised about five times by SLVT, plus 1 to 3 mW of hold and
+       repair cells
    * - Static drop
      - 1.13%
      - about 1.3%
      - the current rises with the power on the same grid
-   * - Cells placed
+   * - Placed logic cells
      - 51,649
      - about 52,000
      - more repair buffers and larger cells
+
+The power goal of 135 mW is release 1.1's 120 mW at 800 MHz at the same
+energy a cycle. It comes from the product's request for the grade and is
+judged by sign-off on the grade's own configuration. At 900 MHz each macro
+draws about 8.5 mA, against the 8 mA for which the macros' grid reach was
+sized (Power grid), which sign-off's drop map judges.
 
 Targets and checks
 ~~~~~~~~~~~~~~~~~~
@@ -2371,17 +2422,35 @@ Every other target of release 1.5 holds for the grade: SS at 0.63 V and
 instances, the drop at most 2.5% per rail, latency, throughput, the mixed
 SMT case at the reset value and at 7 written, spare cells 1 to 2% of the
 placed cells with every logic cell within 20 um of a complete cluster, DRC
-and LVS, no shape above M7, equivalence with the RTL and coverage. The
-power goal is at most 135 mW on the workload at 900 MHz, release 1.1's 120
-mW at 800 MHz at the same energy a cycle. Sign-off judges the grade with its
-own configuration, which includes the grade's locked limits. The own checks
-of the standard outline run on it too, and ``check_view_budgets`` checks the
-grade's timing models against its own budgets: for each functional port
-group at 10 ps and 5 fF, the worst setup at SS plus the mean clock arrival
-and the input budget, and the latest output at SS plus the output budget,
-each with the setup uncertainty, must fit in the period; the hold and the
-earliest output at FF must leave the hold uncertainty against the mean
-arrival at FF.
+and LVS, no shape above M7, equivalence with the RTL and coverage. Sign-off
+judges the grade with its own configuration, which includes the grade's
+locked limits, runs the workload at 1.111 ns for power and the drop, and
+holds the outline, the ports, the pins and their order equal to the routed
+standard outline's. The own checks of the standard outline run on it too,
+and two more:
+
+* ``abstract_equal`` requires the grade's abstract to equal the standard's
+  committed one byte for byte.
+* ``check_view_budgets`` checks the grade's timing models against the
+  budgets of its locked limits, each table read at 10 ps and 5 fF. Every
+  arc counts from the clock pin, and each budget from the clock of the
+  register nearest the mean (``t_ref``), late against a setup and early
+  against a hold, as sign-off takes it. ``views.tcl`` writes ``t_ref`` and
+  the delay of the limits' BUFx2 driver into each input (``t_drv``) beside
+  each corner's model. With ``T`` the period, the conditions are:
+
+  ==================  ======  ===============================================
+  Check               Corner  Condition
+  ==================  ======  ===============================================
+  input setup         SS      setup + t_ref,late + t_drv,max + budget + 35 <= T
+  output setup        SS      clock to output,max - t_ref,early + budget + 35 <= T
+  input hold          FF      hold + 10 <= t_ref,early + t_drv,min
+  output hold         FF      clock to output,min >= t_ref,late + 10
+  ==================  ======  ===============================================
+
+Both the standard outline and the compact derivative stay as released: the
+grade's settings file changes only the grade, and the 800 MHz layouts and
+their views must come out of the flow byte for byte as before.
 
 Power grid
 ----------
@@ -2571,7 +2640,10 @@ budget inside the block is the period less the port delay, less the setup
 uncertainty of 35 ps. The hold uncertainty is 10 ps. Timing must be met at
 SS, 0.63 V, 100 C with 5% OCV derates on cells and nets, and hold also at FF.
 The SRAM has only a typical view, so its arcs are derated by 10%, and the
-figures that rest on them are estimates.
+figures that rest on them are estimates. The figures of this section, and
+the 1.25 ns of the sections it serves, are those of the 800 MHz grade; the
+900 MHz grade's budgets are given in 900 MHz speed grade, Period and
+budgets.
 
 .. list-table::
    :header-rows: 1
