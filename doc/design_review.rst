@@ -1022,7 +1022,8 @@ configuration before the release was recorded.
        grades at every corner, with the budgets, views, power and scan
        order of the grade.
      - Sign-off mean arrival 285.2, 207.1 and 163.3 ps at SS, TT and FF
-       against the standard's 287, 208 and 163 ps (run G13)
+       against the standard's 287, 208 and 163 ps (runs G13, S11);
+       integration notes, 900 MHz speed grade
    * - GR3
      - The plan's basis for the register paths (6 to 7% of 1,050 ps) was
        wrong: the worst path had 575.8 ps of its cell delay in SLVT
@@ -1045,10 +1046,12 @@ configuration before the release was recorded.
      - The plan states the four conditions. ``views.tcl`` writes the
        reference register's early and late arrival and the driver's
        smallest and largest delay by input beside each model, and
-       ``check_view_budgets`` uses them. On the grade's models the stall's
-       margin reads +44.5 ps against +38.1 ps in sign-off.
+       ``check_view_budgets`` uses them, reading each input's tables at its
+       driver's slew. On the grade's models the stall's margin reads +34.4
+       ps against +38.1 ps in sign-off (run S11).
      - check_view_budgets and check_view_budgets_bad (a stall arc raised
-       by 100 ps, a pin removed, a reference file without the drivers)
+       by 100 ps, a pin removed, a reference file without the drivers);
+       passed on the grade's models in run S11
    * - GR5
      - Nothing checked that the grade's outline, pins and abstract equal
        the standard's, or that the 800 MHz layouts stay as released after
@@ -1069,7 +1072,7 @@ configuration before the release was recorded.
      - Shift hold is in the estimates and judged at FF; the chains are
        stitched again by branch after the grade's own tree.
      - Sign-off shift hold +8.6 ps at FF; scan shift through all 17 chains
-       on the grade's netlist (run G13)
+       on the grade's netlist (runs G13, S11)
    * - GR7
      - The second fallback (one gate per leaf) is a netlist change, not a
        clock-tree change, and needs shared enable nets and checks on every
@@ -1082,7 +1085,7 @@ configuration before the release was recorded.
        the macros' grid reach was sized.
      - minor
      - The plan states it and leaves it to sign-off's drop map.
-     - Sign-off drop 1.17% (run G13)
+     - Sign-off drop 1.17% (runs G13, S11)
    * - GR9
      - The power estimate doubled the leakage: the 3.1 mW at TT is the
        macros', and the cells leak about 0.04 mW, so SLVT adds about 0.2
@@ -1090,7 +1093,7 @@ configuration before the release was recorded.
      - minor
      - Basis corrected, power corner TT stated, and the source of the 135
        mW goal given.
-     - Sign-off power 114.3 mW with 3.2 mW of leakage (run G13)
+     - Sign-off power 114.3 mW with 3.2 mW of leakage (runs G13, S11)
    * - GR10
      - Ambiguities: the sections on the stall, clock gating and budgets
        gave 1.25 ns figures without naming the grade; the stall window

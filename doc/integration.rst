@@ -6,7 +6,9 @@ on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. The block holds
 51,649 logic cells (run G12) and 24 ``fakeregfile_32x46`` macros. From
 release 1.5 a compact derivative of 152.388 x 111.51 um is delivered beside
-it (Compact derivative, below). The ports and their behaviour are specified
+it (Compact derivative, below), and from release 1.6 a 900 MHz speed grade
+of the standard outline, with the same outline and pins (900 MHz speed
+grade, below). The ports and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
 that produced them, as listed in the run table (Runs).
@@ -356,7 +358,7 @@ copies. Its registers, function, ports, reset values and constraints are
 those of the standard outline of release 1.5, which are release 1.4's, and
 it is built from the same netlist (Azogues-UOQ specification, Compact
 derivative). Software sees no difference. Its views are committed in
-``views/compact/`` and written by ``make handoff OUTLINE=compact`` into
+``views/compact/`` and written by ``make handoff VARIANT=compact`` into
 ``build/compact/pnr/handoff/``.
 
 .. list-table::
@@ -481,6 +483,249 @@ The derivative's 16 ``core_clk`` chains hold 444 flops (chains 0, 2, 4, 6,
 9, 11 and 13, output true) or 445 flops (chains 1, 3, 5, 7, 8, 10, 12, 14
 and 15, output inverted), and chain 16 holds the 69 ``cfg_clk`` flops,
 output inverted. Its 46 spare clusters are all unused.
+
+900 MHz speed grade
+-------------------
+
+The 900 MHz speed grade (``make handoff VARIANT=900``) is the standard
+outline timed and laid out for ``core_clk`` at 900 MHz (1.111 ns), for the
+product's faster bin. It takes the standard's slot in the chip's floorplan
+unchanged: its outline, core, macros, supply straps and pins are the
+standard outline's, and its abstract (``views/900/uoq.lef``) is byte for
+byte the standard's (``views/uoq.lef``), so integration changes only the
+timing models. Its registers, function, ports, reset values and register
+map are those of the standard outline of release 1.5, built from the same
+RTL (Azogues-UOQ specification, 900 MHz speed grade). Its netlist is its
+own, synthesized at the grade's period, so its cells, spare clusters, scan
+chains and test patterns are not the standard's. Its views are committed in
+``views/900/`` and written by ``make handoff VARIANT=900`` into
+``build/900/pnr/handoff/``.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 900 MHz in the functional mode. ``cfg_clk`` stays at
+100 MHz, scan shift stays at 100 MHz on both clocks, and the setup and hold
+uncertainties stay 35 ps and 10 ps. Each functional port budget keeps its
+share of the 800 MHz period, rounded up to the next picosecond. The budgets
+count, as at 800 MHz, from the clock arrival at the register nearest the
+registers' mean arrival; every port's minimum delay is 0, and each input is
+driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, 800 MHz (ns)
+     - Input delay, 900 MHz (ns)
+     - Output delay, 800 MHz (ns)
+     - Output delay, 900 MHz (ns)
+   * - ``dec_slot``, ``dec_thread``, ``dec_ready``, ``dec_power_down``
+     - 0.560
+     - 0.498
+     - 0.620
+     - 0.552
+   * - ``redirect_valid``, ``redirect_thread``
+     - 0.680
+     - 0.605
+     -
+     -
+   * - ``alloc_slot``, ``alloc_stall``
+     - 0.810
+     - 0.720
+     - 0.810
+     - 0.720
+   * - ``reg_*``
+     - 5.0
+     - 5.0
+     - 5.0
+     - 5.0
+   * - ``scan_*`` (shift mode)
+     - 5.0
+     - 5.0
+     - 5.0
+     - 5.0
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard outline at 800 MHz (run S11)
+     - 900 MHz grade (run S11)
+   * - Die, core, macros, pins, supply pins
+     - 178.2 x 111.51 um, as in Outline and Pins
+     - the same; abstract byte for byte the standard's
+   * - Worst setup slack at SS, functional mode
+     - +48.8 ps (the stall to the bundle's gate of slot 0)
+     - +38.1 ps (the stall to the SRAM read gate of bank 5)
+   * - Worst hold slack at FF, functional and shift
+     - +8.3 ps, +9.3 ps
+     - +7.4 ps, +8.6 ps
+   * - ``core_clk`` mean insertion at SS / TT / FF
+     - 287 / 208 / 163 ps
+     - 285 / 207 / 163 ps
+   * - ``cfg_clk`` mean insertion at SS / TT / FF
+     - 135 / 96 / 75 ps
+     - 134 / 96 / 75 ps
+   * - Clock skew, skew at the port registers
+     - 32.0 ps, 16.3 ps
+     - 21.5 ps, 11.7 ps
+   * - Placed instances without fill
+     - 51,649 logic cells
+     - 52,302 logic cells
+   * - SLVT share of the logic cells
+     - 4.32%
+     - 21.22% (19.30% of all placed instances)
+   * - Power on the workload at TT
+     - 104.7 mW at 800 MHz (estimate)
+     - 114.3 mW at 900 MHz (estimate)
+   * - Static drop, worst rail
+     - 1.13% (estimate)
+     - 1.17% (estimate)
+   * - Spare clusters
+     - 54, all unused, 864 cells (1.67%)
+     - 52, all unused, 832 cells (1.59%), every logic cell within 18.0 um of one
+
+The grade's power is below the limit of 135 mW that the product set for
+it. Its macros draw the larger share of it, in proportion to the clock,
+and its grid is the standard's; the drop map of sign-off judges both.
+
+Port timing against the standard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each port group's timing read from the models in ps, at
+10 ps of transition and 5 fF of load as in Timing model: the standard's
+models of release 1.5 (run G12, committed in ``views/``) against the
+grade's (committed in ``views/900/``, rebuilt and held equal in run S11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Standard, SS / TT / FF
+     - 900 MHz grade, SS / TT / FF
+   * - ``dec_slot``, ``dec_thread``
+     - worst setup
+     - 215.7 / 133.3 / 94.1
+     - 183.3 / 111.2 / 79.6
+   * - ``dec_slot``, ``dec_thread``
+     - worst hold
+     - 220.7 / 159.6 / 128.0
+     - 215.4 / 159.6 / 129.8
+   * - ``dec_ready``, ``dec_power_down``
+     - clock to output
+     - 447.4 to 616.4 / 319.0 to 434.8 / 244.8 to 329.3
+     - 470.4 to 589.0 / 335.6 to 410.0 / 256.8 to 308.8
+   * - ``redirect_*``
+     - worst setup
+     - -56.9 / -58.4 / -57.6
+     - -40.7 / -47.0 / -46.9
+   * - ``redirect_*``
+     - worst hold
+     - 169.1 / 135.4 / 116.6
+     - 171.5 / 129.3 / 108.9
+   * - ``alloc_stall``
+     - worst setup
+     - 47.9 / 28.3 / 20.2
+     - 19.4 / 9.9 / 8.4
+   * - ``alloc_stall``
+     - worst hold
+     - 158.8 / 118.9 / 97.2
+     - 189.7 / 140.9 / 114.9
+   * - ``alloc_slot``
+     - clock to output
+     - 384.1 to 539.7 / 273.8 to 378.7 / 210.0 to 295.0
+     - 365.1 to 494.1 / 264.8 to 357.1 / 206.2 to 284.7
+   * - ``reg_*`` inputs
+     - worst setup
+     - 368.9 / 241.5 / 172.3
+     - 427.2 / 273.5 / 189.0
+   * - ``reg_*`` inputs
+     - worst hold
+     - 20.6 / 21.8 / 19.7
+     - 15.7 / 18.5 / 17.2
+   * - ``reg_ack``, ``reg_rdata``
+     - clock to output
+     - 257.2 to 471.8 / 180.7 to 311.4 / 136.8 to 221.9
+     - 257.1 to 516.9 / 180.7 to 344.0 / 136.9 to 245.7
+
+The grade's ``alloc_stall`` needs 28.5 ps less setup at SS than the
+standard's, since the 17 clock gates that the stall enables are SLVT cells
+in the grade, and 30.9 ps more hold at SS (17.7 ps at FF), since those
+gates are clocked later. The latest outputs of the ``core_clk`` groups come
+earlier at SS than the standard's (589.0 against 616.4 ps, 494.1 against
+539.7 ps), and the register port's 45.1 ps later, far inside its 5 ns
+budget. At FF the earliest output of each group is at most 3.8 ps earlier
+than the standard's (``alloc_slot``). The project's check
+``check_view_budgets`` times each model against the grade's budgets
+(Azogues-UOQ specification, 900 MHz speed grade, Targets and checks); in
+run S11 it passes at SS and FF, with the smallest margins on the stall's
+setup (+34.4 ps at SS, where sign-off finds +38.1 ps) and the decode
+inputs' hold (+7.0 ps at FF).
+
+Reference arrivals
+~~~~~~~~~~~~~~~~~~
+
+Each model comes with ``uoq_CORNER_reference.txt`` (Hand-off views), which
+gives the figures from which the budgets count in that model's own timing:
+the mean arrival of each clock at its registers, the early and late
+arrival at the register nearest that mean, and the least and most delay
+and slew of the budgets' ``BUFx2`` driver into each input group. For
+``core_clk`` these are, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard: mean, reference early, late
+     - 900 MHz grade: mean, reference early, late
+   * - SS
+     - 249.88, 231.88, 267.88
+     - 249.36, 230.68, 268.04
+   * - TT
+     - 184.72, 171.00, 198.43
+     - 184.79, 172.13, 197.45
+   * - FF
+     - 147.79, 137.01, 158.58
+     - 148.22, 136.98, 159.46
+
+The models' timing extracts the routed block with the flow's extraction
+rules and gives about 36 ps less insertion at SS than sign-off's
+extraction (Figures); the two differ by the same amount in both layouts.
+A parent that times against the models should take the reference files,
+and the chip's tree balances either layout the same way, since the grade's
+insertion is within 2 ps of the standard's at every corner.
+
+Scan
+~~~~
+
+The grade has the standard's 17 chains and ports. Its chains hold 444 flops (chain 0, output true) or 445 flops (chains 1 to 15, output inverted) of ``core_clk``, and chain 16 the 69 flops of ``cfg_clk``, output inverted.
+Its spare flops sit in the chains as in the standard, and its test patterns
+must be generated from its own netlist (``uoq.v`` of its hand-off).
+
+Choosing a grade
+~~~~~~~~~~~~~~~~
+
+The grade and the standard outline are drop-in replacements for each other
+in the floorplan; only the timing models, the netlist and the GDS differ.
+A chip that runs ``core_clk`` at 800 MHz may take either. The grade draws
+more leakage (SLVT cells, 21.2% of its logic cells against 4.3%)
+and more power at its higher clock, and the parent's ``alloc_stall`` must
+be held 17.7 ps longer at FF. A metal-only fix of the grade would start
+from its own routed layout; none has been tried (Known limitations).
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds the 900 MHz speed grade (900 MHz speed grade) and, beside
+every layout's timing models, their reference arrivals (Hand-off views).
+The standard outline and the compact derivative are release 1.5's, byte
+for byte: their netlists, layouts, abstracts and timing models are
+unchanged, and so are the function, the ports and the register map.
 
 Changes in release 1.5
 ----------------------
@@ -652,8 +897,8 @@ at SS). The parent should time against the models as delivered.
 Known limitations
 -----------------
 
-* The block is not signed off. Its sign-off (runs G11 and G12 for release
-  1.5's two outlines) ends in SIGNOFF OPEN with one open item. The testbench catches 23 of 30 mutants over all
+* The block is not signed off. Its sign-off (run S11 for release 1.6's
+  three layouts) ends in SIGNOFF OPEN with one open item. The testbench catches 23 of 30 mutants over all
   modules, against the 85% needed, and 20 of 20 in control logic. A formal
   search proves three of the seven survivors equal at the ports, where the
   sign-off's own proof ends undecided, and four stay undecided (run record
@@ -661,9 +906,12 @@ Known limitations
 * The SRAM macros have a typical-only timing view, derated by 10% at SS and
   FF, and no layout. Timing through them, the power and the drop figures are
   estimates, and the GDS holds an empty cell for each macro.
-* The standard outline holds 51,649 placed logic cells and the compact
-  derivative 51,382, against the 48,000 planned, 972 and 828 of them spare
-  and tie cells.
+* The standard outline holds 51,649 placed logic cells, the compact
+  derivative 51,382 and the 900 MHz grade 52,302, against the 48,000
+  planned, 972, 828 and 936 of them spare and tie cells.
+* The 900 MHz grade has not been through a metal-only fix, and its SLVT
+  cells are 21.2% of its logic cells against the 25% allowed (Azogues-UOQ
+  design review, Listed weaknesses, W10 and W11).
 * The weaknesses listed in the Azogues-UOQ design review, section Listed
   weaknesses, are logic that the block carries without use at its ports.
 
@@ -671,11 +919,15 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed database into
-``build/pnr/handoff/``, and ``make handoff OUTLINE=compact`` those of the
-compact derivative into ``build/compact/pnr/handoff/``. The abstract and
-the three timing models of each outline are also committed, in ``views/``
-and ``views/compact/`` (``make views``), and every sign-off holds them
-equal to the ones it has just rebuilt.
+``build/pnr/handoff/``, ``make handoff VARIANT=compact`` those of the
+compact derivative into ``build/compact/pnr/handoff/``, and ``make handoff
+VARIANT=900`` those of the 900 MHz grade into ``build/900/pnr/handoff/``.
+The abstract and the three timing models of each layout are also
+committed, in ``views/``, ``views/compact/`` and ``views/900/`` (``make
+views``), and every sign-off holds them equal to the ones it has just
+rebuilt. Beside each model, ``uoq_CORNER_reference.txt`` gives the clock
+arrivals and input drivers that the port budgets count from (900 MHz speed
+grade, Reference arrivals); it is written by the same run as the model.
 
 .. list-table::
    :header-rows: 1
@@ -694,9 +946,18 @@ equal to the ones it has just rebuilt.
    * - Liberty
      - ``uoq_slow.lib``, ``uoq_typical.lib``, ``uoq_fast.lib``
      - Timing model of the functional mode at SS, TT and FF. Each corner is
-       extracted and timed on its own from ``constraints/uoq_views.sdc``,
-       which leaves out ``set_driving_cell`` because the parent times its
-       own drivers into the pins
+       extracted and timed on its own from ``constraints/uoq_views.sdc``
+       (the 900 MHz grade's from ``constraints/uoq_900_views.sdc``), which
+       leaves out ``set_driving_cell`` because the parent times its own
+       drivers into the pins
+   * - Reference arrivals
+     - ``uoq_slow_reference.txt``, ``uoq_typical_reference.txt``,
+       ``uoq_fast_reference.txt``
+     - For each corner, from the same run as its model: the mean clock
+       arrival at the registers of each clock, the early and late arrival
+       at the register nearest that mean, from which the port budgets
+       count, and the delay and slew of the budgets' ``BUFx2`` driver into
+       each input group, least and most
    * - Netlist
      - ``uoq.v``
      - Verilog netlist of the routed block with the scan chains stitched,
