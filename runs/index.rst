@@ -14,7 +14,8 @@ G10 the metal-only fix of release 1.4 on the rebuilt layout of release 1.3,
 and K1 to K13, G11 and G12 the RTL of release 1.5 (K1 to K13 are the compact
 derivative's floorplan trials, whose overflow is given after the first
 global route and after repair, with "(flow)" marking the flow's own timing
-after routing). Where a cell says "not timed", "not run" or "not read", that figure was not
+after routing). N0 to N2 and G13 are the 900 MHz grade's trials and first
+sign-off on the same RTL, timed at 1.111 ns. Where a cell says "not timed", "not run" or "not read", that figure was not
 taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
 clock tree.
@@ -579,6 +580,57 @@ clock tree.
      - 0
      - 9,836 standard, 9,778 compact
      - 51,649 and 51,382 logic cells
+   * - N0
+     - release 1.5 standard layout, timed at the 900 MHz grade's
+       constraints
+     - timing of the routed layout
+     - -67.6 (664 endpoints, 18 classes)
+     - not read
+     - not timed
+     - not read
+     - not read
+     - 9,836
+     - 51,649 logic cells
+   * - N1
+     - grade synthesis at 1.111 ns, SLVT freed in setup repair
+     - clock tree
+     - 0.0 (place), -20.1 (tree)
+     - not read
+     - not timed
+     - not read
+     - not routed
+     - not read
+     - not counted
+   * - N2
+     - N1 with the 17 stall gates in SLVT
+     - detailed route
+     - +25.9 (tree), +32.9 (flow)
+     - not read
+     - +8.31 (flow)
+     - 1 / 0
+     - 0
+     - 9,872 (tree)
+     - 54,290 instances (tree)
+   * - G13
+     - release 1.6 working tree, 900 MHz grade
+     - sign-off, every check passed but mutants and record
+     - +38.1
+     - 0
+     - +7.4 (func FF), +8.6 (shift FF)
+     - 0
+     - 0
+     - 9,882
+     - 52,302 logic cells
+   * - S11
+     - release 1.6, clean checkout of f5baed3, three layouts
+     - sign-off OPEN for all three (28, 28 and 29 pass), own checks pass
+     - +48.8 standard, +36.3 compact, +38.1 grade
+     - 0
+     - +8.3, +8.3 and +7.4 (func FF)
+     - 0
+     - 0
+     - 9,836 standard, 9,778 compact, 9,882 grade
+     - 51,649, 51,382 and 52,302 logic cells
 
 Records
 -------
@@ -603,8 +655,11 @@ A record beside this table covers each of these:
 * *Release 1.3: spare cells in a base-layer revision* (G8, G9, S8, R4)
 * *Release 1.4: the wait bound's reset value as a metal-only fix* (G10, S9, R5)
 * *Release 1.5: compact derivative* (K1 to K13, G11, G12, S10, R6)
+* *Release 1.6: 900 MHz speed grade* (N0 to N2, G13, S11, R7)
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.5 (run G12), and
 ``compact-route.png`` and ``compact-floorplan.png`` those of the compact
 derivative (run G11), with the spare clusters in white.
+``900-route.png`` and ``900-floorplan.png`` show those of the 900 MHz
+grade of release 1.6 (run S11).

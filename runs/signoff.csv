@@ -19,6 +19,26 @@ uoq,setup_slack_ns,0.048784
 uoq,synth_cells,42453
 uoq,timed_endpoints,31657
 uoq,wire_length_um,690519
+uoq_900,bench_empty_latency_cycles,4
+uoq_900,bench_replay_ops_per_cycle,8
+uoq_900,bench_smt_empty_latency_cycles,4
+uoq_900,bench_smt_mixed_bound2_ops_per_cycle,6.333
+uoq_900,bench_smt_mixed_bound7_ops_per_cycle,8
+uoq_900,bench_smt_mixed_ops_per_cycle,8
+uoq_900,bench_stream_ops_per_cycle,8
+uoq_900,cell_area_um2,7430.7
+uoq_900,core_area_um2,18360.4
+uoq_900,die_area_um2,19871.1
+uoq_900,excepted_endpoints,3020
+uoq_900,exceptions,15
+uoq_900,hold_slack_ns,0.007361
+uoq_900,max_delays_ns,1.111
+uoq_900,period_ns,1.111
+uoq_900,power_mw,114.257
+uoq_900,setup_slack_ns,0.038147
+uoq_900,synth_cells,42317
+uoq_900,timed_endpoints,31653
+uoq_900,wire_length_um,690983
 uoq_compact,bench_empty_latency_cycles,4
 uoq_compact,bench_replay_ops_per_cycle,8
 uoq_compact,bench_smt_empty_latency_cycles,4
