@@ -631,6 +631,17 @@ clock tree.
      - 0
      - 9,836 standard, 9,778 compact, 9,882 grade
      - 51,649, 51,382 and 52,302 logic cells
+   * - R7
+     - release 1.6, clean checkout of af9e57f, three layouts
+     - sign-off OPEN for all three (29, 29 and 30 pass, record included),
+       release of the grade FAIL on mutants alone (76.7%)
+     - +48.8 standard, +36.3 compact, +38.1 grade
+     - 0
+     - +8.3, +8.3 and +7.4 (func FF)
+     - 0
+     - 0
+     - 9,836 standard, 9,778 compact, 9,882 grade
+     - 51,649, 51,382 and 52,302 logic cells
 
 Records
 -------

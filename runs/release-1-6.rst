@@ -294,22 +294,54 @@ and its modes are those of its configuration.
 The routed grade (``runs/900-route.png``, run S11); its placed floorplan
 is ``runs/900-floorplan.png``.
 
+Views
+-----
+
+``make views`` renewed the views of all three layouts (6e7b1de). It wrote
+the grade's abstract, models and reference arrivals into ``views/900/`` and
+the reference arrivals of the other two beside their models; the abstracts
+and models of the standard outline and the compact derivative came out
+byte for byte as released in 1.5 (``git diff 7c492ec`` on them is empty),
+since neither the RTL nor their flow changed. In S11's clean build every
+file of the three hand-offs that ``views/`` holds, the reference arrivals
+included, equals the committed one byte for byte, and sign-off's rebuilt
+check passed on each configuration.
+
 Release run
 -----------
 
-R7 runs ``make signoff`` and ``signoff run signoff/uoq_900.toml --release``
-on a clean checkout of the release commit with an empty ``HOME``; its
-result is recorded here once it has run.
+R7 is a clean checkout of the release commit af9e57f with an empty
+``HOME``. ``make signoff`` took the three layouts from synthesis to GDS and
+signed off each in 118.9 minutes, with CI beside it for most of them, and
+``signoff run signoff/uoq_900.toml --release`` then judged the grade
+against the release bars in 32.6 minutes::
+
+    SIGNOFF OPEN uoq (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF OPEN uoq_compact (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF OPEN uoq_900 (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults
+    FAIL  mutants      1 of 2 items passed, 932 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL uoq_900 (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+The record check passed in all three runs of ``make signoff``, so R7
+repeats S11's figures within 2%, and every own check passed, the grade's
+``check_view_budgets`` and ``abstract_equal`` among them. The release run
+fails on the mutant bar alone (76.7%, control logic 100%), as in releases
+1.0 to 1.5.
 
 Continuous integration
 ----------------------
 
 ``.ci/run`` (``make test``) on a clean clone of f5baed3 with an empty
 ``HOME`` passed in 98.4 minutes, while S11 ran beside it on the same 15
-cores: the three layouts' flows, the fix stage on its test patch,
-sign-off's partial runs on the standard, the fix, the derivative and the
-grade, the early runs, and every own check with its bad input, the grade's
-``check_view_budgets``, ``abstract_equal`` and ``gate_vt`` stop among them.
+cores, and on a clean clone of the release commit af9e57f in 92.3 minutes,
+while R7 ran beside it: the three layouts' flows, the fix stage on its
+test patch, sign-off's partial runs on the standard, the fix, the
+derivative and the grade, the early runs, and every own check with its bad
+input, the grade's ``check_view_budgets``, ``abstract_equal`` and
+``gate_vt`` stop among them. Both runs are well inside CI's limit of 180
+minutes but far above the 24 minutes of release 1.5's CI on the earlier
+machine, alone; the time of a CI run alone on this machine was not taken.
 
 Plan against measured
 ---------------------
