@@ -40,3 +40,56 @@ value. The RTL stays frozen, and the 800 MHz and 900 MHz netlists, routed
 layouts and views stay byte for byte as released in 1.6. The testbench
 lock is lifted for this release, so ``tb/`` may grow; the locked limits of
 both grades stay locked.
+
+Sign-off's proof times (M1)
+---------------------------
+
+Sign-off removes a proof's inputs when its mutant check ends, so the
+inputs of each proof (``proofN.blif``, ``spreadN.blif`` and the reference
+``proof.aig``) were copied while a mutant check of the standard outline
+ran (``signoff run signoff/uoq.toml --only mutants``, 3.5 minutes, 23 of
+30 caught, the same seven survivors as in S11 and R7). Each survivor's two
+commands were then run as sign-off writes them in the ``.cmd`` beside the
+log, from a copy of the folder and with the CPU limit raised from 20 and
+21 seconds to 1,800 seconds, one core each and seven side by side: the
+sequential proof of equivalence (``dprove`` after register
+correspondence) and the analysis that sets a mutant aside when it changes
+only what no output uses (``pdr``). The commands were not otherwise
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Proof of equivalence at 1,800 s
+     - Set-aside analysis at 1,800 s
+   * - 1
+     - no verdict; CPU limit reached
+     - no verdict; frame 6 at 1,711 s
+   * - 6
+     - undecided at its global conflict limit (5,000,000) after 1,683 s
+     - no verdict; frame 6 at 1,793 s
+   * - 15
+     - no verdict; CPU limit reached
+     - no verdict; frame 6 at 850 s, no frame after
+   * - 17
+     - no verdict; CPU limit reached
+     - no verdict; frame 6 at 1,745 s
+   * - 20
+     - no verdict; CPU limit reached
+     - no verdict; frame 5 at 699 s, no frame after
+   * - 22
+     - no verdict; CPU limit reached
+     - no verdict; frame 6 at 1,397 s
+   * - 23
+     - no verdict; CPU limit reached
+     - no verdict; frame 6 at 1,658 s
+
+Each proof of equivalence first finds no difference in 4 or 5 frames of
+bounded search within about a second and reaches its local conflict limit
+(500), the only lines that sign-off's own logs of release 1.6 held for row
+6. None of the fourteen commands gave a verdict at 90 times its limit, and
+row 6's proof ends undecided on its conflict limit before its CPU limit,
+so more time cannot decide it. The seven survivors therefore stay
+survivors of sign-off at any ``patience`` up to 90, which would make each
+sign-off run about 30 minutes longer.

@@ -1,5 +1,12 @@
 # What every variant shares: macros, benches, crossings and the goals of
 # releases 1.2 and 1.4. The modes and the power goal follow the speed grade.
+
+# The block holds about 14,000 flops and 24 macros, but no check of S11 or
+# R7 ran out of time, and sign-off's two proofs of each surviving mutant gave
+# no verdict at 1,800 s of CPU, 90 times their limits (run M1). A larger
+# value would lengthen every run and decide nothing.
+patience = 1
+
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
