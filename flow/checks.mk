@@ -191,3 +191,45 @@ sram_clock_bad: $(RTL_FILES) $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_sram_clock_tb.
 	grep -q '^FAIL sram_clock stall: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^PASS sram_clock read_enable: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
 	grep -q '^PASS sram_clock traffic: ' $(SRAM_CLOCK_BAD_DIR)/result.txt
+
+# The design's bench on RTL with one fault each: its random SMT phase at
+# the wait bound's reset value, and its check that a replaying thread hands
+# out only its locked body in body order. Each target passes only when the
+# bench fails with the expected line.
+BENCH_BAD_DIR = $(CHECKS_DIR)/bench_bad
+comma := ,
+
+$(BENCH_BAD_DIR)/%/stamp: tests/cases/%.patch $(RTL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -p1 -d $(@D) < $<
+	touch $@
+
+# $(call bench_bad,PATCH,PLUSARGS,EXPECTED LINE)
+define bench_bad
+! $(call rtl_sim,$(BENCH_BAD_DIR)/$(1)/sim.log,uoq_tb,$(XCHECK_RTL_MODELS) \
+  $(addprefix $(BENCH_BAD_DIR)/$(1)/,$(RTL_FILES)) tb/uoq_model.sv tb/uoq_tb.sv $(2))
+grep -m 1 '^BENCH FAIL' $(BENCH_BAD_DIR)/$(1)/sim.log
+grep -q -F "$(3)" $(BENCH_BAD_DIR)/$(1)/sim.log
+endef
+
+.PHONY: bench_bad bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad
+bench_bad: bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad
+
+# a thread that becomes due one choice after the bound
+bench_wait_due_bad: $(BENCH_BAD_DIR)/smt_due_after_bound/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
+	$(call bench_bad,smt_due_after_bound,+test=bubbles +seed=11,thread 1 with ops waited 8 choices up to edge 145$(comma) wait bound 7)
+
+# With the bound reset to 2 no thread waits up to 7 in the random phase, and
+# the phase must say so as well as the per-cycle check.
+bench_bound_waits_bad: $(BENCH_BAD_DIR)/wait_bound_reset_2/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
+	$(call bench_bad,wait_bound_reset_2,+test=bubbles +seed=11 +max_errors=100000,no thread waited up to the wait bound's reset value in the random SMT phase)
+	grep -x 'FIGURE smt_random_bound_waits 0' $(BENCH_BAD_DIR)/wait_bound_reset_2/sim.log
+
+# a window that takes one lane past the body end
+bench_lock_body_bad: $(BENCH_BAD_DIR)/replay_window_past_body_end/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
+	$(call bench_bad,replay_window_past_body_end,+test=workload +seed=1,lock invariant: thread 0 bundle in cycle 687: slot 3 at entry 156 follows the body end but is not replayed)
+
+# replay marked on the window that reaches the body end
+bench_replay_early_bad: $(BENCH_BAD_DIR)/replay_flag_before_body_end/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
+	$(call bench_bad,replay_flag_before_body_end,+test=workload +seed=1,lock invariant: thread 0 bundle in cycle 385: slot 0 at entry 235 is replayed before the body end at entry 242 was delivered)

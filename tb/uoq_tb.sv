@@ -189,8 +189,18 @@ module uoq_tb;
   int           shortest_run [2];
   int           longest_run [2];
   int           runs_at_bound [8];
+  int           bound_waits;
   int           choices_judged;
   bound_write_t bound_writes [$];
+
+  // lock invariant, with the state after the bundle of this cycle held until it is taken
+  int          body_serial [2];
+  int          body_next [2];
+  int          held_thread;
+  int          held_serial;
+  int          held_next;
+  int          held_replays;
+  int          body_replays;
 
   bit          lost_active;
   int          lost_count;
@@ -589,6 +599,8 @@ module uoq_tb;
         if (waits[u] > wait_cap[u])
           fail($sformatf("thread %0d with ops waited %0d choices up to edge %0d, wait bound %0d%s",
                          u, waits[u], c, wait_cap[u], model.smt ? "" : " in single-thread mode"));
+        else if (waits[u] == wait_cap[u])
+          bound_waits++;
         continue;
       end
 
@@ -1007,6 +1019,96 @@ module uoq_tb;
     end
   endfunction
 
+  // Once a locked thread has handed over the locking branch of its body,
+  // every later op of the thread must be replayed and must be the body op
+  // at the next entry of the body, wrapping from its end to its start. The
+  // order is followed from the entries seen at the ports.
+  function automatic void check_lock_body(int m);
+    int n = m - 1;
+    int count = valid_count(bundle_new);
+    int t;
+    int next;
+    int start;
+    int stop;
+    int first;
+    int base;
+    int share;
+    bit locked;
+    uoq_epoch epoch;
+    string fault = "";
+
+    // the bundle of cycle n was taken at edge n
+    if (!stall_cur && !in_reset_edge(n) && held_thread >= 0) begin
+      body_serial[held_thread] = held_serial;
+      body_next[held_thread] = held_next;
+      body_replays += held_replays;
+    end
+    held_thread = -1;
+    held_replays = 0;
+    if (m < judge_from || count == 0 || $isunknown(bundle_new[0].thread)) return;
+
+    t = int'(bundle_new[0].thread);
+    epoch = model.delivering(t, m);
+    next = body_serial[t] == epoch.serial ? body_next[t] : -1;
+    locked = epoch.locked && epoch.lock_edge < m;
+    share = epoch.share_size;
+    base = epoch.base;
+    if (base < 0 && epoch.taken == 0) base = ((int'(bundle_new[0].entry) - epoch.share_start) % share + share) % share;
+    if (locked) begin
+      first = epoch.lock_pos - epoch.body_length + 1;
+      start = epoch.share_start + (base + first) % share;
+      stop = epoch.share_start + (base + epoch.lock_pos) % share;
+    end
+
+    for (int s = 0; s < count && fault == ""; s++) begin
+      alloc_slot_t seen = bundle_new[s];
+      int entry = int'(seen.entry);
+      int position;
+      dec_slot_t op;
+      if (!locked) begin
+        if (seen.replayed !== 1'b0)
+          fault = $sformatf("slot %0d at entry %0d is replayed while the thread holds no lock", s, entry);
+        continue;
+      end
+
+      // the stream up to the locking branch
+      if (next < 0) begin
+        if (seen.replayed !== 1'b0)
+          fault = $sformatf("slot %0d at entry %0d is replayed before the body end at entry %0d was delivered", s, entry, stop);
+        else if (entry == stop && seen.payload === epoch.ops[epoch.lock_pos].payload)
+          next = start;
+        continue;
+      end
+
+      // the body again, entry by entry
+      position = ((entry - start) % share + share) % share;
+      if (seen.replayed !== 1'b1) begin
+        fault = $sformatf("slot %0d at entry %0d follows the body end but is not replayed", s, entry);
+        continue;
+      end
+      if (position >= epoch.body_length) begin
+        fault = $sformatf("slot %0d replays entry %0d, outside the body at entries %0d to %0d", s, entry, start, stop);
+        continue;
+      end
+      if (entry != next) begin
+        fault = $sformatf("slot %0d replays entry %0d where body order gives entry %0d", s, entry, next);
+        continue;
+      end
+      op = epoch.ops[first + position];
+      if (seen.payload !== op.payload || seen.first !== op.first || seen.last !== op.last ||
+          seen.backward_taken !== op.backward_taken)
+        fault = $sformatf("slot %0d replays entry %0d with an op other than body op %0d", s, entry, position);
+      held_replays++;
+      next = entry == stop ? start : epoch.share_start + (entry - epoch.share_start + 1) % share;
+    end
+
+    held_thread = t;
+    held_serial = epoch.serial;
+    held_next = next;
+    replay_within_body: assert (fault == "")
+      else fail($sformatf("lock invariant: thread %0d bundle in cycle %0d: %s", t, m, fault));
+  endfunction
+
   // inputs of cycle m
   function automatic void choose_offer();
     int options [$];
@@ -1141,6 +1243,7 @@ module uoq_tb;
       for (int s = 0; s < SLOTS; s++) bundle_new[s] = alloc_slot[150 * s +: 150];
       ready_new = dec_ready;
       power_down_new = dec_power_down;
+      check_lock_body(now_edge + 1);
       check_outputs(now_edge + 1);
       bundle_cur = bundle_new;
       ready_cur = ready_new;
@@ -2591,7 +2694,50 @@ module uoq_tb;
     reg_write(6, 2);
   endtask
 
+  // Random SMT traffic at the bound's reset value, with thread 0 offering
+  // full groups and loops and thread 1 short groups now and then, so that
+  // thread 1 is often chosen only once it is due. The run that calls it
+  // must never write the bound. The phase draws from a stream of its own
+  // and gives the run's stream back at its end, so that the phases after
+  // it draw as they did without it.
+  task automatic random_bound_waits(input int rounds);
+    longint unsigned outer = rng_state;
+    int start = bound_waits;
+    int seen;
+    rng_state = mix(outer ^ 64'h7f4a_7c15_9e37_79b9) | 64'h1;
+    quiet_traffic();
+    set_mode(1);
+    fe_group[0] = GROUP_FULL;
+    fe_group[1] = GROUP_FIXED;
+    fe_loop_rate = 500;
+    fe_body_max = 48;
+    stall_max = 6;
+    stall_long_min = 8;
+    stall_long_max = 40;
+    fe_enable[0] = 1;
+    fe_enable[1] = 1;
+    fe_auto[0] = 1;
+    fe_auto[1] = 1;
+    for (int round = 0; round < rounds; round++) begin
+      fe_size[1] = between(1, 3);
+      fe_bubble[1] = between(700, 950);
+      fe_bubble[0] = chance(300) ? between(0, 100) : 0;
+      stall_rate = between(0, 60);
+      stall_long_rate = below(4);
+      redirect_rate[1] = below(3);
+      step(between(150, 400));
+    end
+    drain();
+    set_mode(0);
+    quiet_traffic();
+    rng_state = outer;
+    seen = bound_waits - start;
+    $display("FIGURE smt_random_bound_waits %0d", seen);
+    if (seen == 0) fail("no thread waited up to the wait bound's reset value in the random SMT phase");
+  endtask
+
   task automatic test_bubbles();
+    random_bound_waits(12);
     quiet_traffic();
     garbage_slots = 1;
     fe_group[0] = GROUP_RANDOM;
@@ -2896,6 +3042,12 @@ module uoq_tb;
     full_pair_thread = 0;
     choices_judged = 0;
     for (int m = 0; m < 8; m++) runs_at_bound[m] = 0;
+    bound_waits = 0;
+    held_thread = -1;
+    held_serial = -1;
+    held_next = -1;
+    held_replays = 0;
+    body_replays = 0;
     clear_runs();
     lost_active = 0;
     lost_count = 0;
@@ -2937,6 +3089,8 @@ module uoq_tb;
       waits_exact[t] = 0;
       replay_serial[t] = -1;
       replay_choice[t] = NEVER;
+      body_serial[t] = -1;
+      body_next[t] = -1;
       ops_taken[t] = 0;
       replays_taken[t] = 0;
       ops_transferred[t] = 0;
@@ -3030,6 +3184,7 @@ module uoq_tb;
     $display("%0d choices judged, waits that reached the bound (M:count) 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7:%0d",
              choices_judged, runs_at_bound[1], runs_at_bound[2], runs_at_bound[3], runs_at_bound[4],
              runs_at_bound[5], runs_at_bound[6], runs_at_bound[7]);
+    $display("%0d replayed ops held to their locked bodies", body_replays);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
