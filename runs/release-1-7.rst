@@ -93,3 +93,79 @@ row 6's proof ends undecided on its conflict limit before its CPU limit,
 so more time cannot decide it. The seven survivors therefore stay
 survivors of sign-off at any ``patience`` up to 90, which would make each
 sign-off run about 30 minutes longer.
+
+Changes of the design's bench
+-----------------------------
+
+The testbench lock is lifted for this release, and the bench only grows:
+every run, phase and check of release 1.6 stays, and the design's bench
+still has its twelve runs. The change of ``tb/`` against release 1.6, by
+file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+   * - ``tb/uoq_tb.sv``
+     - A random SMT phase opens the ``bubbles`` run, which never writes
+       ``SMT_WAIT_BOUND``: thread 0 offers full groups and loops, thread 1
+       sparse groups of 1 to 3 ops, with random short and long stalls. The
+       existing per-cycle check of waits against the bound judges it. It
+       prints ``FIGURE smt_random_bound_waits`` (the choices at which a
+       waiting thread had reached the bound) and fails if that is 0. The
+       phase draws from its own random stream and hands the run's stream
+       back, so the later phases of the run draw as before.
+     - W7: at the bound's reset value of 7, random SMT traffic seldom made
+       a thread wait up to the bound (0 such waits in the ``bubbles`` run
+       of release 1.6, 86 now)
+   * - ``tb/uoq_tb.sv``
+     - The check ``replay_within_body``, called in every cycle of every
+       run: once a locked thread has handed over its locking branch, every
+       later op of the thread must be replayed, at the next entry of the
+       body in body order (wrapping from its end to its start), and equal
+       the body op stored there. A replayed op with no lock held, or before
+       the locking branch, also fails. The order follows the ``entry``
+       fields at the ports. The run's summary counts the replayed ops held
+       to their bodies (89 in ``long_loops`` to 37,590 in ``parity``).
+     - The invariant behind mutant rows 1, 15, 17 and 22 (W3), at the
+       ports, since the bench may not reach inside the design
+
+``tb/uoq_model.sv`` and the other benches are unchanged. Each new check was
+seen to fail on a faulty copy of the RTL, and ``make bench_bad`` repeats
+this in CI (Poppy, about 9 seconds for all four):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, faulty RTL
+     - Run
+     - First failing line
+   * - ``bench_wait_due_bad``, a thread becomes due one choice after the
+       bound (``smt_due_after_bound.patch``)
+     - ``bubbles``, seed 11
+     - thread 1 with ops waited 8 choices up to edge 145, wait bound 7
+   * - ``bench_bound_waits_bad``, the bound resets to 2
+       (``wait_bound_reset_2.patch``), with the error count unlimited
+     - ``bubbles``, seed 11
+     - thread 1 with 3 ops was chosen at edge 140 after waiting 2 choices,
+       before it was due at bound 7; later ``FIGURE smt_random_bound_waits
+       0`` and "no thread waited up to the wait bound's reset value in the
+       random SMT phase"
+   * - ``bench_lock_body_bad``, the window takes one lane past the body end
+       (``replay_window_past_body_end.patch``)
+     - ``workload``, seed 1
+     - lock invariant: thread 0 bundle in cycle 687: slot 3 at entry 156
+       follows the body end but is not replayed
+   * - ``bench_replay_early_bad``, the window that reaches the body end is
+       marked replayed as a whole (``replay_flag_before_body_end.patch``)
+     - ``workload``, seed 1
+     - lock invariant: thread 0 bundle in cycle 385: slot 0 at entry 235 is
+       replayed before the body end at entry 242 was delivered
+
+With Verilator both replay faults fail first on the lock invariant in all
+twelve runs. On the released RTL the twelve runs at seeds 101 to 108, and
+the ``bubbles`` run at seeds 1 to 40, pass, with 55 to 109 waits at the
+bound in the random phase. The twelve runs took 9.8 s of CPU together with
+sign-off's Verilator build (8.2 s before), against the limit of 40 s.
