@@ -195,3 +195,108 @@ formal_cells:
 	mkdir -p $(FORMAL_DIR)
 	TMPDIR=/tmp yosys -q -c formal/cells.tcl > $(FORMAL_DIR)/cells.log
 	cat $(FORMAL_DIR)/cells.txt
+
+# Lock bits by invariant (F6). The invariant and its strengthening are
+# outputs of uoq_lock_formal.sv, one per clause, each high when violated.
+# They hold from reset (bounded search of the start) and after every edge
+# from any state in which they all hold (induction, one SAT check per
+# clause). Each lock row is then checked for one step from every such state.
+FORMAL_LOCK_ROWS := 1 15 17 21
+FORMAL_LOCK_CLAUSES := $(shell seq 0 17)
+FORMAL_LOCK_BAD := lock_late
+FORMAL_LOCK_FRAMES ?= 20
+FORMAL_LOCK_BMC_S ?= 900
+FORMAL_LOCK_SAT_S ?= 900
+FORMAL_LOCK_SOURCES := $(FORMAL_SOURCES) formal/uoq_lock_formal.sv formal/lock_model.tcl
+
+FORMAL_LOCK_PRIVATE_1 := u_formal.u_uoq.u_entry_state.lock
+FORMAL_LOCK_PRIVATE_15 := u_formal.u_uoq.u_entry_state.lock
+FORMAL_LOCK_PRIVATE_21 := u_formal.u_uoq.u_entry_state.lock
+
+.PHONY: formal_lock formal_lock_bad
+formal_lock:
+	$(MAKE) -f formal/formal.mk -j4 $(FORMAL_DIR)/lock/base.log \
+	    $(foreach k,$(FORMAL_LOCK_CLAUSES),$(FORMAL_DIR)/lock/clause_$(k).log) \
+	    $(foreach n,$(FORMAL_LOCK_ROWS),$(FORMAL_DIR)/m$(n)/lock_step.log)
+	grep -q -E '^No output asserted in [1-9][0-9]* frames' $(FORMAL_DIR)/lock/base.log
+	grep -E '^No output asserted in [0-9]+ frames' $(FORMAL_DIR)/lock/base.log | sed 's/^/lock base: /'
+	for k in $(FORMAL_LOCK_CLAUSES); do \
+	    grep -q '^UNSATISFIABLE' $(FORMAL_DIR)/lock/clause_$$k.log || { echo "FAIL lock clause $$k: not proved"; exit 1; }; \
+	done
+	@echo "lock induction: every clause holds after an edge from a state that satisfies all ($(words $(FORMAL_LOCK_CLAUSES)) SAT checks)"
+	for n in $(FORMAL_LOCK_ROWS); do \
+	    grep -q '^UNSATISFIABLE' $(FORMAL_DIR)/m$$n/lock_step.log || { echo "FAIL m$$n lock step: not proved"; exit 1; }; \
+	    echo "m$$n lock step: equal outputs and shared state from every state of the invariant"; \
+	done
+
+# The bad input of the invariant sets the lock bits one edge late, so a
+# replay can read its first window before they are set, and P alone must be
+# seen to fail from reset. The bad input of the step check lowers a lock bit
+# of the window, which the step check must find.
+FORMAL_LOCK_STEP_BAD := lock_window0
+
+formal_lock_bad:
+	$(MAKE) -f formal/formal.mk -j3 $(FORMAL_DIR)/m$(FORMAL_LOCK_BAD)/lock/lanes.log \
+	    $(FORMAL_DIR)/m$(FORMAL_LOCK_BAD)/lock/induction.log $(FORMAL_DIR)/m$(FORMAL_LOCK_STEP_BAD)/lock_step.log
+	grep -E 'asserted in frame' $(FORMAL_DIR)/m$(FORMAL_LOCK_BAD)/lock/lanes.log
+	grep -q -E '^Output [0-9]+ of miter .* was asserted in frame [0-9]+' $(FORMAL_DIR)/m$(FORMAL_LOCK_BAD)/lock/lanes.log
+	grep -E '^clause [0-9]+ SATISFIABLE' $(FORMAL_DIR)/m$(FORMAL_LOCK_BAD)/lock/induction.log
+	grep -q '^SATISFIABLE' $(FORMAL_DIR)/m$(FORMAL_LOCK_STEP_BAD)/lock_step.log
+	@echo "m$(FORMAL_LOCK_STEP_BAD) lock step: a state of the invariant with a difference exists (SAT)"
+
+$(FORMAL_DIR)/lock/invariant.aig: $(FORMAL_LOCK_SOURCES)
+	mkdir -p $(@D)
+	MODEL=invariant GOLD_RTL=$(FORMAL_RTL) OUT=$(basename $@) \
+	    yosys -q -l $(basename $@).yosys.log -c formal/lock_model.tcl > /dev/null
+
+$(FORMAL_DIR)/m%/lock/invariant.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_LOCK_SOURCES)
+	mkdir -p $(@D)
+	MODEL=invariant GOLD_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	    yosys -q -l $(basename $@).yosys.log -c formal/lock_model.tcl > /dev/null
+
+# every clause at the start, and to a depth for the record
+%/lock/base.log: %/lock/invariant.aig
+	-cd $(@D) && timeout $$(( $(FORMAL_LOCK_BMC_S) + 120 )) yosys-abc -c "read_aiger invariant.aig; strash; print_stats; \
+	    bmc3 -F $(FORMAL_LOCK_FRAMES) -T $(FORMAL_LOCK_BMC_S) -v; write_cex -n base.cex" > base.log.part 2>&1; \
+	    echo "exit status $$?" >> base.log.part
+	mv $@.part $@
+
+# P alone (the first two outputs), searched from reset
+%/lock/lanes.log: %/lock/invariant.aig
+	-cd $(@D) && timeout $$(( $(FORMAL_LOCK_BMC_S) + 120 )) yosys-abc -c "read_aiger invariant.aig; strash; cone -O 0 -R 2; \
+	    strash; print_stats; bmc3 -F $(FORMAL_LOCK_FRAMES) -T $(FORMAL_LOCK_BMC_S) -v; write_cex -n lanes.cex" > lanes.log.part 2>&1; \
+	    echo "exit status $$?" >> lanes.log.part
+	mv $@.part $@
+
+%/lock/induction.aig: %/lock/invariant.aig formal/induction.py
+	python3 formal/induction.py $< $@
+
+# the clauses in turn up to the first that fails after an edge
+%/lock/induction.log: %/lock/induction.aig
+	rm -f $@.part
+	cd $(@D) && for k in $(FORMAL_LOCK_CLAUSES); do \
+	    timeout $(FORMAL_LOCK_SAT_S) yosys-abc -c "read_aiger induction.aig; strash; cone -O $$k; strash; dc2; dsat" \
+	        > induction_$$k.log 2>&1; \
+	    result=$$(grep -o -E '^(UNSATISFIABLE|SATISFIABLE)' induction_$$k.log || echo UNDECIDED); \
+	    echo "clause $$k $$result" >> induction.log.part; \
+	    if [ "$$result" = SATISFIABLE ]; then break; fi; \
+	done
+	mv $@.part $@
+
+# one clause after an edge, with all clauses assumed before it
+$(FORMAL_DIR)/lock/clause_%.log: $(FORMAL_DIR)/lock/induction.aig
+	-cd $(@D) && timeout $(FORMAL_LOCK_SAT_S) yosys-abc -c "read_aiger induction.aig; strash; cone -O $*; strash; dc2; \
+	    print_stats; dsat -v" > clause_$*.log.part 2>&1; \
+	    echo "exit status $$?" >> clause_$*.log.part
+	mv $@.part $@
+
+$(FORMAL_DIR)/m%/lock_step.aig: $(FORMAL_DIR)/m%/rtl/.patched $(FORMAL_LOCK_SOURCES) formal/lockstep.py formal/lock_step.py
+	MODEL=step PRIVATE="$(FORMAL_LOCK_PRIVATE_$*)" GOLD_RTL=$(FORMAL_RTL) GATE_RTL=$(FORMAL_DIR)/m$*/rtl OUT=$(basename $@) \
+	    yosys -q -l $(basename $@).yosys.log -c formal/lock_model.tcl > /dev/null
+
+# the step from a free state, of which only the invariant is assumed
+$(FORMAL_DIR)/m%/lock_step.log: $(FORMAL_DIR)/m%/lock_step.aig
+	-cd $(@D) && timeout $(FORMAL_LOCK_SAT_S) yosys-abc -c "read_aiger lock_step.aig; strash; comb; cone -O 0; strash; dc2; \
+	    print_stats; dsat -v" > lock_step.log.part 2>&1; \
+	    echo "exit status $$?" >> lock_step.log.part
+	mv $@.part $@

@@ -461,3 +461,297 @@ Not checked
   For row 6 the summary script reads no result from the sequential engines'
   logs and lists the row as undecided, so the target takes its verdict
   from the SAT check.
+
+Lock bits by invariant (F6)
+---------------------------
+
+The 256 lock bits of ``uoq_entry_state`` are read only through
+``window_lock``, which the read control uses in place of ``window_valid``
+while a thread replays. Rows 1, 15, 17 and 22 of the draw since release
+1.2 (row 22 is row 21 of release 1.0's draw, so its patch is
+``mutant_21.patch``) can only raise a lock bit or a ``window_lock`` value,
+never lower one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, patch
+     - Mutation
+     - Why it only raises
+   * - 1, ``mutant_1.patch``
+     - every lock bit set at every edge without reset or flush
+     - the bit is set wherever the original sets or keeps it, and cleared
+       only where the original clears it
+   * - 15, ``mutant_15.patch``
+     - ``row_at_end[19]`` stuck at 1, every bank
+     - ``to_end`` can only rise, and ``in_body`` rises with it, so
+       ``lock_apply`` sets a superset of the body
+   * - 17, ``mutant_17.patch``
+     - ``window_lock`` of thread 0, bank 5, stuck at 1
+     - a window value, no register
+   * - 22, ``mutant_21.patch``
+     - reset and flush load 1 into the lock bit
+     - 1 is loaded where the original loads 0, and the rest of the
+       next-state logic keeps a superset
+
+A thread's outputs depend on ``window_lock`` only while the thread is
+active (owned and not flushed), replays and needs no fill. They then depend
+only on lanes 0 to k of its window, where k is the first lane whose entry
+has its boundary bit set, or 7 if there is none: ``found``,
+``boundary_lane``, ``bank_lanes``, ``lane_count``, ``first_ready``,
+``end_seen`` and ``can_fill`` are the same for any lock values that are 1 on
+those lanes. ``all_ready`` can differ, but it reaches only ``can_fill``,
+which ``end_seen`` or a window of eight ready lanes already sets. A thread
+that needs a fill reads its rows from the body start and takes its lane
+count from the body length, and an inactive thread is never chosen. A
+mutant that only raises lock bits therefore changes no output and no
+shared register in a state where the following holds.
+
+*P.* For each thread that is owned, not flushed, replaying and not waiting
+for its fill, every lane of its window is locked unless an earlier lane of
+the window has its boundary bit set.
+
+Model
+^^^^^
+
+``formal/uoq_lock_formal.sv`` wraps ``uoq_formal`` and reads the design's
+registers by hierarchical reference, so the RTL is unchanged. Each clause
+below is an output of the wrapper, high when it is violated, and
+``invariant_holds`` is high while none is. ``formal/lock_model.tcl`` builds
+it with the cuts and conventions of F1: the register port cut off, the SRAM
+read data free, clock gates as enables, ``scan_en`` low, the core reset
+held for the first 4 edges, valid slots contiguous, and registers without
+a reset starting at zero. The loop detector is kept whole, so a lock can
+occur at any group whose branches the detector's free state allows. The
+model has 2,013 flops, 2,325 inputs and 68,307 AND nodes.
+
+P alone is not inductive, for it says nothing of the lock bits of a body
+that a replay has not reached yet. It was strengthened by the clauses
+below, read from ``uoq_lsd``, ``uoq_ring_ctrl``, ``uoq_read_ctrl`` and
+``uoq_input``. A thread's body runs from ``body_start`` to its end entry
+(``lock_base`` advanced by ``lock_offset``), wrapped in the thread's share,
+which is the whole ring in single-thread mode and half t in SMT mode. A
+lock of thread t is pending while ``lock_new`` or ``apply_pending`` is set
+for t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clause
+   * - ``fails_lanes`` (0, 1)
+     - P, for thread 0 and thread 1
+   * - ``fails_new`` (2)
+     - while ``lock_new`` is set, its thread is owned and locked, and
+       neither filled nor replaying
+   * - ``fails_apply`` (3)
+     - while ``apply_pending`` is set, its thread is owned, locked and not
+       replaying, and ``lock_start`` and ``lock_end`` equal the thread's
+       body start and end entry
+   * - ``fails_filled`` (4, 5)
+     - a filled thread is owned and locked
+   * - ``fails_replay`` (6, 7)
+     - a replaying thread is filled, so its lock is no longer pending
+   * - ``fails_share`` (8)
+     - in SMT mode the write and read entries of thread t, and the end
+       entry of a locked thread t, lie in half t
+   * - ``fails_single`` (9)
+     - in single-thread mode thread 1 is not locked, filled or replaying,
+       and its ``dec_ready`` is low
+   * - ``fails_group`` (10)
+     - a group in stage W has slot 0 valid and bank selects that match
+       ``group_pointer``, its thread is owned, and in SMT mode
+       ``group_pointer`` lies in the thread's half
+   * - ``fails_body`` (11, 12)
+     - an owned, locked thread without a pending lock has the lock bit set
+       on every entry of its body
+   * - ``fails_end`` (13, 14)
+     - an owned, locked thread has the boundary bit set at its end entry
+   * - ``fails_boundary`` (15)
+     - every boundary bit that is set lies at the end entry of an owned,
+       locked thread
+   * - ``fails_read`` (16, 17)
+     - the read entry of an owned, replaying thread lies in its body
+
+The first replay read comes two edges after the lock edge at the
+earliest, one for the fill and one for the window that finds the body end,
+and ``lock_apply`` acts at the second of them, which ``fails_new``,
+``fails_apply`` and ``fails_replay`` capture. No clause forbids lock bits
+outside a body, since an extra lock bit never breaks P.
+
+Methods
+^^^^^^^
+
+The clauses are proved by induction of depth one:
+
+* Start: bounded search from reset (``bmc3``) over all 18 outputs. Only
+  the first frame is needed for the induction, and the search was left to
+  run to its limit for the record.
+* Step: ``formal/induction.py`` unrolls the model over two cycles from a
+  free state. Its output j is high when every clause holds in the first
+  cycle and clause j fails in the second. Each output is one SAT check
+  (ABC's ``dsat`` after ``dc2``), 6,663 inputs and 136,815 AND nodes
+  before the cone of the output is taken.
+
+Every step check is unsatisfiable, so the clauses together hold after every
+edge from any state in which they hold, and with the start they hold in
+every reachable state.
+
+Each row is then checked for one step. ``lock_model.tcl`` builds the step
+model of F1 (``lockstep.py``) from the wrapper, with the mutant's clause
+outputs removed and, for rows 1, 15 and 22, the lock bits private to the
+mutant. ``formal/lock_step.py`` reduces it to one output, ``fails_step``,
+which is high when the invariant holds on the original's registers, the
+mutant's lock bits hold every lock bit of the original, and still an
+output or a shared register differs at the next edge, or a lock bit of
+the original is missing from the mutant's after it. A SAT check of
+``fails_step`` with every register free covers every such state. Both
+copies start with equal registers, so by induction over the cycles from
+reset the mutant's lock bits always hold the original's, the shared
+registers stay equal, and no output differs.
+
+Proof results
+^^^^^^^^^^^^^
+
+``make -f formal/formal.mk formal_lock FORMAL_DIR=build/formal-lock`` ran
+in 18.4 minutes on four cores, most of it the bounded search of the start
+(15 minutes, its time limit) after the model builds (2 minutes for the
+invariant model, 3.5 minutes for each step model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Method
+     - Result
+     - Time
+   * - Start, all clauses
+     - bounded search from reset
+     - no output asserted in 18 frames (depth 17)
+     - 900 s (limit)
+   * - Step, P for thread 0 and thread 1 (outputs 0, 1)
+     - SAT, all clauses assumed in the first cycle
+     - unsatisfiable
+     - 128 s, 44 s
+   * - Step, ``fails_body`` (11, 12)
+     - SAT
+     - unsatisfiable
+     - 35 s, 7.4 s
+   * - Step, ``fails_read`` (16, 17)
+     - SAT
+     - unsatisfiable
+     - 55 s, 26 s
+   * - Step, ``fails_boundary`` (15)
+     - SAT
+     - unsatisfiable
+     - 1.4 s
+   * - Step, the other 11 outputs
+     - SAT
+     - unsatisfiable
+     - under 0.2 s each
+   * - Row 1
+     - step check, lock bits private
+     - unsatisfiable: equal at the ports
+     - 0.5 s
+   * - Row 15
+     - step check, lock bits private
+     - unsatisfiable: equal at the ports
+     - 0.6 s
+   * - Row 17
+     - step check, no private register
+     - unsatisfiable: equal at the ports
+     - 0.3 s
+   * - Row 22
+     - step check, lock bits private
+     - unsatisfiable: equal at the ports
+     - 0.9 s
+
+Rows 1, 15, 17 and 22 are therefore equal at the ports on the present RTL
+(the frozen RTL of releases 1.5 and 1.6), for every loop copy of their expression at
+once.
+
+Bad inputs
+^^^^^^^^^^
+
+``make -f formal/formal.mk formal_lock_bad`` passes only when both bad
+inputs are caught, and ran in 3.2 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Result
+   * - ``mutant_lock_late.patch``
+     - ``lock_apply`` one edge late (an added flop in ``uoq_ring_ctrl``),
+       so a replay can read its first window before the lock bits are set
+     - P for thread 0 (output 0) fails from reset at depth 11 (0.3 s), and
+       the induction step of P is satisfiable (0.2 s)
+   * - ``mutant_lock_window0.patch``
+     - ``window_lock`` of thread 0, bank 5, stuck at 0, which lowers a
+       lock bit
+     - the step check is satisfiable (0.1 s)
+
+In the trace of the late lock the threshold register is written to 0
+(effective 1) through the register port, and a group of eight valid slots
+arrives for entries 0 to 7. Its branch in slot 3 locks a body of one op
+(entry 3), whose boundary bit is set at the lock edge (frame 8 to 9). The
+fill is served at the next edge, and at the edge after it the streaming
+window from entry 0 finds the boundary, so thread 0 replays from frame 11
+at entry 3. ``lock_apply`` of the faulty copy acts only at the end of
+frame 11, so in that frame lane 0 of the window (entry 3, bank 3, row 0)
+is not locked: ``fails_lanes[0]`` and ``fails_body[0]`` are both high.
+The original sets the bit at the end of frame 10.
+
+For the bench
+^^^^^^^^^^^^^
+
+In plain words, P reads: while a thread replays and no redirect of it is
+pending, every entry from its read entry up to the next body end (at most
+eight entries) has its lock bit set. The clauses behind it read:
+a lock is taken only by an owned thread that is not locked; its body end
+is marked at the lock edge, and its lock bits are set two edges later,
+before the first replay read; a thread replays only after its fill and
+after a window that reached its body end; its read entry stays in its
+body; and boundary bits exist only at the end entry of a locked thread.
+A redirect of the thread clears all of it.
+
+The bench may not reach inside the design. At the ports, P means that a
+replaying thread is never short of ready lanes. The replay of a thread
+begins with the first bundle of that thread whose slot 0 carries the
+replayed flag. From that bundle until the next redirect of the thread or a
+core reset:
+
+* every bundle of the thread that has a valid slot has all eight slots
+  valid;
+* in single-thread mode, a bundle of eight valid slots leaves at every
+  edge at which allocation did not stall.
+
+A missing lock bit in a replay window shortens the bundle at the first
+such lane, or, at lane 0, leaves the thread with no ops at all. The
+bench's ``replay_within_body`` check (*Release 1.7: the mutant bar*,
+Changes of the design's bench) already holds the replayed entries to the
+body in body order. The first rule was added to that check afterwards,
+and ``make bench_bad`` shows it failing on the step check's bad input
+(*Release 1.7: the mutant bar*, Changes of the design's bench). The second
+rule is not in the bench.
+
+Not checked by F6
+^^^^^^^^^^^^^^^^^
+
+* The proof rests on the model's cuts. Registers without a reset start at
+  zero, as in F1. The register port and the SRAM read data are free, which
+  only adds behaviour, and the reset hold, low ``scan_en`` and contiguous
+  valid slots restrict the inputs as in F1.
+* Every unsatisfiable result comes from one solver (ABC's ``dsat``), and
+  the induction step from the project's own unrolling. The unrolling was
+  seen to give a satisfiable step on the late lock, and the bounded search
+  of the start, which ABC unrolls itself, agrees with the clauses to depth
+  17.
+* Row 22's patch, like rows 1 and 15, changes every copy of its
+  expression, and the proof holds for that broader change. A single copy
+  also only raises lock bits, so the same argument applies to it, but the
+  rows were not run copy by copy.
+* The trace of the late lock was not replayed on the RTL with the
+  simulator, because it writes the threshold through the cut register
+  port.
