@@ -213,8 +213,8 @@ grep -m 1 '^BENCH FAIL' $(BENCH_BAD_DIR)/$(1)/sim.log
 grep -q -F "$(3)" $(BENCH_BAD_DIR)/$(1)/sim.log
 endef
 
-.PHONY: bench_bad bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad
-bench_bad: bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad
+.PHONY: bench_bad bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad bench_replay_short_bad
+bench_bad: bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad bench_replay_short_bad
 
 # a thread that becomes due one choice after the bound
 bench_wait_due_bad: $(BENCH_BAD_DIR)/smt_due_after_bound/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
@@ -233,3 +233,8 @@ bench_lock_body_bad: $(BENCH_BAD_DIR)/replay_window_past_body_end/stamp $(CHECKS
 # replay marked on the window that reaches the body end
 bench_replay_early_bad: $(BENCH_BAD_DIR)/replay_flag_before_body_end/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
 	$(call bench_bad,replay_flag_before_body_end,+test=workload +seed=1,lock invariant: thread 0 bundle in cycle 385: slot 0 at entry 235 is replayed before the body end at entry 242 was delivered)
+
+# a lock bit of one bank that a replay window reads held at 0 (the bad input
+# of the lock step proof), so the replaying window stops short of 8 lanes
+bench_replay_short_bad: $(BENCH_BAD_DIR)/mutants/mutant_lock_window0/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
+	$(call bench_bad,mutants/mutant_lock_window0,+test=workload +seed=1,lock invariant: thread 0 bundle in cycle 386: bundle of 2 ops while the thread replays)

@@ -1021,8 +1021,9 @@ module uoq_tb;
 
   // Once a locked thread has handed over the locking branch of its body,
   // every later op of the thread must be replayed and must be the body op
-  // at the next entry of the body, wrapping from its end to its start. The
-  // order is followed from the entries seen at the ports.
+  // at the next entry of the body, wrapping from its end to its start, and
+  // every later bundle of the thread must be full. The order is followed
+  // from the entries seen at the ports.
   function automatic void check_lock_body(int m);
     int n = m - 1;
     int count = valid_count(bundle_new);
@@ -1059,6 +1060,11 @@ module uoq_tb;
       start = epoch.share_start + (base + first) % share;
       stop = epoch.share_start + (base + epoch.lock_pos) % share;
     end
+
+    // after the locking branch a replay window is locked up to the body
+    // end, so a replaying bundle is never short
+    if (locked && next >= 0 && count != SLOTS)
+      fault = $sformatf("bundle of %0d ops while the thread replays", count);
 
     for (int s = 0; s < count && fault == ""; s++) begin
       alloc_slot_t seen = bundle_new[s];
