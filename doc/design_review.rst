@@ -266,10 +266,17 @@ synthesis of each unit and overlap.
        set.
      - 256 lock flops, 2,997 cells with their next-state logic, 2,480 in
        the body range, 368 in the window read
-     - Not proved: no output differs within 19 to 28 cycles of reset when a
-       lock bit is set in every cycle, set by reset and flush, a body end
-       is forced, or a window lock bit is forced (mutant rows 1, 15, 17 and
-       22), and the unbounded proofs ended undecided.
+     - Proved from release 1.7 (run record *Formal search on the
+       surviving mutants*, Lock bits by invariant, run F6): a replaying
+       thread's window reads only locked entries up to the body end, by an
+       inductive invariant of 18 clauses (``make -f formal/formal.mk
+       formal_lock``, seen to fail on a lock set one edge late), and a lock
+       bit set in every cycle, set by reset and flush, a forced body end or
+       a forced window lock bit (mutant rows 1, 15, 17 and 22) changes no
+       output. Before it, no output differed within 19 to 28 cycles of reset
+       and the unbounded proofs ended undecided (F1). The design's bench
+       checks the invariant at the ports in every run
+       (``replay_within_body``).
    * - W4
      - The register stage that makes a wait bound of 0 act as 1 is not
        needed: the thread choice compares the bound only with the wait
@@ -314,7 +321,11 @@ synthesis of each unit and overlap.
        until release 1.4, whose checks of the fix run it on the patched RTL
        (``make reg_port_sim``, and ``reg_port_sim_bad`` on release 1.3's).
      - None
-     - Counted on release 1.4's bench against release 1.3's
+     - Counted on release 1.4's bench against release 1.3's. Covered from
+       release 1.7: a random SMT phase at the reset value opens the
+       ``bubbles`` run, and 84 of its choices reach the bound (FIGURE
+       ``smt_random_bound_waits``, which fails at 0; ``make
+       bench_wait_due_bad`` and ``bench_bound_waits_bad``)
    * - W8
      - A metal-only fix reaches only register inputs whose wiring the
        route stage left below M5. In the standard outline of release 1.5
@@ -329,7 +340,11 @@ synthesis of each unit and overlap.
        runs and not in others, so the mutant figure reads 23 or 24 of 30
        from run to run (G11, G12, S10) with the same RTL and bench.
      - None
-     - Seen across runs G11, G12 and S10
+     - Seen across runs G11, G12 and S10. Restated in release 1.7 (run
+       M1): neither of sign-off's two proofs of row 20, nor of any other
+       survivor, gave a verdict at 1,800 s of CPU, 90 times its limit, so
+       the runs that counted row 20 did not differ by time alone, and no
+       ``patience`` makes the figure stable
    * - W10
      - The 900 MHz grade spends 21.2% of its logic cells in SLVT against
        the limit of 25%, since setup repair may take SLVT there. A later

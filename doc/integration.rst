@@ -718,6 +718,17 @@ and more power at its higher clock, and the parent's ``alloc_stall`` must
 be held 17.7 ps longer at FF. A metal-only fix of the grade would start
 from its own routed layout; none has been tried (Known limitations).
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 changes no layout. The RTL, the three layouts, their netlists,
+abstracts and timing models are release 1.6's, byte for byte, and so are
+the function, the ports and the register map. The design's bench gained a
+random SMT phase at the wait bound's reset value and a check, in every
+cycle of every run, that a replaying thread hands out only the ops of its
+locked body in body order. The sign-off configuration sets ``patience``.
+The mutant bar of sign-off stays open (README, Open items).
+
 Changes in release 1.6
 ----------------------
 

@@ -119,7 +119,7 @@ file:
        back, so the later phases of the run draw as before.
      - W7: at the bound's reset value of 7, random SMT traffic seldom made
        a thread wait up to the bound (0 such waits in the ``bubbles`` run
-       of release 1.6, 86 now)
+       of release 1.6, 84 in sign-off's run of it now)
    * - ``tb/uoq_tb.sv``
      - The check ``replay_within_body``, called in every cycle of every
        run: once a locked thread has handed over its locking branch, every
@@ -131,10 +131,17 @@ file:
        to their bodies (89 in ``long_loops`` to 37,590 in ``parity``).
      - The invariant behind mutant rows 1, 15, 17 and 22 (W3), at the
        ports, since the bench may not reach inside the design
+   * - ``tb/uoq_tb.sv``
+     - In the same check, every bundle of the thread after the one that
+       carried its locking branch, until the lock ends with a redirect,
+       must have all eight slots valid.
+     - The invariant P of run F6 at the ports: a replay window reads only
+       locked entries up to the body end, so a missing lock bit shortens
+       the replaying bundle
 
 ``tb/uoq_model.sv`` and the other benches are unchanged. Each new check was
 seen to fail on a faulty copy of the RTL, and ``make bench_bad`` repeats
-this in CI (Poppy, about 9 seconds for all four):
+this in CI (Poppy, about 9 seconds for all five):
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +170,62 @@ this in CI (Poppy, about 9 seconds for all four):
      - ``workload``, seed 1
      - lock invariant: thread 0 bundle in cycle 385: slot 0 at entry 235 is
        replayed before the body end at entry 242 was delivered
+   * - ``bench_replay_short_bad``, ``window_lock`` of thread 0, bank 5,
+       held at 0 (``mutants/mutant_lock_window0.patch``, the bad input of
+       F6's step check)
+     - ``workload``, seed 1
+     - lock invariant: thread 0 bundle in cycle 386: bundle of 2 ops while
+       the thread replays
 
 With Verilator both replay faults fail first on the lock invariant in all
 twelve runs. On the released RTL the twelve runs at seeds 101 to 108, and
 the ``bubbles`` run at seeds 1 to 40, pass, with 55 to 109 waits at the
 bound in the random phase. The twelve runs took 9.8 s of CPU together with
 sign-off's Verilator build (8.2 s before), against the limit of 40 s.
+
+Mutant check with patience set (M2)
+-----------------------------------
+
+With ``patience = 1`` in ``signoff/uoq_block.toml`` and the bench of this
+release, the mutant check was run on each configuration alone
+(``signoff run signoff/NAME.toml --only mutants``, each with its own
+``--out``), one after the other, beside a layout build and the formal work
+of this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Caught, all modules
+     - Control logic
+     - Survivors
+     - Time
+   * - ``uoq``, M1 (release 1.6's bench)
+     - 23 of 30 (76.7%)
+     - 20 of 20
+     - 1, 6, 15, 17, 20, 22, 23
+     - 211 s
+   * - ``uoq``, M2
+     - 23 of 30 (76.7%)
+     - 20 of 20
+     - 1, 6, 15, 17, 20, 22, 23
+     - 285 s
+   * - ``uoq_compact``, M2
+     - 23 of 30 (76.7%)
+     - 20 of 20
+     - 1, 6, 15, 17, 20, 22, 23
+     - 276 s
+   * - ``uoq_900``, M2
+     - 23 of 30 (76.7%)
+     - 20 of 20
+     - 1, 6, 15, 17, 20, 22, 23
+     - 269 s
+
+Sign-off proves row 19 equal and replaces it in every run, as in S11 and
+R7, and draws no other replacement, so the draw is the same 30 mutants.
+Each mutant is caught by the same run in M1 and M2 for the 800 MHz
+configurations; the grade's bench runs at its own period, so five mutants
+are caught first by the ``bodies`` run instead of ``workload``. The new
+phase and check catch no further mutant, since the seven survivors change
+no output (next section). The check's time grew by about a third, most of
+it from the load of the machine; the bench itself grew by 1.6 s of CPU.

@@ -5,6 +5,7 @@ uoq,bench_smt_empty_latency_cycles,4
 uoq,bench_smt_mixed_bound2_ops_per_cycle,6.333
 uoq,bench_smt_mixed_bound7_ops_per_cycle,8
 uoq,bench_smt_mixed_ops_per_cycle,8
+uoq,bench_smt_random_bound_waits,84
 uoq,bench_stream_ops_per_cycle,8
 uoq,cell_area_um2,7385.05
 uoq,core_area_um2,18360.4
@@ -25,6 +26,7 @@ uoq_900,bench_smt_empty_latency_cycles,4
 uoq_900,bench_smt_mixed_bound2_ops_per_cycle,6.333
 uoq_900,bench_smt_mixed_bound7_ops_per_cycle,8
 uoq_900,bench_smt_mixed_ops_per_cycle,8
+uoq_900,bench_smt_random_bound_waits,84
 uoq_900,bench_stream_ops_per_cycle,8
 uoq_900,cell_area_um2,7430.7
 uoq_900,core_area_um2,18360.4
@@ -45,6 +47,7 @@ uoq_compact,bench_smt_empty_latency_cycles,4
 uoq_compact,bench_smt_mixed_bound2_ops_per_cycle,6.333
 uoq_compact,bench_smt_mixed_bound7_ops_per_cycle,8
 uoq_compact,bench_smt_mixed_ops_per_cycle,8
+uoq_compact,bench_smt_random_bound_waits,84
 uoq_compact,bench_stream_ops_per_cycle,8
 uoq_compact,cell_area_um2,7326.93
 uoq_compact,core_area_um2,15848.3
