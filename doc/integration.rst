@@ -726,8 +726,10 @@ abstracts and timing models are release 1.6's, byte for byte, and so are
 the function, the ports and the register map. The design's bench gained a
 random SMT phase at the wait bound's reset value and a check, in every
 cycle of every run, that a replaying thread hands out only the ops of its
-locked body in body order. The sign-off configuration sets ``patience``.
-The mutant bar of sign-off stays open (README, Open items).
+locked body in body order and in bundles of eight. The sign-off
+configuration sets ``patience``. The mutant bar of sign-off stays open,
+while the project proves each of its seven survivors equal at the ports
+(README, Open items).
 
 Changes in release 1.6
 ----------------------

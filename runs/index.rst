@@ -642,6 +642,40 @@ clock tree.
      - 0
      - 9,836 standard, 9,778 compact, 9,882 grade
      - 51,649, 51,382 and 52,302 logic cells
+   * - M1
+     - release 1.6 layouts, standard outline, mutant check alone
+     - 23 of 30 caught; sign-off's proofs of the seven survivors rerun at
+       1,800 s of CPU, no verdict
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - not counted
+   * - M2
+     - release 1.7 bench, patience 1, three configurations, mutant check
+       alone
+     - 23 of 30 caught in each, the same seven survivors
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - not counted
+   * - S12
+     - release 1.7 working tree, clean checkout of e13e266, three layouts
+     - standard outline FAIL on the record alone (random-phase figure not
+       yet recorded), mutants OPEN, 28 checks passed; the machine stopped
+       before the other two layouts ended
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------
@@ -659,7 +693,7 @@ A record beside this table covers each of these:
 * *Sign-off from a clean checkout (S3)*
 * *Hold cells by path class (H1 to H4)*
 * *Sign-off from a clean checkout (S4)*
-* *Formal search on the surviving mutants* (F1 to F5)
+* *Formal search on the surviving mutants* (F1 to F6)
 * *Release 1.0 (R1)*
 * *Release 1.1: SRAM clock gating* (G1 to G4, S5, S6, R2)
 * *Release 1.2: programmable SMT wait bound* (G5 to G7, S7, R3)
@@ -667,6 +701,8 @@ A record beside this table covers each of these:
 * *Release 1.4: the wait bound's reset value as a metal-only fix* (G10, S9, R5)
 * *Release 1.5: compact derivative* (K1 to K13, G11, G12, S10, R6)
 * *Release 1.6: 900 MHz speed grade* (N0 to N2, G13, S11, R7)
+* *Release 1.7: the mutant bar* (M1, M2, F6, S12, R8); F6 is also in
+  *Formal search on the surviving mutants*
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.5 (run G12), and

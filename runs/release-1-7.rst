@@ -229,3 +229,106 @@ are caught first by the ``bodies`` run instead of ``workload``. The new
 phase and check catch no further mutant, since the seven survivors change
 no output (next section). The check's time grew by about a third, most of
 it from the load of the machine; the bench itself grew by 1.6 s of CPU.
+
+Lock bits proved (F6)
+---------------------
+
+The invariant of the lock bits and the step checks of rows 1, 15, 17 and
+22 are in ``formal/`` (``make -f formal/formal.mk formal_lock``), and the
+run record *Formal search on the surviving mutants*, Lock bits by
+invariant, gives the model, the 18 clauses, the method and the bad inputs.
+In short: P says that a replaying thread's window reads only locked
+entries up to the next body end. P with 17 strengthening clauses holds from
+reset (bounded search) and is preserved by every edge (one SAT check per
+clause, all unsatisfiable), and one SAT check per row shows that a mutant
+whose lock bits hold the original's, in a state of the invariant, changes
+no output and no shared register at the next edge. Each of the four rows
+is unsatisfiable, so the four are equal at the ports from reset.
+``formal_lock_bad`` fails as it must on a lock set one edge late (P fails
+from reset at depth 11, and its step is satisfiable) and on a window lock
+bit held at 0 (the row step check is satisfiable).
+
+The targets were run twice, on two machines, from the files of commit
+537f997: the first run took 18.4 minutes on four cores, the bounded search
+of the start stopping at its limit after 18 frames, and the second 15.7
+minutes beside a layout build, its bounded search reaching 20 frames in
+807 s with no clause violated; every step check was unsatisfiable in both,
+and ``formal_lock_bad`` passed in both. The bench checks P at the ports in
+every run (``replay_within_body``, Changes of the design's bench).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Change
+     - Sign-off in 1.6 (S11, R7)
+     - Sign-off in 1.7 (M2, R8)
+     - The project's proof or test
+   * - 1
+     - every lock bit set at every edge
+     - survives, proof log empty
+     - survives, no verdict at 1,800 s of CPU (M1)
+     - proved equal, F6
+   * - 6
+     - bit 0 of ``wait_bound`` inverted in its test for 0
+     - survives, proof log empty
+     - survives, undecided at its conflict limit after 1,683 s (M1)
+     - proved equal, F3 and F5
+   * - 15
+     - ``row_at_end[19]`` stuck at 1
+     - survives, proof log empty
+     - survives, no verdict at 1,800 s (M1)
+     - proved equal, F6
+   * - 17
+     - ``window_lock`` of thread 0, bank 5, stuck at 1
+     - survives, proof log empty
+     - survives, no verdict at 1,800 s (M1)
+     - proved equal, F6
+   * - 19
+     - (sign-off's draw)
+     - proved equal by sign-off and replaced
+     - proved equal by sign-off and replaced
+     - none needed
+   * - 20
+     - carried count to slot 7 at rank 6
+     - survives in S11 and R7; proved in some earlier runs (W9)
+     - survives, no verdict at 1,800 s (M1)
+     - proved equal, F5
+   * - 22
+     - reset and flush load 1 into the lock bit
+     - survives, proof log empty
+     - survives, no verdict at 1,800 s (M1)
+     - proved equal, F6
+   * - 23
+     - step of the first branch of a group forced to 0
+     - survives, proof log empty
+     - survives, no verdict at 1,800 s (M1)
+     - proved equal, F5
+
+The seven rows change no output, so no bench can catch them, and E has no
+survivor left to test: every mutant not proved equal (23 of 23) is caught.
+Sign-off's figure stays 23 of 30 (76.7%) against the 26 needed, since its
+own proofs decide none of the seven at any time tried. The mutant rows
+therefore stay in ``signoff/pending`` for all three configurations as
+'tool:' rows that name each proof and its run and sign-off's measured proof
+times, and the block is not signed off.
+
+Sign-off of the working tree (S12)
+----------------------------------
+
+A clean-checkout ``make signoff`` of e13e266, which held the bench's random
+phase and ``replay_within_body`` but not yet the full-bundle rule, the
+formal proof or the new pending rows, built the three layouts and signed
+the standard outline: SIGNOFF FAIL on the record check alone, since
+``runs/signoff.csv`` did not yet hold the new figure
+``bench_smt_random_bound_waits``, the mutant row OPEN (23 of 30, the check
+taking 1,078 s beside the layout builds' end), and 28 checks passed,
+``bench`` and ``gatesim`` among them. The figure was then recorded for each
+configuration (``signoff run signoff/NAME.toml --only bench --record``,
+with its own ``--out``), adding only that line. The machine stopped before
+the derivative's and the grade's sign-off ended, and its build and logs are
+lost, so S12's figures are given only as read during the run. R8 repeats
+the whole sign-off on the release commit.
