@@ -332,3 +332,32 @@ with its own ``--out``), adding only that line. The machine stopped before
 the derivative's and the grade's sign-off ended, and its build and logs are
 lost, so S12's figures are given only as read during the run. R8 repeats
 the whole sign-off on the release commit.
+
+Layouts unchanged
+-----------------
+
+The RTL, constraints and flow are release 1.6's (``git diff af9e57f`` on
+``rtl/``, ``constraints/``, ``flow/`` and ``views/`` shows only the new
+bad-input targets of ``flow/checks.mk``). On the machine of R8, release
+1.6 was built from a clean checkout of af9e57f with ``make views``, which
+left its ``views/`` unchanged, and the five files below of R8's build of
+the release commit were compared with it by ``cmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Against release 1.6
+   * - ``synth/uoq.v``, 800 MHz netlist
+     - byte for byte equal
+   * - ``pnr/final.def``, standard outline
+     - byte for byte equal
+   * - ``compact/pnr/final.def``, compact derivative
+     - byte for byte equal
+   * - ``900/synth/uoq.v``, 900 MHz netlist
+     - byte for byte equal
+   * - ``900/pnr/final.def``, 900 MHz grade
+     - byte for byte equal
+
+An earlier ``make views`` in the working tree of this release, on the
+machine of S12, also left ``views/`` unchanged.
