@@ -676,6 +676,17 @@ clock tree.
      - not read
      - not read
      - not read
+   * - R8
+     - release 1.7, clean checkout of 18a4971, three layouts
+     - sign-off OPEN for all three (29, 29 and 30 pass, record included),
+       mutants alone open; layouts byte for byte release 1.6's
+     - +48.8 standard, +36.3 compact, +38.1 grade (release 1.6's layouts)
+     - 0
+     - +8.3, +8.3 and +7.4 (func FF)
+     - 0
+     - 0
+     - 9,836 standard, 9,778 compact, 9,882 grade
+     - 51,649, 51,382 and 52,302 logic cells
 
 Records
 -------

@@ -361,3 +361,51 @@ the release commit were compared with it by ``cmp``:
 
 An earlier ``make views`` in the working tree of this release, on the
 machine of S12, also left ``views/`` unchanged.
+
+Release sign-off (R8) and CI
+----------------------------
+
+A clean-checkout ``make signoff`` of the release commit 18a4971, with an
+empty ``HOME``, built the three layouts and signed each in 58 minutes,
+beside the CI run below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Mutants
+   * - ``uoq``
+     - SIGNOFF OPEN: 29 passed, record included; open: mutants
+     - 23 of 30 (76.7%), one proved equal and replaced; 595 s
+   * - ``uoq_compact``
+     - SIGNOFF OPEN: 29 passed, record included; open: mutants
+     - 23 of 30 (76.7%), one proved equal and replaced; 496 s
+   * - ``uoq_900``
+     - SIGNOFF OPEN: 30 passed, record included; open: mutants
+     - 23 of 30 (76.7%), one proved equal and replaced; 537 s
+
+Each layout is OPEN on the mutant row alone, which is a 'tool:' row naming
+the project's proofs (F3, F5, F6) and sign-off's measured proof times (M1).
+No figure moved, so ``runs/signoff.csv`` needed no renewal beyond the
+random-phase figure recorded before S12.
+
+CI (``.ci/run``) on a clean clone of the release commit, with an empty
+``HOME``, passed in 45.9 minutes, run beside R8's ``make signoff``. It was
+not timed alone: the session's time did not allow a further run.
+
+Of the release runs, ``signoff run signoff/uoq.toml --release`` was started
+on R8's build after ``make signoff`` ended; those of ``uoq_compact`` and
+``uoq_900`` were not run in this release's time. R7's release run of the
+grade failed on the mutant row alone.
+
+Not checked
+-----------
+
+* Sign-off's proofs were rerun only up to 1,800 s of CPU each (M1); a
+  verdict at a longer limit is not excluded, but row 6's proof ends on its
+  conflict limit before its time limit.
+* The proofs of the project rest on one solver and on model cuts (README,
+  Open items).
+* CI was timed beside a sign-off, not alone, and the release runs of the
+  derivative and the grade were not run.
