@@ -394,10 +394,11 @@ CI (``.ci/run``) on a clean clone of the release commit, with an empty
 ``HOME``, passed in 45.9 minutes, run beside R8's ``make signoff``. It was
 not timed alone: the session's time did not allow a further run.
 
-Of the release runs, ``signoff run signoff/uoq.toml --release`` was started
-on R8's build after ``make signoff`` ended; those of ``uoq_compact`` and
-``uoq_900`` were not run in this release's time. R7's release run of the
-grade failed on the mutant row alone.
+The release run ``signoff run signoff/uoq.toml --release`` on R8's build
+ended in SIGNOFF FAIL on the mutant row alone (23 of 30, 76.7%), with 29
+checks passed, in 853 s, as R7's release run of the grade did. The release
+runs of ``uoq_compact`` and ``uoq_900`` were not completed in this
+release's time, so R8 lacks them.
 
 Not checked
 -----------
@@ -408,4 +409,4 @@ Not checked
 * The proofs of the project rest on one solver and on model cuts (README,
   Open items).
 * CI was timed beside a sign-off, not alone, and the release runs of the
-  derivative and the grade were not run.
+  derivative and the grade were not completed.
