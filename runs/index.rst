@@ -680,7 +680,7 @@ clock tree.
      - release 1.7, clean checkout of 18a4971, three layouts
      - sign-off OPEN for all three (29, 29 and 30 pass, record included),
        mutants alone open; layouts byte for byte release 1.6's; release
-       run of the standard outline FAIL on mutants alone (76.7%)
+       runs of all three FAIL on mutants alone (76.7%); CI alone 40.0 min
      - +48.8 standard, +36.3 compact, +38.1 grade (release 1.6's layouts)
      - 0
      - +8.3, +8.3 and +7.4 (func FF)

@@ -365,9 +365,20 @@ machine of S12, also left ``views/`` unchanged.
 Release sign-off (R8) and CI
 ----------------------------
 
-A clean-checkout ``make signoff`` of the release commit 18a4971, with an
-empty ``HOME``, built the three layouts and signed each in 58 minutes,
-beside the CI run below:
+R8 was run twice, each time from clean clones of the release commit
+18a4971 with an empty ``HOME``. The first attempt ran ``make signoff``
+beside a CI run, and its session ended before the release runs of the
+derivative and the grade were made. The complete run, on a new machine with
+15 cores and 47 GB, ran each step alone, one after the other: CI, then
+``make signoff``, then the three release runs. Its figures are the ones
+given below.
+
+CI (``.ci/run``, which runs ``make test``) passed on a clean clone of the
+release commit with ``HOME`` unset. It ran alone in 2,402 s (40.0 minutes).
+In the first attempt, run beside ``make signoff``, it took 45.9 minutes.
+
+``make signoff`` on a second clean clone, with ``build/`` empty, built the
+three layouts and signed each in 3,368 s (56.1 minutes), exit status 0:
 
 .. list-table::
    :header-rows: 1
@@ -377,28 +388,49 @@ beside the CI run below:
      - Mutants
    * - ``uoq``
      - SIGNOFF OPEN: 29 passed, record included; open: mutants
-     - 23 of 30 (76.7%), one proved equal and replaced; 595 s
+     - 23 of 30 (76.7%), row 19 proved equal and replaced; 455 s
    * - ``uoq_compact``
      - SIGNOFF OPEN: 29 passed, record included; open: mutants
-     - 23 of 30 (76.7%), one proved equal and replaced; 496 s
+     - 23 of 30 (76.7%), row 19 proved equal and replaced; 527 s
    * - ``uoq_900``
      - SIGNOFF OPEN: 30 passed, record included; open: mutants
-     - 23 of 30 (76.7%), one proved equal and replaced; 537 s
+     - 23 of 30 (76.7%), row 19 proved equal and replaced; 485 s
 
-Each layout is OPEN on the mutant row alone, which is a 'tool:' row naming
-the project's proofs (F3, F5, F6) and sign-off's measured proof times (M1).
+In each configuration the survivors are rows 1, 6, 15, 17, 20, 22 and 23
+(``mutants/mutants.csv``). The first attempt had the same verdicts and
+the same survivors, with mutant times of 595, 496 and 537 s. Each layout is
+OPEN on the mutant row alone. That row is a 'tool:' row, which names the
+project's proofs (F3, F5, F6) and sign-off's measured proof times (M1).
 No figure moved, so ``runs/signoff.csv`` needed no renewal beyond the
-random-phase figure recorded before S12.
+random-phase figure that was recorded before S12.
 
-CI (``.ci/run``) on a clean clone of the release commit, with an empty
-``HOME``, passed in 45.9 minutes, run beside R8's ``make signoff``. It was
-not timed alone: the session's time did not allow a further run.
+The five layout files of *Layouts unchanged* came out byte for byte equal
+(``cmp``) in three builds on this machine: R8's, the CI run's, and a
+clean build of release 1.6 (af9e57f) whose ``make views`` left its
+``views/`` unchanged.
 
-The release run ``signoff run signoff/uoq.toml --release`` on R8's build
-ended in SIGNOFF FAIL on the mutant row alone (23 of 30, 76.7%), with 29
-checks passed, in 853 s, as R7's release run of the grade did. The release
-runs of ``uoq_compact`` and ``uoq_900`` were not completed in this
-release's time, so R8 lacks them.
+The release runs were made on R8's build after ``make signoff``, one at a
+time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``signoff run signoff/uoq.toml --release``
+     - SIGNOFF FAIL: 29 passed; failed: mutants (23 of 30, 76.7%)
+     - 774 s
+   * - ``signoff run signoff/uoq_compact.toml --release``
+     - SIGNOFF FAIL: 29 passed; failed: mutants (23 of 30, 76.7%)
+     - 816 s
+   * - ``signoff run signoff/uoq_900.toml --release``
+     - SIGNOFF FAIL: 30 passed; failed: mutants (23 of 30, 76.7%)
+     - 854 s
+
+A release run allows no open item, so the mutant row, which is pending
+in the other runs, fails here. Every other check passes, or is not
+applicable for the same reasons as in ``make signoff``.
 
 Not checked
 -----------
@@ -408,5 +440,3 @@ Not checked
   conflict limit before its time limit.
 * The proofs of the project rest on one solver and on model cuts (README,
   Open items).
-* CI was timed beside a sign-off, not alone, and the release runs of the
-  derivative and the grade were not completed.
