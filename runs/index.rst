@@ -715,6 +715,7 @@ A record beside this table covers each of these:
 * *Release 1.6: 900 MHz speed grade* (N0 to N2, G13, S11, R7)
 * *Release 1.7: the mutant bar* (M1, M2, F6, S12, R8); F6 is also in
   *Formal search on the surviving mutants*
+* *Release 1.8: register port after a one-edge reset*
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.5 (run G12), and
