@@ -487,8 +487,11 @@ them stable until ``reg_ack`` is high. The block performs the access once in
 the core domain and then raises ``reg_ack``, with ``reg_rdata`` valid for a
 read. The requester drops ``reg_req``, and the block then drops ``reg_ack``.
 A new request may be raised once ``reg_ack`` is low. A write is in effect in
-the core domain before ``reg_ack`` rises. An access takes about 3
-``cfg_clk`` cycles plus a few ``core_clk`` cycles each way.
+the core domain before ``reg_ack`` rises. The block takes a request once
+``reg_req`` is high at two ``cfg_clk`` edges in a row. With ``core_clk`` at
+800 MHz, ``reg_ack`` rises at the fourth ``cfg_clk`` edge after the first
+edge that samples ``reg_req`` high, and falls at the first edge that samples
+``reg_req`` low.
 
 SMT mode change
 ---------------

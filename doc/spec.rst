@@ -694,11 +694,11 @@ against ``cfg_clk`` alone.
 
 An access runs as follows:
 
-#. The cfg side takes a request when ``reg_req`` is high, no request is
-   pending, ``reg_ack`` and the synchronized acknowledge are low, and the
-   cfg logic is neither in reset nor about to enter it. It captures
-   ``reg_we``, ``reg_addr`` and ``reg_wdata`` into ``cfg_clk`` flops and
-   raises a request level.
+#. The cfg side takes a request when ``reg_req`` is high and was high at
+   the previous ``cfg_clk`` edge, no request is pending, ``reg_ack`` and the
+   synchronized acknowledge are low, and the cfg logic is neither in reset
+   nor about to enter it. It captures ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` into ``cfg_clk`` flops and raises a request level.
 #. The request level crosses into ``core_clk`` through a two-flop
    synchronizer. The captured fields stay stable while the request is
    pending, so the core side reads them directly, qualified by the
@@ -706,7 +706,7 @@ An access runs as follows:
 #. The core side performs the access once, outside a core reset, loads a
    core-domain read-data register, and raises its acknowledge level.
 #. The acknowledge level crosses into ``cfg_clk`` through a two-flop
-   synchronizer. When it arrives, the cfg side loads the ``cfg_clk``
+   synchronizer. When it arrives outside a reset, the cfg side loads the ``cfg_clk``
    read-data register that drives ``reg_rdata``, drops the request level,
    and raises ``reg_ack`` if ``reg_req`` is still high.
 #. The core side drops its acknowledge once it sees the request low, and
@@ -726,10 +726,24 @@ waiting and performs it once the core logic is out of reset. A cfg reset
 clears the request on the cfg side and leaves the queue and the registers
 as they are. Its synchronized copy sets the core acknowledge high, which
 falls only once the request is seen low, so a request still in the
-synchronizer when the reset arrives is not performed a second time. The cfg
-side takes no request from the second stage of its reset synchronizer on,
-one cycle before the reset acts, and a request that is raised during the
-reset is taken when it ends.
+synchronizer when the reset arrives is not performed a second time.
+
+A reset that the cfg side samples at edges E0 to Ek reaches the second
+stage of its synchronizer at E1 and acts at E3 to Ek+3. From the second
+stage on, at E2 to Ek+3, the cfg side neither takes a request nor completes
+one. A request is taken only once ``reg_req`` has been high at two edges in
+a row outside the reset. The requester holds ``reg_req`` low while
+``cfg_rst_n`` is low, so a request that is taken at edge E was raised after
+every reset sampled up to E - 1, and the second stage shows any reset
+sampled up to E - 2. No reset that the cfg side has sampled can therefore
+cut a request that it takes, and a single sampled edge is enough. The
+acknowledge that the reset forces high reaches the cfg side at E2 at the
+earliest, when nothing is completed, and no request is pending from E3 on.
+After the reset a request is taken only once the synchronized acknowledge
+is low, so no forced acknowledge completes a request. A request that is
+raised during the reset, or in the first ``cfg_clk`` cycle after it, is
+taken at Ek+5 at the earliest, or once the acknowledge of a request cut by
+the reset has been seen low.
 
 .. list-table::
    :header-rows: 1
