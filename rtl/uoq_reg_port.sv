@@ -18,6 +18,7 @@ module uoq_reg_port (
 
   logic        cfg_early_reset;
   logic        cfg_reset;
+  logic        request_seen;
   logic        request;
   logic        request_dropped;
   logic        acknowledge_synced;
@@ -42,11 +43,24 @@ module uoq_reg_port (
     .data_out(acknowledge_synced)
   );
 
-  // No request is taken from one cycle before the reset acts, so that a reset seen at a single
-  // edge cannot cut a request raised after it. Nor is one taken before the core side has
-  // dropped the acknowledge of the previous one.
-  assign take = reg_req && !request && !reg_ack && !acknowledge_synced && !cfg_early_reset;
-  assign done = request && acknowledge_synced;
+  // reg_req as sampled at the previous edge. The requester holds reg_req low while cfg_rst_n is
+  // low, so a request seen high at two edges in a row was raised after any reset that the
+  // second stage of the reset synchronizer does not yet show.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= reg_req;
+    end
+  end
+
+  // A request is taken once it has been high at two edges, and not from the second stage of the
+  // reset synchronizer on, so no reset already sampled can cut it. Nor is one taken before the
+  // core side has dropped the acknowledge of the previous one. An acknowledge that the reset
+  // forces high reaches the cfg side only while the reset synchronizer shows the reset, where it
+  // completes nothing.
+  assign take = reg_req && request_seen && !request && !reg_ack && !acknowledge_synced && !cfg_early_reset;
+  assign done = request && acknowledge_synced && !cfg_early_reset;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin

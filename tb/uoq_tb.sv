@@ -1784,6 +1784,9 @@ module uoq_tb;
     end
     stall_rate = 0;
     stall_long_rate = 0;
+    // A long stall of the last rounds may still run. The backlog that it leaves must drain before
+    // the measurement, which assumes that thread 1 holds no op from before the window.
+    while (stall_left > 0) step(1);
     step(60);
     measure_mixed(150, rate);
     redirect_now(0);
