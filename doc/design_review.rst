@@ -781,8 +781,9 @@ plan was changed for every finding below before the fix was recorded.
        the chosen-last record one more, so its locking group reaches
        allocation at 6 + M cycles, not 4 + M.
      - moderate
-     - The specification and the interface state 6 + M for the locking
-       group.
+     - The specification and the interface state 6 + M for the thread's ops
+       that are not yet chosen at its lock edge, those of the locking group
+       included.
      - Specification, Wait bound
    * - R14-6
      - The requirement of at most 5 cycles through an empty queue was not
@@ -1129,3 +1130,78 @@ configuration before the release was recorded.
      - None.
      - Locked limits of the grade; sign-off sdc and constrained checks
        (run G13)
+
+Register port after a one-edge reset
+------------------------------------
+
+The plan of release 1.8 (specification, Register port and crossings, and
+the interface's sections Register port and Resets) was reviewed before the
+mended port landed, by one reviewer who had no part in it and was given
+the requirements and the plan. The reviewer worked a reset that one edge
+samples with ``reg_req`` raised as it ends, the same with ``reg_req``
+raised in the reset's cycle or one cycle later, a reset of one or more
+edges while an access is pending, back-to-back accesses, a request raised
+while the previous acknowledge is crossing, a core reset at the same time
+and a stopped ``cfg_clk``, with releases early and late against
+``core_clk`` and every synchronizer resolving either way. The edge numbers
+of the plan, the forced acknowledge and the synchronizers held where
+``reg_req`` is sampled cleanly. The findings below changed the interface
+and the plan before the release was recorded. None needed a change of the
+mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18-1
+     - A reset of exactly one period, its fall inside the capture window
+       of E-1 and its release inside that of E0, with ``reg_req`` raised
+       at the release and sampled high at E0 while E0 samples the reset.
+       The request is taken at E1, cut at E3 and taken again at E6, so
+       the write is performed twice.
+     - major
+     - The interface states that ``reg_req`` and the request fields meet
+       the setup and hold of every ``cfg_clk`` edge, also around the
+       requester's reset. An edge that samples ``reg_req`` high then
+       samples no reset, and the case cannot arise. The one-period minimum
+       stays.
+     - Interface, Register port; the design's bench (test=cfg_pulse) and
+       the register port's unit bench, with releases 2.2 ns and 7.8 ns
+       ahead of E1
+   * - R18-2
+     - ``reg_req`` dropped at the instant ``cfg_rst_n`` falls, inside the
+       window of a take edge, so the request level and the field flops
+       resolve apart and a register is written with the last access's
+       data.
+     - major
+     - As for R18-1: ``reg_req`` changes only as timed against
+       ``cfg_clk``, so a take edge never samples it changing.
+     - Interface, Register port
+   * - R18-3
+     - "``reg_ack`` is low during it" does not hold between the fall of
+       ``cfg_rst_n`` and the next edge, since the reset is synchronous.
+     - minor
+     - The interface states that ``reg_ack`` is low from the first edge
+       that samples the reset, where the requester's ``reg_req`` is low.
+     - The register port's unit bench
+   * - R18-4
+     - "``reg_ack`` rises at the fourth edge after the first edge that
+       samples ``reg_req`` high" is false after a reset (the take waits
+       until Ek+5) and while a previous acknowledge is crossing.
+     - minor
+     - The interface gives ``reg_ack`` at the third edge after the take,
+       the fourth edge only with the port idle, and the first take after
+       a reset at Ek+5 at the earliest.
+     - The register port's unit bench
+   * - R18-5
+     - A write that a long core reset holds and a register-port reset
+       then cuts is never performed, and no row of Where requests meet
+       covers both resets.
+     - minor
+     - A row states that such an access is performed at most once.
+     - Interface, Where requests meet

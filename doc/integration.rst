@@ -191,8 +191,8 @@ of ``core_clk`` insertion, 21.3 ps of skew and 10.1 ps at the port registers
 released asynchronously, in any order and each alone. Each is synchronized
 inside the block by three flops on its own clock, and all other flops are
 reset synchronously, so the clock of a domain must run while its reset is
-asserted. A reset must stay asserted for at least three cycles of its clock
-to be seen. During a core reset ``dec_ready`` is low and every allocation
+asserted. A reset must last at least one period of its clock (*Azogues-UOQ interface*,
+Resets). During a core reset ``dec_ready`` is low and every allocation
 slot is invalid, and ``dec_ready`` rises in the first cycle in which the
 logic is out of reset. A register-port reset clears only the handshake of
 the register port, and the queue keeps running. The Azogues-UOQ interface,

@@ -257,7 +257,7 @@ a cycle in all: 8 at the reset value of 7, and 6.33 at N = 2. Release 1.3
 and earlier reset the bound to 2, and software that wants that choice
 writes 2. At a bound of M the waiting thread's op reaches allocation
 within 4 + M cycles of its transfer, stall cycles not counted (11 at the
-reset value), and the ops of its locking group within 6 + M. With the other thread idle, in either mode, the latency into
+reset value), and its ops that are not yet chosen at its lock edge, those of the locking group included, within 6 + M. With the other thread idle, in either mode, the latency into
 an empty queue is 4 cycles.
 
 A write of ``SMT_WAIT_BOUND`` is in effect from some edge between the rise of
@@ -293,14 +293,14 @@ candidates as they were. For a branch to target T:
      -
      - The least recently used candidate is armed with target T
    * - armed
-     - distance at most the length limit, and no ``no_replay`` op in between
+     - distance at most the length limit, and no ``no_replay`` op among the ops of the distance, the branch included
      - The distance is captured as the body length, and the count is 0
    * - armed
      - otherwise
      - The candidate is armed again at this branch
    * - captured
-     - distance equal to the length, and no ``no_replay`` op in between
-     - The count rises by 1
+     - distance equal to the length, and no ``no_replay`` op among the ops of the distance, the branch included
+     - The count rises by 1, saturating at 15
    * - captured
      - otherwise
      - The candidate is armed again at this branch
@@ -309,8 +309,8 @@ Every branch to T makes T's candidate the most recently used one. The
 distance is counted exactly, up to more than 64, so a body longer than the
 ring share can never look like a short one.
 
-A thread locks at the first branch whose count reaches the threshold
-(``LSD_THRESHOLD``), provided that the thread's LSD enable is set, no
+A thread locks at the first branch after which its captured candidate's
+count is at or above the threshold (``LSD_THRESHOLD``), provided that the thread's LSD enable is set, no
 redirect of the thread is registered in that cycle, and no mode change is
 pending. With the default threshold of 4, a loop that is decoded without
 interruption locks at the sixth branch to its target. The lock takes the most
@@ -367,8 +367,8 @@ the status bit of that macro (index 3b+w for bank b and word w) is set at the
 next edge, even if the op is later flushed from a stalled bundle.
 Entries that never held an op since reset are never checked.
 
-``PARITY_INJECT`` inverts the parity bit of the next write of an op into the
-chosen macro. The op then reads with a mismatch on that word every time it is
+``PARITY_INJECT`` inverts the parity bit of every write of an op into the
+chosen macro, up to and including the next op that is kept. The op then reads with a mismatch on that word every time it is
 delivered, replays included, until the entry is written again.
 
 Registers
@@ -440,7 +440,7 @@ acknowledged as usual.
      -
      - 8
      - 0
-     - Armed. Cleared by the block when it inverts a parity bit. An index above 23 never matches
+     - Armed. Cleared by the block when it inverts the parity bit of an op that is kept. An index above 23 never matches
    * - 5
      - ``STATUS``
      - read only
@@ -487,11 +487,18 @@ them stable until ``reg_ack`` is high. The block performs the access once in
 the core domain and then raises ``reg_ack``, with ``reg_rdata`` valid for a
 read. The requester drops ``reg_req``, and the block then drops ``reg_ack``.
 A new request may be raised once ``reg_ack`` is low. A write is in effect in
-the core domain before ``reg_ack`` rises. The block takes a request once
-``reg_req`` is high at two ``cfg_clk`` edges in a row. With ``core_clk`` at
-800 MHz, ``reg_ack`` rises at the fourth ``cfg_clk`` edge after the first
-edge that samples ``reg_req`` high, and falls at the first edge that samples
-``reg_req`` low.
+the core domain before ``reg_ack`` rises.
+
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are synchronous to
+``cfg_clk`` and meet its setup and hold at every edge, also where the
+requester drops and raises ``reg_req`` around its reset. The block takes a
+request at the second of two edges in a row that sample ``reg_req`` high,
+and with ``core_clk`` at 800 MHz ``reg_ack`` rises at the third edge after
+the one that takes the request. With the port idle, ``reg_ack`` therefore
+rises at the fourth edge after the first edge that samples ``reg_req``
+high. ``reg_ack`` falls at the first edge that samples ``reg_req`` low.
+``cfg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low and
+``cfg_rst_n`` is high.
 
 SMT mode change
 ---------------
@@ -527,7 +534,9 @@ value, although ``reg_ack`` may rise only during or after the reset.
 
 A register-port reset alone (``cfg_rst_n`` low) clears the handshake on both
 sides of the port and leaves the queue and the registers as they are.
-``reg_ack`` is low during it, and a request is not taken until it ends. A
+``reg_ack`` is low from the first ``cfg_clk`` edge that samples the reset,
+and a request is not taken until it ends. After a reset that edges E0 to Ek
+sample, the first request is taken at edge Ek+5 at the earliest. A
 write whose request was raised before the reset and not yet acknowledged is
 performed at most once, and whether it is performed is not defined. The first
 access after the reset ends, including one raised in the first ``cfg_clk``
@@ -582,5 +591,7 @@ Where requests meet
      - The access is performed once after the core reset ends, unless the core domain performed it before the first reset edge, in which case a written value is replaced by the reset value
    * - Register-port reset and a register access
      - The access is performed at most once. The first access after the reset is performed exactly once
+   * - Register-port reset during a core reset, and a register access that the core reset holds
+     - The access is performed at most once
    * - Core reset and a redirect, stall or transfer
      - The reset wins. Nothing is taken or delivered until it ends

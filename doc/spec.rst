@@ -275,7 +275,8 @@ chosen after at most M waiting cycles, so allocation can take it at edge
 c + 4 + M at the latest, stall cycles not counted: 11 cycles at the reset
 value of 7, and 6 at a bound of 2. Across the waiting thread's own lock the
 fill of its head buffer takes one choice and the chosen-last record one
-more, so the ops of its locking group reach allocation within 6 + M cycles.
+more, so its ops that are not yet chosen at its lock edge, those of the locking
+group included, reach allocation within 6 + M cycles.
 A thread waits only while the other thread is chosen, so with the other
 thread idle, in either mode, the latency into an empty queue stays 4 cycles
 (Pipeline). The requirement of at most 5 cycles through an empty queue is
@@ -460,7 +461,7 @@ Size).
      - Captured body length, 1 to 64
    * - count
      - 4
-     - Iterations seen at the captured length
+     - Iterations seen at the captured length, saturating at 15
    * - no_replay seen
      - 1
      - A ``no_replay`` op has passed since the last branch to the target
@@ -498,7 +499,8 @@ the eight slots in stage W.
   to T in the same group, with the difference of their slot indices as the
   distance.
 * The ``no_replay`` flag of a distance covers the stored flag and the
-  ``no_replay`` slots between the two branches.
+  group's slots up to the branch, so a distance counts only with no
+  ``no_replay`` op among the ops of the distance, the branch included.
 * At most one candidate is newly allocated in a group, for the first branch
   whose target is in no candidate. The slot-to-slot target comparisons
   serve the later branches to that target. The candidate replaced is the
@@ -509,8 +511,8 @@ the eight slots in stage W.
   ops that follow the last branch to the target in the group, or grows by
   the valid count of the group if the group has no branch to that target.
 
-The first branch whose iteration count reaches ``LSD_THRESHOLD`` decides a
-lock, provided that the LSD enable of the thread is set, the thread is not
+The first branch after which its captured candidate's count is at or above
+``LSD_THRESHOLD`` decides a lock, provided that the LSD enable of the thread is set, the thread is not
 locked, it has no registered redirect and no SMT mode change is pending. The
 lock carries the slot of that branch and its distance, which becomes the
 body length L.
@@ -733,10 +735,12 @@ stage of its synchronizer at E1 and acts at E3 to Ek+3. From the second
 stage on, at E2 to Ek+3, the cfg side neither takes a request nor completes
 one. A request is taken only once ``reg_req`` has been high at two edges in
 a row outside the reset. The requester holds ``reg_req`` low while
-``cfg_rst_n`` is low, so a request that is taken at edge E was raised after
-every reset sampled up to E - 1, and the second stage shows any reset
-sampled up to E - 2. No reset that the cfg side has sampled can therefore
-cut a request that it takes, and a single sampled edge is enough. The
+``cfg_rst_n`` is low, and ``reg_req`` meets the setup and hold of every
+``cfg_clk`` edge, so an edge that samples ``reg_req`` high samples no
+reset. A request that is taken at edge E was therefore raised after every
+reset sampled up to E - 1, and the second stage shows any reset sampled up
+to E - 2. No reset that the cfg side has sampled can cut a request that it
+takes, even where a single edge samples the reset. The
 acknowledge that the reset forces high reaches the cfg side at E2 at the
 earliest, when nothing is completed, and no request is pending from E3 on.
 After the reset a request is taken only once the synchronized acknowledge
