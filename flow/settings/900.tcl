@@ -15,3 +15,9 @@ set ::env(CLOCK_GATE_VT) {
   u_bundle.g_slot*.u_gate.u_cell ICGx2_ASAP7_75t_SL
   u_bundle.u_status_gate.u_cell ICGx2_ASAP7_75t_SL
 }
+
+# The grade's larger cells packed the crossbar band above the south edge
+# beyond the standard's, and global route was left a track short on a few
+# of its edges after repair. The target density is lowered further, so the
+# cells spread into the free core.
+set ::env(PLACE_DENSITY) 0.52

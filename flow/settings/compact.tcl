@@ -33,3 +33,9 @@ set ::env(PDN_M5_OFFSET) 0.663
 # The centre draws the standard's logic current in less area, so it keeps
 # the standard's 12 M7 pairs, about 9.6 um apart.
 set ::env(PDN_M7_CENTRE_PITCH) 9.6
+
+# The tree's skew bound equals the window that the SRAM clock pins are held
+# to. At 30 ps the tree reached 34 ps of skew, and the read clocks of bank 6,
+# an outer bank whose gate stands at the inner column's face, came 25.1 ps
+# after the registers' mean arrival at SS.
+set ::env(CTS_MAX_SKEW) 25
