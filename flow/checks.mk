@@ -213,12 +213,14 @@ grep -m 1 '^BENCH FAIL' $(BENCH_BAD_DIR)/$(1)/sim.log
 grep -q -F "$(3)" $(BENCH_BAD_DIR)/$(1)/sim.log
 endef
 
-.PHONY: bench_bad bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad bench_replay_short_bad
-bench_bad: bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad bench_replay_short_bad
+.PHONY: bench_bad bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad bench_replay_short_bad \
+  bench_cfg_pulse_bad
+bench_bad: bench_wait_due_bad bench_bound_waits_bad bench_lock_body_bad bench_replay_early_bad bench_replay_short_bad \
+  bench_cfg_pulse_bad
 
 # a thread that becomes due one choice after the bound
 bench_wait_due_bad: $(BENCH_BAD_DIR)/smt_due_after_bound/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
-	$(call bench_bad,smt_due_after_bound,+test=bubbles +seed=11,thread 1 with ops waited 8 choices up to edge 145$(comma) wait bound 7)
+	$(call bench_bad,smt_due_after_bound,+test=bubbles +seed=11,thread 1 with ops waited 8 choices up to edge 153$(comma) wait bound 7)
 
 # With the bound reset to 2 no thread waits up to 7 in the random phase, and
 # the phase must say so as well as the per-cycle check.
@@ -238,3 +240,14 @@ bench_replay_early_bad: $(BENCH_BAD_DIR)/replay_flag_before_body_end/stamp $(CHE
 # of the lock step proof), so the replaying window stops short of 8 lanes
 bench_replay_short_bad: $(BENCH_BAD_DIR)/mutants/mutant_lock_window0/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
 	$(call bench_bad,mutants/mutant_lock_window0,+test=workload +seed=1,lock invariant: thread 0 bundle in cycle 386: bundle of 2 ops while the thread replays)
+
+# A register port that takes a request at the first edge that samples it,
+# so that a write raised as a one-edge port reset ends is acknowledged on
+# the acknowledge that the reset forces, then taken again. The run must
+# show the second performance, the lost write and the early reg_ack.
+bench_cfg_pulse_bad: $(BENCH_BAD_DIR)/reg_port_take_at_release/stamp $(CHECKS_DIR)/cells/asap7_R.v tb/uoq_tb.sv
+	$(call bench_bad,reg_port_take_at_release,+test=cfg_pulse +seed=13 +max_errors=1000,PARITY_INJECT write to macro 5 performed twice: the op transferred at edge 279 has its parity inverted as well as the one at edge 247)
+	grep -m 1 'SMT_WAIT_BOUND reads 5 after its write of 7 was acknowledged across a one-edge port reset released 7.7 ns after E0' \
+	  $(BENCH_BAD_DIR)/reg_port_take_at_release/sim.log
+	grep -m 1 'PARITY_INJECT write to macro 18 not in effect at reg_ack (edge 4053): the op transferred into the macro at edge 4054 has its parity intact' \
+	  $(BENCH_BAD_DIR)/reg_port_take_at_release/sim.log

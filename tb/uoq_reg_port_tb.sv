@@ -491,6 +491,14 @@ module uoq_reg_port_tb;
     #1ns;
   endtask
 
+  // Length of an access with no reset near it, in cfg_clk edges: reg_ack
+  // must rise at the fourth edge after the first edge that samples reg_req
+  // high, and fall at the first edge that samples reg_req low.
+  bit measure_length;
+  int measured;
+  int rise_shortest;
+  int rise_longest;
+  int fall_longest;
 
   task automatic access(input request_t request, input bit drop_on_reset,
                         output bit completed, output logic [31:0] value);
@@ -529,6 +537,14 @@ module uoq_reg_port_tb;
         break;
       end
     end
+    if (completed && measure_length) begin
+      measured++;
+      rise_shortest = (waited < rise_shortest) ? waited : rise_shortest;
+      rise_longest = (waited > rise_longest) ? waited : rise_longest;
+      if (waited != 4) begin
+        fail($sformatf("reg_ack rose at edge %0d after the first edge that samples reg_req high, not at edge 4", waited));
+      end
+    end
 
     // a requester may take some cycles to drop the request
     if (completed) begin
@@ -543,8 +559,16 @@ module uoq_reg_port_tb;
     reg_addr <= 4'(random_below(16));
     reg_wdata <= random_below(32'hffff_ffff);
 
+    waited = 0;
     while (completed && reg_ack === 1'b1 && !(drop_on_reset && !requester_rst_n)) begin
       cfg_tick();
+      waited++;
+    end
+    if (completed && measure_length) begin
+      fall_longest = (waited > fall_longest) ? waited : fall_longest;
+      if (waited != 1) begin
+        fail($sformatf("reg_ack fell at edge %0d after reg_req fell, not at the first edge that samples it low", waited));
+      end
     end
 
     affected = last_cfg_fall > raised_at;
@@ -839,6 +863,181 @@ module uoq_reg_port_tb;
     end
   endtask
 
+  int pulses_late;
+  int pulses_early;
+  bit pulse_over;
+
+  // A cfg reset that only edge E0 samples, falling just after the edge before it, with a write
+  // raised in the same instant as the release. The requester holds reg_req for hold more edges
+  // after the one at which it sees reg_ack. The write must be performed exactly once, before
+  // reg_ack rises, and reg_ack must stay high until reg_req falls.
+  task automatic cfg_pulse_write(input realtime release_delay, input int hold, input request_t request,
+                                 output realtime ack_at);
+    realtime raised_at;
+    int      start;
+    int      count;
+    int      edge_number;
+    bit      before_ack;
+    string   label;
+
+    start = performed.size();
+    cfg_tick();
+    cfg_rst_n <= 1'b0;
+    @(posedge cfg_clk);
+    #(release_delay);
+    cfg_rst_n <= 1'b1;
+    reg_req <= 1'b1;
+    reg_we <= request.write;
+    reg_addr <= request.address;
+    reg_wdata <= request.data;
+    raised_at = $realtime;
+    label = $sformatf("write of %h to address %0d raised as a one-edge cfg reset ends %0.1f ns after E0",
+                      request.data, request.address, release_delay / 1ns);
+
+    // Late means that the core side would still be in reset when a request taken at E1 arrived,
+    // at the second core edge after E1.
+    fork
+      begin
+        @(posedge cfg_clk);
+        @(posedge core_clk);
+        if (raised_at > $realtime - 4 * CORE_HALF_PERIOD) begin
+          pulses_late++;
+        end else begin
+          pulses_early++;
+        end
+      end
+    join_none
+
+    edge_number = 0;
+    ack_at = 0ns;
+    forever begin
+      cfg_tick();
+      edge_number++;
+      if (reg_ack === 1'b1) begin
+        ack_at = $realtime - 1ns;
+        break;
+      end
+      if (edge_number > 40) begin
+        fail($sformatf("no acknowledge for the %s", label));
+        break;
+      end
+    end
+
+    before_ack = 1'b0;
+    for (int i = start; i < performed.size(); i++) begin
+      if (same(performed[i].request, request) && performed[i].at < ack_at) begin
+        before_ack = 1'b1;
+      end
+    end
+    if (ack_at > 0ns && !before_ack) begin
+      fail($sformatf("reg_ack rose at E%0d before the %s was performed", edge_number, label));
+    end
+
+    for (int h = 1; h <= hold; h++) begin
+      cfg_tick();
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("reg_ack fell at E%0d while reg_req was still high for the %s", edge_number + h, label));
+      end
+    end
+    reg_req <= 1'b0;
+    cfg_tick();
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack did not fall at the edge where reg_req is first sampled low for the %s", label));
+    end
+
+    // a second performance would come within a few cycles
+    wait_cfg_cycles(10);
+    count = 0;
+    for (int i = start; i < performed.size(); i++) begin
+      if (same(performed[i].request, request)) begin
+        count++;
+      end else begin
+        fail($sformatf("access to address %0d performed with no request for it", performed[i].request.address));
+      end
+    end
+    if (count != 1) begin
+      fail($sformatf("%s performed %0d times", label, count));
+    end
+    checked = performed.size();
+    accesses++;
+    pulse_over = 1'b1;
+  endtask
+
+  task automatic cfg_pulse_sweep();
+    realtime releases[8] = '{0.4ns, 1.9ns, 3.3ns, 4.0ns, 5.1ns, 6.2ns, 7.7ns, 7.8ns};
+    realtime cfg_edge_at;
+    realtime ack_at;
+    logic [31:0] value;
+
+    // One release falls just after the core edge two periods before the first core edge after
+    // E1, the earliest that is late whatever the phase of the clocks.
+    @(posedge cfg_clk);
+    cfg_edge_at = $realtime;
+    @(posedge core_clk);
+    releases[6] = 2 * CFG_HALF_PERIOD - 4 * CORE_HALF_PERIOD + ($realtime - cfg_edge_at) + 50ps;
+
+    background = 1'b0;
+    pulses_late = 0;
+    pulses_early = 0;
+    foreach (releases[i]) begin
+      for (int hold = 2; hold <= 3; hold++) begin
+        logic [2:0]  bound;
+        logic [4:0]  index;
+        logic [23:0] bit_mask;
+
+        // the bound must read back as written
+        bound = 3'(random_below(8));
+        write_register(4'd6, 32'd5);
+        cfg_pulse_write(releases[i], hold, make_request(1'b1, 4'd6, {21'd0, bound}), ack_at);
+        expect_register(4'd6, {29'd0, bound});
+
+        // one op is inverted once reg_ack is seen, so a second arming would stay armed
+        index = 5'(random_below(24));
+        write_register(4'd4, 32'd0);
+        pulse_over = 1'b0;
+        fork
+          cfg_pulse_write(releases[i], hold, make_request(1'b1, 4'd4, {15'd0, 1'b1, 3'd0, index}), ack_at);
+          begin
+            wait (reg_ack === 1'b1 || pulse_over);
+            @(posedge core_clk);
+            directed_done <= !pulse_over;
+          end
+        join
+        if (inject_armed !== 1'b0 || inject_index !== index) begin
+          fail($sformatf("PARITY_INJECT reads armed %b index %0d after one op was inverted following reg_ack of its write of index %0d",
+                         inject_armed, inject_index, index));
+        end
+
+        // a mismatch after reg_ack of the write-1-to-clear must stay
+        bit_mask = 24'd1 << random_below(24);
+        @(posedge core_clk);
+        directed_set <= bit_mask;
+        wait_core_cycles(2);
+        pulse_over = 1'b0;
+        fork
+          cfg_pulse_write(releases[i], hold, make_request(1'b1, 4'd3, bit_mask), ack_at);
+          begin
+            wait (reg_ack === 1'b1 || pulse_over);
+            @(posedge core_clk);
+            directed_set <= pulse_over ? 24'd0 : bit_mask;
+          end
+        join
+        read_register(4'd3, value);
+        if ((value[23:0] & bit_mask) == 24'd0) begin
+          fail($sformatf("PARITY_STATUS bit %0d reads 0 although a mismatch on it followed reg_ack of its write-1-to-clear",
+                         $clog2(bit_mask)));
+        end
+        write_register(4'd3, 32'h00ff_ffff);
+      end
+    end
+    if (pulses_late == 0 || pulses_early == 0) begin
+      fail($sformatf("bench: %0d releases late against core_clk and %0d early, not both", pulses_late, pulses_early));
+    end
+    $display("one-edge cfg resets with a write raised at the release: %0d late against core_clk, %0d early",
+             pulses_late, pulses_early);
+    background = 1'b1;
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -856,6 +1055,12 @@ module uoq_reg_port_tb;
     locked_length_0 = 7'd0;
     locked_length_1 = 7'd0;
     last_ack_fall = -1us;
+    measure_length = 1'b0;
+    measured = 0;
+    rise_shortest = 1000;
+    rise_longest = 0;
+    fall_longest = 0;
+    pulse_over = 1'b0;
     last_cfg_rise = -1us;
     last_cfg_fall = -1us;
     #1;
@@ -883,7 +1088,9 @@ module uoq_reg_port_tb;
       fail("core reset never seen");
     end
 
+    measure_length = 1'b1;
     check_register_map();
+    measure_length = 1'b0;
 
     background = 1'b1;
     core_reset_sweep(130);
@@ -892,9 +1099,12 @@ module uoq_reg_port_tb;
     cfg_reset_sweep(130);
     cfg_reset_held(8);
     cfg_reset_then_access(12);
+    cfg_pulse_sweep();
+    measure_length = 1'b1;
     for (int step = 0; step < 40; step++) begin
       random_access(1'b0);
     end
+    measure_length = 1'b0;
 
     wait_cfg_cycles(4);
     check_leftover();
@@ -911,6 +1121,11 @@ module uoq_reg_port_tb;
       fail("same-cycle register cases not reached");
     end
 
+    if (measured == 0) begin
+      fail("no access length measured");
+    end
+    $display("access length over %0d accesses: reg_ack rose %0d to %0d edges after the first edge that samples reg_req high, fell at most %0d edges after it falls",
+             measured, rise_shortest, rise_longest, fall_longest);
     $display("accesses %0d, %0d of them overlapping a cfg reset", accesses, accesses_affected);
     $display("performed %0d", performed.size());
     for (int phase = 0; phase < PHASES; phase++) begin

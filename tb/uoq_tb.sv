@@ -227,6 +227,18 @@ module uoq_tb;
   logic [31:0] watch_or;
   logic [31:0] watch_and;
 
+  // PARITY_INJECT write watched across a port reset
+  bit          inject_watch;
+  int          inject_bank;
+  int          inject_word;
+  int          inject_from;
+  int          inject_ack;
+  int          inject_hits;
+  int          inject_first;
+  bit          inject_late;
+  int          pulses_late;
+  int          pulses_early;
+
   // statistics
   int          ops_taken [2];
   int          replays_taken [2];
@@ -634,6 +646,31 @@ module uoq_tb;
     return epoch.ready_ops(n);
   endfunction
 
+  // The model does not know when the core domain performs a watched
+  // PARITY_INJECT write, so the bench marks the op that shows the inverted
+  // bit. Once reg_ack has been seen, the first op into the macro must show
+  // it, unless an earlier one did, and no later op may.
+  function automatic void watch_injection(uoq_epoch epoch, int k, alloc_slot_t seen);
+    int s = epoch.source(k);
+    int edge_number = epoch.edge_of[s];
+    int index = 3 * inject_bank + inject_word;
+    if (epoch.replayed(k) || epoch.thread != 0 || edge_number <= inject_from) return;
+    if (epoch.entry(k) % SLOTS != inject_bank) return;
+    if (seen.parity_error === 1'b1) begin
+      inject_hits++;
+      epoch.bad_words[s] = 1 << inject_word;
+      if (inject_hits == 1)
+        inject_first = edge_number;
+      else
+        fail($sformatf("PARITY_INJECT write to macro %0d performed twice: the op transferred at edge %0d has its parity inverted as well as the one at edge %0d",
+                       index, edge_number, inject_first));
+    end else if (inject_hits == 0 && edge_number > inject_ack && !inject_late) begin
+      inject_late = 1;
+      fail($sformatf("PARITY_INJECT write to macro %0d not in effect at reg_ack (edge %0d): the op transferred into the macro at edge %0d has its parity intact",
+                     index, inject_ack, edge_number));
+    end
+  endfunction
+
   // allocation takes the bundle at edge n
   function automatic void take(int n);
     int count = valid_count(bundle_cur);
@@ -740,6 +777,7 @@ module uoq_tb;
         end
         epoch.base = offset;
       end
+      if (inject_watch) watch_injection(epoch, k, seen);
       want = epoch.predicted(k, model.parity_check);
       bits = model.parity_bits(epoch, k);
       if (pcheck_uncertain && bits != 0) want.parity_error = seen.parity_error;
@@ -2701,6 +2739,196 @@ module uoq_tb;
     redirect_now(0);
     drain();
     reg_write(6, 2);
+
+    // a write raised as a port reset that one edge samples ends
+    test_cfg_pulse();
+  endtask
+
+  // A port reset that only edge E0 samples, with cfg_rst_n falling just
+  // after the edge before it, and a write raised in the same instant as the
+  // release. The requester keeps reg_req high for hold edges after the one
+  // at which it sees reg_ack. With release_stall set, allocation is
+  // released as soon as reg_ack is seen.
+  task automatic pulse_write(input int address, input logic [31:0] data, input real release_ns, input int hold,
+                             input bit release_stall = 0);
+    int acks = acks_seen;
+    int waited = 0;
+    int first_edge;
+    real after_first;
+    string label;
+
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b0;
+    cfg_reset_first = cfg_edge + 4;
+    cfg_reset_last = NEVER;
+    @(posedge cfg_clk);
+    #(release_ns);
+    first_edge = cfg_edge;
+    reg_we = 1'b1;
+    reg_addr = 4'(address);
+    reg_wdata = data;
+    cfg_rst_n = 1'b1;
+    reg_req = 1'b1;
+    cfg_reset_last = cfg_edge + 3;
+
+    // Late means that the core side would still be in reset when a request
+    // taken at E1 arrived, at the second core edge after E1.
+    after_first = period_ns / 2.0 + period_ns * real'($floor(($realtime - release_ns + 10.0 - period_ns / 2.0) / period_ns) + 1.0);
+    if ($realtime > after_first - 2.0 * period_ns) pulses_late++;
+    else pulses_early++;
+    label = $sformatf("write of %h to address %0d raised as a one-edge port reset ends %0.1f ns after E0",
+                      data, address, release_ns);
+    if (address == 4) inject_from = now_edge;
+    if (address == 6) begin
+      bound_write_t bound_write;
+      bound_write.start = now_edge;
+      bound_write.stop = NEVER;
+      bound_write.old_bound = model.effective_wait_bound();
+      bound_write.new_bound = effective_bound(int'(data[2:0]));
+      bound_writes.push_back(bound_write);
+    end
+
+    forever begin
+      @(posedge cfg_clk);
+      #(1.0);
+      if (reg_ack === 1'b1) break;
+      if (++waited > 40) begin
+        fail($sformatf("no reg_ack for the %s", label));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    if (address == 4) inject_ack = now_edge;
+    if (address == 6) bound_writes[bound_writes.size() - 1].stop = now_edge;
+    if (address == 3 || address == 6) model.write_register(address, data);
+    if (release_stall) stall_force = 0;
+    if (verbose) $display("reg_ack at E%0d for the %s", cfg_edge - first_edge, label);
+
+    // the requester is slow to drop reg_req
+    for (int h = 1; h <= hold; h++) begin
+      @(posedge cfg_clk);
+      #(1.0);
+      if (reg_ack !== 1'b1)
+        fail($sformatf("reg_ack fell at E%0d while reg_req was still high for the %s", cfg_edge - first_edge, label));
+    end
+    reg_req = 1'b0;
+    @(posedge cfg_clk);
+    #(1.0);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack did not fall at E%0d where reg_req is first sampled low for the %s",
+                     cfg_edge - first_edge, label));
+    if (acks_seen != acks + 1)
+      fail($sformatf("%0d acknowledges for the %s", acks_seen - acks, label));
+  endtask
+
+  // the bound must read back as written
+  task automatic pulse_bound(input real release_ns, input int hold, input int old_bound, input int new_bound);
+    logic [31:0] seen;
+    bit done;
+    reg_write(6, old_bound);
+    pulse_write(6, new_bound, release_ns, hold);
+    reg_handshake(0, 6, '0, seen, done, 0);
+    if (!done || seen !== 32'(new_bound))
+      fail($sformatf("SMT_WAIT_BOUND reads %0d after its write of %0d was acknowledged across a one-edge port reset released %0.1f ns after E0",
+                     seen, new_bound, release_ns));
+    model.wait_bound = int'(seen[2:0]);
+  endtask
+
+  // exactly one op into the macro must show the inverted bit
+  task automatic pulse_inject(input real release_ns, input int hold, input int index);
+    inject_bank = index / 3;
+    inject_word = index % 3;
+    inject_from = NEVER;
+    inject_ack = NEVER;
+    inject_hits = 0;
+    inject_first = NEVER;
+    inject_late = 0;
+    inject_watch = 1;
+    pulse_write(4, 32'h100 | index, release_ns, hold);
+    model.inject_index = index;
+    model.inject_armed = 0;
+    reg_check(4);
+    step(12);
+    inject_watch = 0;
+    if (inject_hits == 0)
+      fail($sformatf("PARITY_INJECT write to macro %0d, acknowledged across a one-edge port reset released %0.1f ns after E0, inverted no op",
+                     index, release_ns));
+  endtask
+
+  // A mismatch on the bit is stored first, and a second inverted op waits
+  // in the queue behind a stall. With release_stall, that op is delivered
+  // once reg_ack is seen, and its mismatch must survive the write. Without
+  // it, the bit must read 0 after the write.
+  task automatic pulse_status_clear(input real release_ns, input int hold, input int index, input bit release_stall);
+    logic [31:0] seen;
+    bit done;
+    int transferred;
+
+    reg_write(4, 32'h100 | index);
+    step(12);
+    if (!model.parity_status[index]) fail($sformatf("bench: no stored mismatch on PARITY_STATUS bit %0d", index));
+
+    fe_enable[0] = 0;
+    wait_empty();
+    stall_force = 1;
+    step(2);
+    reg_write(4, 32'h100 | index);
+    transferred = ops_transferred[0];
+
+    // one group, offered at the edge after the engine has run
+    step();
+    fe_enable[0] = 1;
+    step();
+    fe_enable[0] = 0;
+    step(2);
+    if (ops_transferred[0] != transferred + SLOTS || model.inject_armed)
+      fail($sformatf("bench: no inverted op for macro %0d held behind the stall", index));
+
+    pulse_write(3, 32'(1) << index, release_ns, hold, release_stall);
+    if (release_stall) step(12);
+    reg_handshake(0, 3, '0, seen, done, 0);
+    if (release_stall && seen[index] !== 1'b1)
+      fail($sformatf("PARITY_STATUS bit %0d reads 0 although its mismatch was delivered after reg_ack of the write-1-to-clear, released %0.1f ns after E0",
+                     index, release_ns));
+    if (!release_stall && seen[index] !== 1'b0)
+      fail($sformatf("PARITY_STATUS bit %0d reads 1 after its write-1-to-clear was acknowledged across a one-edge port reset released %0.1f ns after E0",
+                     index, release_ns));
+    if (seen !== model.register_word(3, now_edge))
+      fail($sformatf("PARITY_STATUS reads %h after the write-1-to-clear across a one-edge port reset, expected %h",
+                     seen, model.register_word(3, now_edge)));
+    model.parity_status = int'(seen[23:0]);
+    stall_force = 0;
+    step(12);
+    fe_enable[0] = 1;
+  endtask
+
+  // Thread 0 streams full groups of straight ops through every bank while
+  // each write crosses the port reset. The release sweeps the cycle after
+  // E0 up to 2.2 ns before E1, early and late against core_clk.
+  task automatic test_cfg_pulse();
+    real releases [8] = '{0.4, 1.9, 3.3, 4.0, 5.1, 6.2, 7.7, 7.8};
+    quiet_traffic();
+    fe_loop_rate = 0;
+    fe_noise_rate = 0;
+    fe_group[0] = GROUP_FULL;
+    fe_enable[0] = 1;
+    fe_auto[0] = 1;
+    step(20);
+
+    pulses_late = 0;
+    pulses_early = 0;
+    foreach (releases[j]) begin
+      int old_bound = j % 3 == 0 ? 5 : between(0, 7);
+      int new_bound = j % 3 == 0 ? 7 : (old_bound + between(1, 7)) % 8;
+      pulse_bound(releases[j], 2 + j % 2, old_bound, new_bound);
+      pulse_inject(releases[j], 3 - j % 2, between(0, 23));
+      pulse_status_clear(releases[j], 3 - j % 2, between(0, 23), j % 2 == 0);
+    end
+    fe_auto[0] = 0;
+    reg_write(6, WAIT_BOUND_RESET);
+    $display("%0d writes raised at a release late against core_clk, %0d early", pulses_late, pulses_early);
+    if (pulses_late == 0 || pulses_early == 0) fail("bench: the port reset releases are not both early and late against core_clk");
   endtask
 
   // Random SMT traffic at the bound's reset value, with thread 0 offering
@@ -3033,6 +3261,11 @@ module uoq_tb;
     sample_delay = 0.3;
     cfg_phase_ns = 0.1 + 0.2 * real'(seed % 3) + (seed % 2 == 1 ? 0.7 : 0.0);
 
+    // cfg_clk edges lead core_clk edges by 0.125 ns, so that a port reset
+    // released from 2.375 ns before E1 on still holds the core side in
+    // reset when a request taken at E1 reaches it
+    if (test_name == "cfg_pulse" || test_name == "cfg_reset") cfg_phase_ns = period_ns / 2.0 - 0.125;
+
     model = new();
     now_edge = 0;
     cfg_edge = 0;
@@ -3075,6 +3308,14 @@ module uoq_tb;
     watch_address = 0;
     watch_or = '0;
     watch_and = '0;
+    inject_watch = 0;
+    inject_bank = 0;
+    inject_word = 0;
+    inject_from = NEVER;
+    inject_ack = NEVER;
+    inject_hits = 0;
+    inject_first = NEVER;
+    inject_late = 0;
     ack_before = 1'b0;
     read_open = 1'b0;
     rdata_before = '0;
@@ -3179,6 +3420,7 @@ module uoq_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
+      "cfg_pulse": test_cfg_pulse();
       "bubbles": test_bubbles();
       "detector": test_detector();
       default: fail($sformatf("unknown test %s", test_name));

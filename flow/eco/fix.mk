@@ -23,7 +23,7 @@ FIX_START_FILES = $(FIX_START_DIR)/6_route.odb $(FIX_START_DIR)/final.def $(FIX_
   $(FIX_START_DIR)/5_cts.scan
 
 .PHONY: metal_fix checks_fix check_spares_used_bad metal_fix_bad metal_fix_layers_bad smt_latency_bad reg_port_sim reg_port_sim_bad \
-  bench_reset_value_bad def_splice_bad
+  reg_port_pulse_bad bench_reset_value_bad def_splice_bad
 
 metal_fix: $(FIX_PNR_DIR)/6_route.odb
 
@@ -55,6 +55,26 @@ reg_port_sim_bad: $(RESET_2_DIR)/stamp
 	! $(call rtl_sim,$(FIX_BAD_DIR)/reg_port/sim.log,uoq_reg_port_tb,$(addprefix $(RESET_2_DIR)/rtl/,$(REG_PORT_RTL)) \
 	  tb/uoq_reg_port_tb.sv +seed=1)
 	grep -m 1 'smt_wait_bound 2, expected 7' $(FIX_BAD_DIR)/reg_port/sim.log
+
+# RTL whose port takes a request at the first edge that samples it, as up to
+# release 1.7
+TAKE_AT_RELEASE_DIR = $(FIX_BAD_DIR)/take_at_release
+
+$(TAKE_AT_RELEASE_DIR)/stamp: tests/cases/reg_port_take_at_release.patch $(RTL_FILES)
+	rm -rf $(TAKE_AT_RELEASE_DIR) && mkdir -p $(TAKE_AT_RELEASE_DIR)
+	cp -r rtl $(TAKE_AT_RELEASE_DIR)/
+	patch -p1 -d $(TAKE_AT_RELEASE_DIR) < tests/cases/reg_port_take_at_release.patch
+	touch $@
+
+# The bench must fail on that RTL, with a write raised as a one-edge cfg
+# reset ends acknowledged before it is performed, and performed twice.
+reg_port_pulse_bad: $(TAKE_AT_RELEASE_DIR)/stamp
+	! $(call rtl_sim,$(TAKE_AT_RELEASE_DIR)/sim.log,uoq_reg_port_tb,$(addprefix $(TAKE_AT_RELEASE_DIR)/rtl/,$(REG_PORT_RTL)) \
+	  tb/uoq_reg_port_tb.sv +seed=1)
+	grep -m 1 -E 'reg_ack rose at E2 before the write of [0-9a-f]+ to address 6 raised as a one-edge cfg reset ends 7.8 ns after E0 was performed' \
+	  $(TAKE_AT_RELEASE_DIR)/sim.log
+	grep -m 1 -E 'write of [0-9a-f]+ to address 4 raised as a one-edge cfg reset ends 0.4 ns after E0 performed 2 times' \
+	  $(TAKE_AT_RELEASE_DIR)/sim.log
 
 ifndef ECO_FINAL
 # the patch on the spares, as connections
