@@ -1170,9 +1170,9 @@ mended RTL.
        requester's reset. An edge that samples ``reg_req`` high then
        samples no reset, and the case cannot arise. The one-period minimum
        stays.
-     - Interface, Register port; the design's bench (test=cfg_pulse) and
-       the register port's unit bench, with releases 2.2 ns and 7.8 ns
-       ahead of E1
+     - Interface, Register port; the design's bench (run test=cfg_reset)
+       and the register port's unit bench, with releases from 0.4 ns to
+       7.8 ns after E0
    * - R18-2
      - ``reg_req`` dropped at the instant ``cfg_rst_n`` falls, inside the
        window of a take edge, so the request level and the field flops
@@ -1188,7 +1188,9 @@ mended RTL.
      - minor
      - The interface states that ``reg_ack`` is low from the first edge
        that samples the reset, where the requester's ``reg_req`` is low.
-     - The register port's unit bench
+     - The register port's unit bench checks that ``reg_ack`` falls at the
+       first edge that samples ``reg_req`` low, and that it is low from
+       the fourth edge of a reset on
    * - R18-4
      - "``reg_ack`` rises at the fourth edge after the first edge that
        samples ``reg_req`` high" is false after a reset (the take waits
@@ -1197,7 +1199,9 @@ mended RTL.
      - The interface gives ``reg_ack`` at the third edge after the take,
        the fourth edge only with the port idle, and the first take after
        a reset at Ek+5 at the earliest.
-     - The register port's unit bench
+     - The register port's unit bench (``reg_ack`` at the fourth edge
+       over 199 idle accesses). No test checks the edge of the first
+       take after a reset.
    * - R18-5
      - A write that a long core reset holds and a register-port reset
        then cuts is never performed, and no row of Where requests meet
