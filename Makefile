@@ -107,7 +107,7 @@ test-function: $(PNR_DIR)/final.def $(FIX_PNR_DIR)/final.def eco_synth
 	signoff run signoff/uoq_fix.toml --only $(CI_FIX_CHECKS) --out $(BUILD)/signoff/ci-fix
 
 test-layout: place equivalence-place early check_floorplan check_floorplan_bad checks_final checks_bad check_lef_bad \
-  checks_fix check_spares_used_bad metal_fix_bad metal_fix_layers_bad smt_latency_bad reg_port_sim reg_port_sim_bad \
+  checks_fix check_spares_used_bad metal_fix_bad smt_latency_bad reg_port_sim reg_port_sim_bad \
   reg_port_pulse_bad bench_reset_value_bad def_splice_bad bench_bad
 
 test-compact:

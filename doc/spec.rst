@@ -715,7 +715,7 @@ An access runs as follows:
    ``reg_ack`` falls when the requester drops ``reg_req``. The next request
    is taken only after the synchronized acknowledge is low again.
 
-The cfg side holds 69 ``cfg_clk`` flops after synthesis, which removes the
+The cfg side holds 70 ``cfg_clk`` flops after synthesis, which removes the
 captured write-data bits above 23 because no register uses them. A request
 that the requester drops before ``reg_ack`` rises, as it does on its own
 reset, is retired without ``reg_ack``, so that a later request cannot take
@@ -811,7 +811,7 @@ Clocks and resets
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
-     - 69 flops of the register port
+     - 70 flops of the register port
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns.
 
@@ -1131,7 +1131,7 @@ the global route, while the grouping by branch takes 20.0 mm.
      - 445 or 446 flops each, the 59 spare flops among them
    * - 16
      - ``cfg_clk``
-     - 69 flops
+     - 70 flops
 
 No chain mixes clocks, so no lockup latches are needed. No chain ends on a
 synchronizer first stage. ``scan_en`` drives the scan enable of all scan
@@ -1193,7 +1193,7 @@ candidates (run S1).
      - Registers
      - 48
    * - ``uoq_reg_port``
-     - Handshake, request and read-data registers, synchronizers (69 flops
+     - Handshake, request and read-data registers, synchronizers (70 flops
        on ``cfg_clk``)
      - 107
    * - ``uoq_reset_sync``
@@ -2117,12 +2117,19 @@ Placement settings
 The horizontal layers are fuller than in the standard outline (M4 about
 68% against 63% of what global routing may use), since the same horizontal
 wiring meets a denser centre. The placer starts at a target density of
-0.64 against the 53.4% that it counts itself, and swells cells where the
+0.62 against the 53.4% that it counts itself, and swells cells where the
 routes would take more than 70% of the tracks (80% in the standard
 outline). Its routability mode raises the target as it swells cells, to
 0.71 and then 0.84 in run K13. In both outlines the global route after
 repair gets the same number of rounds as the first one, and the route
 stage prints the overflow that it leaves, which must be 0.
+
+The derivative's stall reaches the read control's state registers by a
+shorter way than in the standard outline, which raises the hold that the
+stall's port asks of the parent. The clock stage's hold repair therefore
+treats the stall as changing 30 ps before its budget allows, so that the
+hold in the derivative's timing model stays within 25 ps of the standard's
+(``compare_views``). Sign-off times the stall against its budget as given.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -2372,8 +2379,11 @@ with about 20 ps to spare. The clock costs that path 35.9 ps (launch 314.0
 ps late, capture 264.3 ps early, 13.8 ps back by reconvergence), which
 depends on the insertion, not on the period. The grade's synthesis maps
 those cones afresh, and in run N2 the path ends with +68.5 ps after routing
-(31 levels, all SLVT). Placement is not changed: the macros, the pins and
-the grid are the standard's, and so are the placement settings.
+(31 levels, all SLVT). The macros, the pins and the grid are the
+standard's. The grade's cells are larger and pack the crossbar band above
+the south edge tighter than the standard's, so the placer's target density
+is 0.52 against the standard's 0.55, which keeps the global route after
+repair within capacity.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -2603,7 +2613,7 @@ view and sign-off. That gap was 5 ps at FF in run H3, where the repair after
 routing left 6.1 ps and sign-off found 1.1 ps.
 
 The gated clocks of the bundle are balanced with the free tree, since the
-bundle flops launch the allocation outputs. ``cfg_clk`` drives 69 flops and
+bundle flops launch the allocation outputs. ``cfg_clk`` drives 70 flops and
 gets a small tree of its own.
 
 .. list-table::

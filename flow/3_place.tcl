@@ -26,7 +26,19 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     -routability_target_rc_metric $::env(GPL_ROUTABILITY_TARGET_RC)
 }
 source flow/sram_gates.tcl
+
+# The parent drives one port buffer beside each data input pin. Timing-driven
+# placement may rebuffer a port net and move its buffer far from the pin,
+# which the pin's capacitance and its timing model then carry, so a layout
+# may keep those nets as they are.
+set data_input_nets [get_nets -of_objects [get_ports -filter "direction == input" {dec_* redirect_* reg_*}]]
+if {$::env(KEEP_PORT_NETS)} {
+  set_dont_touch $data_input_nets
+}
 global_placement {*}$placement_options
+if {$::env(KEEP_PORT_NETS)} {
+  unset_dont_touch $data_input_nets
+}
 
 source flow/spare_cells.tcl
 source flow/scan_stitch.tcl
@@ -35,6 +47,11 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 if {!$::env(DONT_BUFFER_PORTS)} {
   buffer_ports -buffer_cell $::env(PORT_BUFFER)
+}
+if {$::env(KEEP_PORT_NETS)} {
+  set data_input_nets [get_nets -of_objects [get_ports -filter "direction == input" {dec_* redirect_* reg_*}]]
+  set_dont_touch $data_input_nets
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $data_input_nets -filter "direction == input"]]
 }
 
 # The functional SDC holds scan_en at 0, and repair leaves a net under case

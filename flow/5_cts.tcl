@@ -169,11 +169,21 @@ puts "cts: [dict size $bank_nets] bank address and enable nets, $delay_cells del
 # The kit's delay cells are barred with the other weak cells, but hold
 # repair may use them, since one stands for several buffers.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+# The hold that the stall's port asks of the parent follows the shortest
+# way from the pin to a register. Repair can treat the stall as changing
+# that much earlier than its budget, so that a layout keeps this hold near
+# another layout's.
+if {$::env(STALL_HOLD_MARGIN) > 0} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(STALL_HOLD_MARGIN)}] [get_ports alloc_stall]
+}
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
   source $::env(HOLD_REPAIR_TCL)
 } else {
   repair_timing -hold -hold_margin $hold_margin
+}
+if {$::env(STALL_HOLD_MARGIN) > 0} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports alloc_stall]
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]

@@ -142,7 +142,10 @@ metal_fix_bad: $(FIX_START_FILES) tests/cases/fix_parity_bit.patch flow/eco/spar
 	  $(FIX_BAD_DIR)/spare_map.log
 
 # The mapping must stop on a patch whose old inputs carry wiring above the
-# fix's layers, as the wait bound's do in the standard layout, and name it.
+# fix's layers, and name it. On the standard layout of release 1.7 (commit
+# 18a4971) the wait bound's inputs have M5 wiring. No input of a register of
+# the register block has wiring above M4 in the later layouts, so this target
+# runs at that commit and is not part of the test.
 metal_fix_layers_bad: $(FIX_START_FILES) tests/cases/wait_bound_reset_2.patch flow/eco/spare_map.py
 	mkdir -p $(FIX_BAD_DIR)
 	$(MAKE) --no-print-directory eco_synth ECO_DIR=$(FIX_BAD_DIR)/layers/eco \

@@ -16,8 +16,8 @@ set ::env(CLOCK_GATE_VT) {
   u_bundle.u_status_gate.u_cell ICGx2_ASAP7_75t_SL
 }
 
-# The grade's larger cells packed the crossbar band above the south edge
-# beyond the standard's, and global route was left a track short on a few
-# of its edges after repair. The target density is lowered further, so the
-# cells spread into the free core.
+# The grade's larger cells pack the crossbar band above the south edge
+# tighter than the standard's, so its target density is lower and the cells
+# spread into the free core, which keeps global route within capacity after
+# repair.
 set ::env(PLACE_DENSITY) 0.52

@@ -20,7 +20,7 @@ set ::env(MACRO_CHANNEL_WIDTH) 4.32
 # outline, the target density stays just above that, and the placer swells
 # cells where the routes would fill more than 70% of the tracks, since the
 # horizontal layers are fuller here.
-set ::env(PLACE_DENSITY) 0.64
+set ::env(PLACE_DENSITY) 0.62
 set ::env(GPL_ROUTABILITY_TARGET_RC) 0.7
 
 # Every edge that global route left over its capacity lay where the via
@@ -34,8 +34,14 @@ set ::env(PDN_M5_OFFSET) 0.663
 # the standard's 12 M7 pairs, about 9.6 um apart.
 set ::env(PDN_M7_CENTRE_PITCH) 9.6
 
-# The tree's skew bound equals the window that the SRAM clock pins are held
-# to. At 30 ps the tree reached 34 ps of skew, and the read clocks of bank 6,
-# an outer bank whose gate stands at the inner column's face, came 25.1 ps
-# after the registers' mean arrival at SS.
-set ::env(CTS_MAX_SKEW) 25
+# The derivative's stall reaches the read control's state registers by a
+# shorter way than the standard outline's. Its hold repair treats the stall
+# as changing 30 ps early, so that the hold its port asks of the parent stays
+# within the 25 ps of the standard's that the comparison of the views allows.
+set ::env(STALL_HOLD_MARGIN) 30
+
+# Timing-driven placement can rebuffer a decode input and move its buffer
+# tens of um from the pin, which raises the pin's capacitance and its setup
+# in the timing model above the standard's. The derivative keeps its data
+# input nets as the port buffers leave them.
+set ::env(KEEP_PORT_NETS) 1

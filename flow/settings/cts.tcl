@@ -22,6 +22,7 @@ set ::env(MACRO_DELAY_STAGES) 4
 # repair
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(STALL_HOLD_MARGIN) 0
 set ::env(HOLD_DELAY_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # the variant's own settings, last

@@ -19,6 +19,7 @@ set ::env(SCAN_IN_DELAY_CELL) HB4xp67_ASAP7_75t_R
 
 # repair
 set ::env(DONT_BUFFER_PORTS) 0
+set ::env(KEEP_PORT_NETS) 0
 set ::env(PORT_BUFFER) BUFx3_ASAP7_75t_R
 set ::env(REPAIR_DONT_USE) {*_ASAP7_75t_SL}
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
