@@ -89,7 +89,7 @@ proc source_of {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} $master]} {
+    } elseif {[regexp {^(INV|CKINVDC)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} $master]} {
       incr inverters
       set net [[$inst findITerm A] getNet]
     } else {
