@@ -327,20 +327,20 @@ ports must be held idle.
      - Clock
      - Flops in each
      - Output
-   * - 0 to 14
+   * - 0
+     - ``core_clk``
+     - 444
+     - True
+   * - 1 to 15
      - ``core_clk``
      - 445
      - Inverted
-   * - 15
-     - ``core_clk``
-     - 446
-     - True
    * - 16
      - ``cfg_clk``
-     - 69
-     - Inverted
+     - 70
+     - True
 
-These are the chains of the standard outline of release 1.5 (run G12). The
+These are the chains of the standard outline of release 1.8 (run G14). The
 chains hold the spare flops too, one a cluster, so their lengths follow the
 layout. The scan flops have only an inverting output, so a chain of odd
 length delivers its data inverted. The chains are stitched again by clock branch
@@ -479,10 +479,9 @@ timed in shift mode alone.
 The derivative's ``alloc_stall`` needs 10.7 ps more setup at SS, within
 the port's budget, and its outputs come at most 9.3 ps later at SS.
 
-The derivative's 16 ``core_clk`` chains hold 444 flops (chains 0, 2, 4, 6,
-9, 11 and 13, output true) or 445 flops (chains 1, 3, 5, 7, 8, 10, 12, 14
-and 15, output inverted), and chain 16 holds the 69 ``cfg_clk`` flops,
-output inverted. Its 46 spare clusters are all unused.
+The derivative's 16 ``core_clk`` chains hold 444 flops (chains 0, 4, 8 and
+12, output true) or 445 flops (the other twelve, output inverted), and
+chain 16 holds the 70 ``cfg_clk`` flops, output true (run G15). Its 46 spare clusters are all unused.
 
 900 MHz speed grade
 -------------------
@@ -703,7 +702,7 @@ insertion is within 2 ps of the standard's at every corner.
 Scan
 ~~~~
 
-The grade has the standard's 17 chains and ports. Its chains hold 444 flops (chain 0, output true) or 445 flops (chains 1 to 15, output inverted) of ``core_clk``, and chain 16 the 69 flops of ``cfg_clk``, output inverted.
+The grade has the standard's 17 chains and ports. Its chains hold 445 flops of ``core_clk`` (chains 0 to 15, output inverted), and chain 16 the 70 flops of ``cfg_clk``, output true (run G16).
 Its spare flops sit in the chains as in the standard, and its test patterns
 must be generated from its own netlist (``uoq.v`` of its hand-off).
 
@@ -717,6 +716,27 @@ more leakage (SLVT cells, 21.2% of its logic cells against 4.3%)
 and more power at its higher clock, and the parent's ``alloc_stall`` must
 be held 17.7 ps longer at FF. A metal-only fix of the grade would start
 from its own routed layout; none has been tried (Known limitations).
+
+Changes in release 1.8
+----------------------
+
+Release 1.8 changes the register port alone. A request is taken once
+``reg_req`` is high at two ``cfg_clk`` edges in a row, so an access takes
+one ``cfg_clk`` cycle more: ``reg_ack`` rises at the fourth edge after the
+first edge that samples ``reg_req`` high (Azogues-UOQ interface, Register
+port). A write raised as a register-port reset that one edge samples ends
+is now performed exactly once and acknowledged after it is in effect.
+``reg_req`` and the request fields must meet the setup and hold of every
+``cfg_clk`` edge, also as the requester drops and raises ``reg_req`` around
+its reset. The register map, the reset values and the other ports are
+unchanged.
+
+The three layouts are built again from the mended RTL (runs G14, G15 and
+G16). Their abstracts are release 1.7's, byte for byte, so the outlines,
+pins and supply straps are unchanged. Their netlists, parasitics and timing
+models are new, and every scan chain changed (chain 16 now holds 70
+``cfg_clk`` flops), so test patterns for all chains must be generated again
+from the chain order written with each layout.
 
 Changes in release 1.7
 ----------------------

@@ -15,7 +15,8 @@ and K1 to K13, G11 and G12 the RTL of release 1.5 (K1 to K13 are the compact
 derivative's floorplan trials, whose overflow is given after the first
 global route and after repair, with "(flow)" marking the flow's own timing
 after routing). N0 to N2 and G13 are the 900 MHz grade's trials and first
-sign-off on the same RTL, timed at 1.111 ns. Where a cell says "not timed", "not run" or "not read", that figure was not
+sign-off on the same RTL, timed at 1.111 ns. M3, F7, F8, K14 to K19, N3 to N5 and G14 to G16 used
+the RTL of release 1.8, with its mended register port. Where a cell says "not timed", "not run" or "not read", that figure was not
 taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
 clock tree.
@@ -688,6 +689,156 @@ clock tree.
      - 0
      - 9,836 standard, 9,778 compact, 9,882 grade
      - 51,649, 51,382 and 52,302 logic cells
+   * - M3
+     - release 1.8 RTL and bench, standard outline, mutant check with bench, design and coverage
+     - 23 of 30 caught, the same seven survivors
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - not counted
+   * - F7
+     - release 1.8 RTL, ``formal_lock``
+     - lock invariant proved (18 clauses), step checks of rows 1, 15, 17 and 22 proved; 17.8 min
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - not counted
+   * - F8
+     - release 1.8 RTL, ``formal_wait_bound``
+     - row 6 proved equal in every state (SAT); 1.8 min
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - not counted
+   * - G14
+     - release 1.8, standard outline
+     - routed; flow's slack check at sign-off
+     - +28.4
+     - not read
+     - +6.3
+     - 0
+     - 0
+     - not read
+     - not counted
+   * - K14
+     - release 1.8, compact, release 1.7's settings
+     - clock stage: bank 6's read clocks 25.1 ps after the mean (window 25)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - not counted
+   * - K15
+     - K14 with a tree bound of 25 ps
+     - routed; ``compare_views`` FAIL (``dec_in`` setup +31.1, stall hold +30.1, four inputs over 1 fF)
+     - +42.4
+     - not read
+     - +4.6
+     - 0
+     - 0
+     - not read
+     - not counted
+   * - K16
+     - K14, register tree built again over the gated trees when a macro pin is outside the window
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 2 (3 with the port nets kept)
+     - not routed
+     - not read
+     - not counted
+   * - K17
+     - K16 at a target density of 0.62
+     - routed; ``compare_views`` FAIL (stall hold +43.6)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not counted
+   * - K18
+     - K17, stall 30 ps early in hold repair
+     - routed; ``compare_views`` passed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not counted
+   * - K19
+     - K18 without the second tree
+     - routed; ``compare_views`` FAIL (``dec_in`` setup +25.55, ``dec_slot[1115]``)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not counted
+   * - G15
+     - K19 with the data input nets kept through placement
+     - routed; ``compare_views`` passed
+     - see R9
+     - not read
+     - see R9
+     - 0
+     - 0
+     - not read
+     - not counted
+   * - N3
+     - release 1.8, 900 MHz grade, release 1.7's settings
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 8, 1 after repair (GR)
+     - not routed
+     - not read
+     - not counted
+   * - N4
+     - N3, routability target 0.7
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 16, 2 after repair (GR)
+     - not routed
+     - not read
+     - not counted
+   * - N5
+     - N3, M5 straps on a pitch of ten routing cells
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 16, 1 after repair (GR)
+     - not routed
+     - not read
+     - not counted
+   * - G16
+     - N3 at a target density of 0.52
+     - routed; flow's slack check at sign-off
+     - +27.0 at 1.111 ns
+     - not read
+     - +7.8
+     - 0
+     - 0
+     - not read
+     - not counted
 
 Records
 -------
@@ -715,7 +866,8 @@ A record beside this table covers each of these:
 * *Release 1.6: 900 MHz speed grade* (N0 to N2, G13, S11, R7)
 * *Release 1.7: the mutant bar* (M1, M2, F6, S12, R8); F6 is also in
   *Formal search on the surviving mutants*
-* *Release 1.8: register port after a one-edge reset*
+* *Release 1.8: register port after a one-edge reset* (M3, F7, F8, G14 to G16,
+  K14 to K19, N3 to N5)
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.5 (run G12), and
