@@ -791,10 +791,10 @@ clock tree.
      - not counted
    * - G15
      - K19 with the data input nets kept through placement
-     - routed; ``compare_views`` passed
-     - see R9
+     - routed; ``compare_views`` passed; flow's slack check at sign-off
+     - +49.9
      - not read
-     - see R9
+     - +2.8
      - 0
      - 0
      - not read

@@ -170,8 +170,8 @@ read from its reports:
 
 The flow's timing of the routed layouts at sign-off's slack check: the
 standard outline +28.4 ps setup and +6.3 ps hold (G14), the compact
-derivative +42.4 ps and +4.6 ps (K15), the 900 MHz grade +27.0 ps at
-1.111 ns and +7.8 ps (G16).
+derivative +49.9 ps and +2.8 ps (G15, and +42.4 ps and +4.6 ps in K15),
+the 900 MHz grade +27.0 ps at 1.111 ns and +7.8 ps (G16).
 
 The scan trace refused a link of chain 15 in G16, where repair had put an
 inverter pair (``CKINVDCx20`` and ``INVx3``) between two flops: the trace
