@@ -359,6 +359,24 @@ synthesis of each unit and overlap.
      - None
      - By construction of the grade's flow variant (specification, 900 MHz
        speed grade)
+   * - W12
+     - The design bench's register-port monitor ignores ``reg_ack`` falling
+       while ``reg_req`` is high from three edges before a port reset to one
+       edge after it, and its handshake allows 400 edges for ``reg_ack`` to
+       fall. This window hid release 1.7's clear of ``reg_ack`` at E3.
+     - None (bench)
+     - The one-edge reset case of run ``test=cfg_reset`` checks that
+       ``reg_ack`` stays high until ``reg_req`` falls; the monitor is as it
+       was.
+   * - W13
+     - In the one-edge reset case a second performance of a
+       ``SMT_WAIT_BOUND`` write leaves the same value, so only a lost write
+       shows there, and a doubled W1C of ``PARITY_STATUS`` shows only
+       because the case lets a stall go at ``reg_ack``, so that a new
+       mismatch lands between the two performances.
+     - None (bench)
+     - ``PARITY_INJECT`` and the ``reg_ack`` check catch a second
+       performance (``bench_cfg_pulse_bad``, ``reg_port_pulse_bad``).
 
 SRAM clock gating
 -----------------

@@ -15,7 +15,7 @@ and K1 to K13, G11 and G12 the RTL of release 1.5 (K1 to K13 are the compact
 derivative's floorplan trials, whose overflow is given after the first
 global route and after repair, with "(flow)" marking the flow's own timing
 after routing). N0 to N2 and G13 are the 900 MHz grade's trials and first
-sign-off on the same RTL, timed at 1.111 ns. M3, F7, F8, K14 to K19, N3 to N5 and G14 to G16 used
+sign-off on the same RTL, timed at 1.111 ns. M3, F7 to F9, K14 to K19, N3 to N5, G14 to G16 and R9 used
 the RTL of release 1.8, with its mended register port. Where a cell says "not timed", "not run" or "not read", that figure was not
 taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
@@ -719,6 +719,29 @@ clock tree.
      - not run
      - not read
      - not counted
+   * - F9
+     - release 1.8 RTL, ``formal_copies``
+     - every copy of rows 20 and 23 proved equal (row 23 slot 0 by SAT,
+       slot 4 by interpolation started by hand); the target's own verdict
+       status 1
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - not counted
+   * - R9
+     - release 1.8, clean checkout of 4c06d53, three layouts
+     - sign-off FAIL for all three on the record alone (28, 28 and 29
+       passed), mutants open; every own check passed
+     - +28.4 standard, +49.9 compact, +27.0 grade
+     - 0
+     - +6.3, +2.8 and +7.8 (func FF)
+     - 0
+     - 0
+     - 9,771 standard, 9,821 compact, 9,914 grade
+     - 51,510, 52,055 and 52,619 logic cells
    * - G14
      - release 1.8, standard outline
      - routed; flow's slack check at sign-off
@@ -866,12 +889,11 @@ A record beside this table covers each of these:
 * *Release 1.6: 900 MHz speed grade* (N0 to N2, G13, S11, R7)
 * *Release 1.7: the mutant bar* (M1, M2, F6, S12, R8); F6 is also in
   *Formal search on the surviving mutants*
-* *Release 1.8: register port after a one-edge reset* (M3, F7, F8, G14 to G16,
-  K14 to K19, N3 to N5)
+* *Release 1.8: register port after a one-edge reset* (M3, F7 to F9, G14 to G16,
+  K14 to K19, N3 to N5, R9)
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
-the placed floorplan of the standard outline of release 1.5 (run G12), and
+the placed floorplan of the standard outline of release 1.8 (run R9),
 ``compact-route.png`` and ``compact-floorplan.png`` those of the compact
-derivative (run G11), with the spare clusters in white.
-``900-route.png`` and ``900-floorplan.png`` show those of the 900 MHz
-grade of release 1.6 (run S11).
+derivative, and ``900-route.png`` and ``900-floorplan.png`` those of the
+900 MHz grade, from the same run, with the spare clusters in white.

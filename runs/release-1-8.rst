@@ -109,6 +109,17 @@ draws the same 30 mutants and catches 23, with the same survivors, rows 1,
 6, 15, 17, 20, 22 and 23. ``make -f formal/formal.mk formal_lock`` on the
 mended RTL (run F7, 17.8 minutes) proves the lock invariant again: 18
 clauses by induction and the step checks of rows 1, 15, 17 and 22.
+``formal_wait_bound`` (F8, 1.8 minutes) proves row 6 equal in every state
+by a SAT check. ``formal_copies`` (F9, about 90 minutes on six cores beside
+other runs) proves every copy of row 20 by property-directed reachability
+and row 23 at slots 1 to 3, 6 and 7 the same way and at slot 5 by
+interpolation. The target itself ended with status 1: its summary reads
+slot 0 from the reachability log, where the SAT check that the target runs
+for slot 0 is unsatisfiable, so slot 0 is proved, and slot 4 stayed
+undecided by reachability after 1,800 s, as in F4. Interpolation on slot 4,
+started by hand with ``formal_solve``, proved it in 91 s. So all seven
+survivors are again proved equal at the ports on the RTL of release 1.8,
+two of the copies by steps outside the target's own verdict.
 
 Layouts
 -------
@@ -184,3 +195,86 @@ inputs with M5 wiring, can no longer fail there. It stays in
 ``flow/eco/fix.mk`` and runs at 18a4971, and the test leaves it out. The
 metal-only fix of the test patch, its checks and its other bad inputs run
 on G14.
+
+Sign-off from a clean checkout (R9)
+-----------------------------------
+
+``make signoff`` ran on a clean clone of 4c06d53 with ``HOME`` unset, in
+3,942 s (65.7 minutes, beside the formal run F9 and a trial run of the test). It built
+the three layouts, each equal to G14, G15 and G16, and signed each off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Passed
+     - Not passed
+   * - ``uoq``
+     - SIGNOFF FAIL
+     - 28
+     - record; mutants open
+   * - ``uoq_compact``
+     - SIGNOFF FAIL
+     - 28
+     - record; mutants open
+   * - ``uoq_900``
+     - SIGNOFF FAIL
+     - 29
+     - record; mutants open
+
+::
+
+   FAIL  record       22 of 23 items passed, 0 s
+           fail excepted_endpoints: 3021, recorded as 3020 (within 0.02)
+   OPEN  mutants      1 of 2 items passed, 708 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+The record check compares a run's main figures with ``runs/signoff.csv``.
+Every figure but one stayed within its tolerance: the mended port's new
+flop adds one endpoint under the crossings' exceptions in every layout.
+``signoff run ... --only exceptions --record`` wrote 3021 for each
+configuration into ``runs/signoff.csv`` from R9's build (15 minutes each),
+and the file is committed with the release. Every own check of ``make
+signoff`` passed in all three layouts, among them the floorplan, GDS
+layer, abstract, scan, SLVT, spare and SRAM activity checks, the
+derivative's comparison of its views with the standard's at SS, TT and
+FF, and the grade's check of its timing models against its budgets (least
+margins +25.8 ps for the stall's setup and +9.3 ps for the decode inputs'
+hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard outline
+     - Compact derivative
+     - 900 MHz grade
+   * - Setup at SS
+     - +28.4 ps
+     - +49.9 ps
+     - +27.0 ps at 1,111 ps
+   * - Hold at FF, functional and shift
+     - +6.3, +9.4 ps
+     - +2.8, +7.2 ps
+     - +7.8, +8.9 ps
+   * - Port skew
+     - 13.3 ps
+     - 17.5 ps
+     - 18.9 ps
+   * - Power on the workload
+     - 104.1 mW
+     - 104.1 mW
+     - 113.6 mW
+   * - Static drop, worst rail
+     - 0.97%
+     - 0.95%
+     - 1.26%
+   * - SLVT share of logic cells
+     - 4.09%
+     - 3.45%
+     - 19.97%
+   * - Logic cells, spare cells
+     - 51,510, 832 (1.62%)
+     - 52,055, 784 (1.51%)
+     - 52,619, 848 (1.61%)

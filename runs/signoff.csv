@@ -10,7 +10,7 @@ uoq,bench_stream_ops_per_cycle,8
 uoq,cell_area_um2,7385.05
 uoq,core_area_um2,18360.4
 uoq,die_area_um2,19871.1
-uoq,excepted_endpoints,3020
+uoq,excepted_endpoints,3021
 uoq,exceptions,15
 uoq,hold_slack_ns,0.008265
 uoq,max_delays_ns,1.25
@@ -31,7 +31,7 @@ uoq_900,bench_stream_ops_per_cycle,8
 uoq_900,cell_area_um2,7430.7
 uoq_900,core_area_um2,18360.4
 uoq_900,die_area_um2,19871.1
-uoq_900,excepted_endpoints,3020
+uoq_900,excepted_endpoints,3021
 uoq_900,exceptions,15
 uoq_900,hold_slack_ns,0.007361
 uoq_900,max_delays_ns,1.111
@@ -52,7 +52,7 @@ uoq_compact,bench_stream_ops_per_cycle,8
 uoq_compact,cell_area_um2,7326.93
 uoq_compact,core_area_um2,15848.3
 uoq_compact,die_area_um2,16992.8
-uoq_compact,excepted_endpoints,3020
+uoq_compact,excepted_endpoints,3021
 uoq_compact,exceptions,15
 uoq_compact,hold_slack_ns,0.008339
 uoq_compact,max_delays_ns,1.25
