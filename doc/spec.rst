@@ -2157,8 +2157,10 @@ the standard outline, because the vertical leg dominates, and the
 derivative's port buffer and repeaters take a little more. In the flow's
 routed timing at SS the stall meets the clock with 32.5 ps at the bundle's
 gate of slot 0, against 46.8 ps in the standard outline (run K13), and
-sign-off finds 36.3 ps (run G11). The stall is the worst setup path of both
-outlines, and a metal-only fix must keep off its nets.
+sign-off finds 36.3 ps (run G11). In the layouts of release 1.5 the stall
+was the worst setup path of both outlines; in those of release 1.8 the
+worst is a register-port crossing, bounded by one ``core_clk`` period (run
+R9). A metal-only fix must keep off the stall's nets.
 
 Targets and checks
 ~~~~~~~~~~~~~~~~~~
