@@ -734,7 +734,9 @@ clock tree.
    * - R9
      - release 1.8, clean checkout of 4c06d53, three layouts
      - sign-off FAIL for all three on the record alone (28, 28 and 29
-       passed), mutants open; every own check passed
+       passed), mutants open; every own check passed; release runs of
+       6633961 FAIL on mutants alone (29, 29 and 30 passed); CI alone 42.3
+       min
      - +28.4 standard, +49.9 compact, +27.0 grade
      - 0
      - +6.3, +2.8 and +7.8 (func FF)

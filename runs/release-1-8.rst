@@ -278,3 +278,20 @@ hold).
      - 51,510, 832 (1.62%)
      - 52,055, 784 (1.51%)
      - 52,619, 848 (1.61%)
+
+Release runs and CI (R9)
+------------------------
+
+``signoff run --release`` ran on the release commit 6633961, one at a time,
+in R9's build, whose layouts the release commit leaves as they are. Each
+gave SIGNOFF FAIL on the mutant row alone (23 of 30, 76.7%), every other
+check passing, the record check included: ``uoq`` in 862 s (29 passed),
+``uoq_compact`` in 810 s (29 passed) and ``uoq_900`` in 872 s (30 passed).
+The clean-checkout ``make signoff`` of R9 ran on 4c06d53, one commit before
+the release commit, which differs from it only in ``runs/signoff.csv``, the
+records and the pictures; it was not repeated on the release commit.
+
+CI (``.ci/run``) ran alone on a clean clone of 8332ab3 with ``HOME`` unset
+and passed in 2,540 s (42.3 minutes). A first run on 19541d3, beside R9,
+stopped at the 900 MHz grade's scan trace, which 9a94c2e mended.
+
