@@ -893,6 +893,7 @@ A record beside this table covers each of these:
   *Formal search on the surviving mutants*
 * *Release 1.8: register port after a one-edge reset* (M3, F7 to F9, G14 to G16,
   K14 to K19, N3 to N5, R9)
+* *Release 1.8.1: integration notes of release 1.8*
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.8 (run R9),
