@@ -3,12 +3,14 @@ Azogues-UOQ integration notes
 
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
-over its whole area, so the chip routes no signal across it. The block holds
-51,649 logic cells (run G12) and 24 ``fakeregfile_32x46`` macros. From
-release 1.5 a compact derivative of 152.388 x 111.51 um is delivered beside
-it (Compact derivative, below), and from release 1.6 a 900 MHz speed grade
-of the standard outline, with the same outline and pins (900 MHz speed
-grade, below). The ports and their behaviour are specified
+over its whole area, so the chip routes no signal across it. These notes
+describe the layouts of release 1.8, which release 1.8.1 delivers
+unchanged. Its standard outline holds 51,510 logic cells and 24
+``fakeregfile_32x46`` macros (run R9). A compact derivative of 152.388 x
+111.51 um is delivered beside it (Compact derivative, below), and a 900
+MHz speed grade of the standard outline, with the same outline and pins
+(900 MHz speed grade, below); all three are built from one RTL. The ports
+and their behaviour are specified
 in the Azogues-UOQ interface, section Ports, and the floorplan in the
 Azogues-UOQ specification, section Floorplan. Measured figures name the run
 that produced them, as listed in the run table (Runs).
@@ -132,14 +134,15 @@ committed abstract.
      - 169.106, 172.146
      - 170.13, 173.17
 
-The static drop inside the block is 1.15% of the supply at the typical
-corner, against the block's share of 2.5% per rail (run S8, with every strap
-fed over its whole length). The drops of the levels add, so the chip budget
-must allow for it. The power on the sustained workload at 800 MHz and TT is
-106.9 mW, of which the 24 SRAMs take 89.0 mW (run S8), down from 150.4 mW
-and 132.4 mW in release 1.0, since each SRAM clock now has an edge only for
-an access that is used. Both figures rest on the SRAM's typical-only view
-and its stated power, so they are estimates.
+The static drop inside the block is 0.97% of the supply on ``VSS`` and
+0.96% on ``VDD``, with each rail fed over its 22 M7 pins and the cells
+drawing the power of the sustained workload at TT, against the block's
+share of 2.5% per rail (run R9). The drops of the levels add, so the chip
+budget must allow for it. The power on the sustained workload at 800 MHz
+and TT is 104.1 mW (run R9), of which the 24 SRAMs take 86.8 mW (run R10);
+each SRAM clock has an edge only for an access that is used. Both figures
+rest on the SRAM's typical-only view and its stated power, so they are
+estimates. The other two layouts are given in their sections below.
 
 Clocks and resets
 -----------------
@@ -171,21 +174,18 @@ arrival at the block's registers, from the pin, as sign-off measured it.
      - At TT
      - At FF
    * - ``core_clk``
-     - 287 ps
-     - 208 ps
-     - 163 ps
+     - 301 ps
+     - 219 ps
+     - 172 ps
    * - ``cfg_clk``
      - 135 ps
-     - 96 ps
+     - 97 ps
      - 75 ps
 
-These are the standard outline of release 1.5 (run G12), where the clock
-skew inside the block is 32.0 ps and the skew at the port registers 16.3 ps.
-Releases 1.3 and 1.4 had 295, 214 and 168 ps of ``core_clk`` insertion,
-23.3 ps of skew and 13.0 ps at the port registers (run S8), and release 1.2
-19.7 and 7.3 ps (run S7, and 301, 218 and 171 ps of ``core_clk`` insertion). Release 1.0 had 293, 212 and 167 ps
-of ``core_clk`` insertion, 21.3 ps of skew and 10.1 ps at the port registers
-(run S4).
+These are the standard outline of release 1.8 (run R10),
+where the clock skew inside the block is 25.7 ps and the skew at the port
+registers 13.3 ps at SS. The other two layouts are given in their sections
+below.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
 released asynchronously, in any order and each alone. Each is synchronized
@@ -204,9 +204,9 @@ Timing model
 
 The committed timing models (``views/``) describe the functional mode.
 The table gives, for each port group, the worst input constraints and the
-range of the clock-to-output delay, read from the models of the standard
-outline of release 1.5 (run G12) by
-``scripts/liberty_ports.py``. Constraints are taken at 10 ps of clock and
+range of the clock-to-output delay, read by ``scripts/liberty_ports.py``
+from the committed models of the standard outline of release 1.8 (run
+R9). Constraints are taken at 10 ps of clock and
 data transition, and delays at 10 ps of clock transition into the 5 fF port
 load. They count from the block's clock pin, so they hold the insertion
 delay. A negative setup time means that the data may arrive after the clock
@@ -224,50 +224,53 @@ edge at the pin.
    * - ``dec_slot``, ``dec_thread`` (inputs)
      - ``core_clk``
      - SS / TT / FF
-     - 215.7 / 133.3 / 94.1
-     - 220.7 / 159.6 / 128.0
+     - 204.6 / 127.6 / 91.2
+     - 237.2 / 171.3 / 136.2
      -
    * - ``dec_ready``, ``dec_power_down`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 447.4 to 616.4 / 319.0 to 434.8 / 244.8 to 329.3
+     - 460.9 to 640.8 / 331.6 to 445.8 / 257.7 to 334.9
    * - ``redirect_valid``, ``redirect_thread``
      - ``core_clk``
      - SS / TT / FF
-     - -56.9 / -58.4 / -57.6
-     - 169.1 / 135.4 / 116.6
+     - -65.5 / -61.6 / -54.7
+     - 188.1 / 144.0 / 119.0
      -
    * - ``alloc_stall`` (input)
      - ``core_clk``
      - SS / TT / FF
-     - 47.9 / 28.3 / 20.2
-     - 158.8 / 118.9 / 97.2
+     - 51.4 / 33.0 / 22.8
+     - 159.6 / 120.5 / 99.1
      -
    * - ``alloc_slot`` (outputs)
      - ``core_clk``
      - SS / TT / FF
      -
      -
-     - 384.1 to 539.7 / 273.8 to 378.7 / 210.0 to 295.0
+     - 399.3 to 569.0 / 284.8 to 398.4 / 218.5 to 300.7
    * - ``reg_*`` (inputs)
      - ``cfg_clk``
      - SS / TT / FF
-     - 368.9 / 241.5 / 172.3
-     - 20.6 / 21.8 / 19.7
+     - 402.9 / 258.3 / 182.8
+     - 31.5 / 30.3 / 27.1
      -
    * - ``reg_ack``, ``reg_rdata`` (outputs)
      - ``cfg_clk``
      - SS / TT / FF
      -
      -
-     - 257.2 to 471.8 / 180.7 to 311.4 / 136.8 to 221.9
+     - 257.7 to 468.5 / 181.0 to 312.8 / 137.2 to 225.2
 
 The hold times of the ``core_clk`` inputs are large because they count from
-the pin, ahead of about 300 ps of insertion at SS. The scan ports carry no
-arcs in these models, since scan shift is a test mode. Their budgets are in
-the table of port timing below.
+the pin, ahead of the clock's insertion delay (Clocks and resets).
+``scan_in`` and ``scan_en`` carry no arcs in these models, since scan
+shift is a test mode. Each ``scan_out`` bit has the clock-to-output arcs of
+the last flop of its chain (452.4 to 671.5 ps on ``core_clk`` and 295.5 to
+307.1 ps on ``cfg_clk`` at SS), which no functional path uses. The scan
+ports' budgets are in the table of port timing below.
 
 Port timing
 -----------
@@ -355,9 +358,8 @@ Compact derivative
 The compact derivative (``uoq``, outline ``compact``) is the same block on
 a die of 152.388 x 111.51 um (16,992.8 um2), for a chip that places 96
 copies. Its registers, function, ports, reset values and constraints are
-those of the standard outline of release 1.5, which are release 1.4's, and
-it is built from the same netlist (Azogues-UOQ specification, Compact
-derivative). Software sees no difference. Its views are committed in
+those of the standard outline of the same release, and it is built from
+the same netlist (Azogues-UOQ specification, Compact derivative). Software sees no difference. Its views are committed in
 ``views/compact/`` and written by ``make handoff VARIANT=compact`` into
 ``build/compact/pnr/handoff/``.
 
@@ -365,8 +367,8 @@ derivative). Software sees no difference. Its views are committed in
    :header-rows: 1
 
    * - Figure
-     - Standard outline (run G12)
-     - Compact derivative (run G11)
+     - Standard outline of release 1.8
+     - Compact derivative of release 1.8
    * - Die
      - 178.2 x 111.51 um, 19,871 um2
      - 152.388 x 111.51 um, 16,992.8 um2
@@ -385,21 +387,27 @@ derivative). Software sees no difference. Its views are committed in
    * - M7 supply pins
      - 22 a net
      - 22 a net
-   * - Placed instances without fill
-     - 51,649 logic cells
-     - 51,382 logic cells
-   * - ``core_clk`` insertion at SS
-     - 287 ps
-     - 288 ps
-   * - Skew at the port registers
-     - 16.3 ps
-     - 13.7 ps
-   * - Power on the workload
-     - 104.7 mW (estimate)
-     - 104.6 mW (estimate)
-   * - Static drop, worst rail
-     - 1.13% (estimate)
+   * - Placed instances without fill (run R9)
+     - 51,510 logic cells
+     - 52,055 logic cells
+   * - ``core_clk`` mean insertion at SS / TT / FF (run R10)
+     - 301 / 219 / 172 ps
+     - 279 / 201 / 158 ps
+   * - ``cfg_clk`` mean insertion at SS / TT / FF (run R10)
+     - 135 / 97 / 75 ps
+     - 132 / 94 / 73 ps
+   * - Clock skew at SS (run R10), skew at the port registers (run R9)
+     - 25.7 ps, 13.3 ps
+     - 32.8 ps, 17.5 ps
+   * - Worst setup slack at SS, functional mode (runs R9 and R10)
+     - +28.4 ps (the stall to the SRAM read gate of bank 2)
+     - +49.9 ps (the stall to the SRAM read gate of bank 0)
+   * - Power on the workload at TT (run R9)
+     - 104.1 mW (estimate)
+     - 104.1 mW (estimate)
+   * - Static drop, worst rail (run R9)
      - 0.97% (estimate)
+     - 0.95% (estimate)
 
 The origin is the lower left corner, the abstract is drawn and placed in
 R0, and the pins keep the standard's edges, layers and order. The
@@ -411,8 +419,9 @@ a neighbour must keep its own spacing on that side.
 
 Each port group's timing, read from the models at 10 ps of transition and
 5 fF of load as in Timing model, is given below against the standard's in
-ps. The derivative's own check (``compare_views``) passes every group
-within 2% of the clock period in the direction that costs the parent, and
+ps, from the committed models of release 1.8. In run R9 the derivative's
+own check (``compare_views``) passes every group within 2% of the clock
+period in the direction that costs the parent, and
 no data input's capacitance rises by more than 1 fF. The scan ports are
 timed in shift mode alone.
 
@@ -428,56 +437,58 @@ timed in shift mode alone.
      - Compact
    * - ``dec_slot``, ``dec_thread``
      - worst setup
-     - 215.7
-     - 218.2
+     - 204.6
+     - 203.0
      - worst hold
-     - 128.0
-     - 127.8
+     - 136.2
+     - 129.4
    * - ``dec_ready``, ``dec_power_down``
      - latest output
-     - 616.4
-     - 623.0
+     - 640.8
+     - 612.8
      - earliest output
-     - 244.8
-     - 256.9
+     - 257.7
+     - 247.6
    * - ``redirect_*``
      - worst setup
-     - -56.9
-     - -61.0
+     - -65.5
+     - -42.6
      - worst hold
-     - 116.6
-     - 116.2
+     - 119.0
+     - 105.5
    * - ``alloc_stall``
      - worst setup
-     - 47.9
-     - 58.6
+     - 51.4
+     - 55.1
      - worst hold
-     - 97.3
-     - 77.9
+     - 99.1
+     - 98.2
    * - ``alloc_slot``
      - latest output
-     - 539.7
-     - 549.0
+     - 569.0
+     - 557.5
      - earliest output
-     - 210.0
-     - 213.6
+     - 218.5
+     - 206.2
    * - ``reg_*`` inputs
      - worst setup
-     - 368.9
-     - 452.3
+     - 402.9
+     - 417.9
      - worst hold
-     - 19.7
-     - -1.2
+     - 27.1
+     - 27.8
    * - ``reg_ack``, ``reg_rdata``
      - latest output
-     - 471.8
-     - 425.9
+     - 468.5
+     - 467.5
      - earliest output
-     - 136.8
-     - 115.8
+     - 137.2
+     - 132.7
 
-The derivative's ``alloc_stall`` needs 10.7 ps more setup at SS, within
-the port's budget, and its outputs come at most 9.3 ps later at SS.
+The derivative's ``redirect_*`` inputs need about 23 ps more setup at SS than
+the standard's and its ``alloc_stall`` 3.7 ps more, within the ports'
+budgets. Its latest outputs at SS come no later than the standard's, and
+its earliest outputs at FF come up to 12.3 ps earlier (``alloc_slot``).
 
 The derivative's 16 ``core_clk`` chains hold 444 flops (chains 0, 4, 8 and
 12, output true) or 445 flops (the other twelve, output inverted), and
@@ -493,8 +504,8 @@ unchanged: its outline, core, macros, supply straps and pins are the
 standard outline's, and its abstract (``views/900/uoq.lef``) is byte for
 byte the standard's (``views/uoq.lef``), so integration changes only the
 timing models. Its registers, function, ports, reset values and register
-map are those of the standard outline of release 1.5, built from the same
-RTL (Azogues-UOQ specification, 900 MHz speed grade). Its netlist is its
+map are those of the standard outline of the same release, built from the
+same RTL (Azogues-UOQ specification, 900 MHz speed grade). Its netlist is its
 own, synthesized at the grade's period, so its cells, spare clusters, scan
 chains and test patterns are not the standard's. Its views are committed in
 ``views/900/`` and written by ``make handoff VARIANT=900`` into
@@ -552,41 +563,44 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Standard outline at 800 MHz (run S11)
-     - 900 MHz grade (run S11)
+     - Standard outline at 800 MHz, release 1.8
+     - 900 MHz grade, release 1.8
    * - Die, core, macros, pins, supply pins
      - 178.2 x 111.51 um, as in Outline and Pins
      - the same; abstract byte for byte the standard's
-   * - Worst setup slack at SS, functional mode
-     - +48.8 ps (the stall to the bundle's gate of slot 0)
-     - +38.1 ps (the stall to the SRAM read gate of bank 5)
-   * - Worst hold slack at FF, functional and shift
-     - +8.3 ps, +9.3 ps
-     - +7.4 ps, +8.6 ps
-   * - ``core_clk`` mean insertion at SS / TT / FF
-     - 287 / 208 / 163 ps
-     - 285 / 207 / 163 ps
-   * - ``cfg_clk`` mean insertion at SS / TT / FF
-     - 135 / 96 / 75 ps
-     - 134 / 96 / 75 ps
-   * - Clock skew, skew at the port registers
-     - 32.0 ps, 16.3 ps
-     - 21.5 ps, 11.7 ps
-   * - Placed instances without fill
-     - 51,649 logic cells
-     - 52,302 logic cells
-   * - SLVT share of the logic cells
-     - 4.32%
-     - 21.22% (19.30% of all placed instances)
-   * - Power on the workload at TT
-     - 104.7 mW at 800 MHz (estimate)
-     - 114.3 mW at 900 MHz (estimate)
-   * - Static drop, worst rail
-     - 1.13% (estimate)
-     - 1.17% (estimate)
-   * - Spare clusters
-     - 54, all unused, 864 cells (1.67%)
-     - 52, all unused, 832 cells (1.59%), every logic cell within 18.0 um of one
+   * - Worst setup slack at SS, functional mode (runs R9 and R10)
+     - +28.4 ps (the stall to the SRAM read gate of bank 2)
+     - +27.0 ps at 1,111 ps (the stall to the bundle's gate of slot 6)
+   * - Worst hold slack at FF, functional and shift (run R9)
+     - +6.3 ps, +9.4 ps
+     - +7.8 ps, +8.9 ps
+   * - ``core_clk`` mean insertion at SS / TT / FF (run R10)
+     - 301 / 219 / 172 ps
+     - 279 / 202 / 159 ps
+   * - ``cfg_clk`` mean insertion at SS / TT / FF (run R10)
+     - 135 / 97 / 75 ps
+     - 131 / 90 / 68 ps
+   * - Clock skew at SS (run R10), skew at the port registers (run R9)
+     - 25.7 ps, 13.3 ps
+     - 32.1 ps, 18.9 ps
+   * - Placed instances without fill (run R9)
+     - 51,510 logic cells
+     - 52,619 logic cells
+   * - SLVT share of the logic cells (run R9)
+     - 4.09%
+     - 19.97% (18.73% of all placed instances)
+   * - Power on the workload at TT (run R9)
+     - 104.1 mW at 800 MHz (estimate)
+     - 113.6 mW at 900 MHz (estimate), of which the macros take 93.7 mW
+       (run R10)
+   * - Static drop, worst rail (run R9)
+     - 0.97% (estimate)
+     - 1.26% (estimate)
+   * - Spare clusters (run R9)
+     - 52, all unused, 832 cells (1.62%), every logic cell within 18.0 um
+       of one
+     - 53, all unused, 848 cells (1.61%), every logic cell within 18.0 um
+       of one
 
 The grade's power is below the limit of 135 mW that the product set for
 it. Its macros draw the larger share of it, in proportion to the clock,
@@ -597,8 +611,8 @@ Port timing against the standard
 
 The table gives each port group's timing read from the models in ps, at
 10 ps of transition and 5 fF of load as in Timing model: the standard's
-models of release 1.5 (run G12, committed in ``views/``) against the
-grade's (committed in ``views/900/``, rebuilt and held equal in run S11).
+committed models of release 1.8 (``views/``) against the grade's
+(``views/900/``), both rebuilt and held equal by sign-off in run R9.
 
 .. list-table::
    :header-rows: 1
@@ -609,62 +623,61 @@ grade's (committed in ``views/900/``, rebuilt and held equal in run S11).
      - 900 MHz grade, SS / TT / FF
    * - ``dec_slot``, ``dec_thread``
      - worst setup
-     - 215.7 / 133.3 / 94.1
-     - 183.3 / 111.2 / 79.6
+     - 204.6 / 127.6 / 91.2
+     - 174.7 / 117.7 / 86.2
    * - ``dec_slot``, ``dec_thread``
      - worst hold
-     - 220.7 / 159.6 / 128.0
-     - 215.4 / 159.6 / 129.8
+     - 237.2 / 171.3 / 136.2
+     - 210.2 / 152.9 / 123.0
    * - ``dec_ready``, ``dec_power_down``
      - clock to output
-     - 447.4 to 616.4 / 319.0 to 434.8 / 244.8 to 329.3
-     - 470.4 to 589.0 / 335.6 to 410.0 / 256.8 to 308.8
+     - 460.9 to 640.8 / 331.6 to 445.8 / 257.7 to 334.9
+     - 451.2 to 606.5 / 318.7 to 418.8 / 242.5 to 316.3
    * - ``redirect_*``
      - worst setup
-     - -56.9 / -58.4 / -57.6
-     - -40.7 / -47.0 / -46.9
+     - -65.5 / -61.6 / -54.7
+     - -48.0 / -47.4 / -45.9
    * - ``redirect_*``
      - worst hold
-     - 169.1 / 135.4 / 116.6
-     - 171.5 / 129.3 / 108.9
+     - 188.1 / 144.0 / 119.0
+     - 165.2 / 129.6 / 110.2
    * - ``alloc_stall``
      - worst setup
-     - 47.9 / 28.3 / 20.2
-     - 19.4 / 9.9 / 8.4
+     - 51.4 / 33.0 / 22.8
+     - 32.1 / 22.1 / 17.7
    * - ``alloc_stall``
      - worst hold
-     - 158.8 / 118.9 / 97.2
-     - 189.7 / 140.9 / 114.9
+     - 159.6 / 120.5 / 99.1
+     - 166.9 / 124.0 / 99.9
    * - ``alloc_slot``
      - clock to output
-     - 384.1 to 539.7 / 273.8 to 378.7 / 210.0 to 295.0
-     - 365.1 to 494.1 / 264.8 to 357.1 / 206.2 to 284.7
+     - 399.3 to 569.0 / 284.8 to 398.4 / 218.5 to 300.7
+     - 348.0 to 481.5 / 252.7 to 347.5 / 197.9 to 282.7
    * - ``reg_*`` inputs
      - worst setup
-     - 368.9 / 241.5 / 172.3
-     - 427.2 / 273.5 / 189.0
+     - 402.9 / 258.3 / 182.8
+     - 442.9 / 287.4 / 201.7
    * - ``reg_*`` inputs
      - worst hold
-     - 20.6 / 21.8 / 19.7
-     - 15.7 / 18.5 / 17.2
+     - 31.5 / 30.3 / 27.1
+     - -5.9 / 3.1 / 6.6
    * - ``reg_ack``, ``reg_rdata``
      - clock to output
-     - 257.2 to 471.8 / 180.7 to 311.4 / 136.8 to 221.9
-     - 257.1 to 516.9 / 180.7 to 344.0 / 136.9 to 245.7
+     - 257.7 to 468.5 / 181.0 to 312.8 / 137.2 to 225.2
+     - 231.9 to 430.3 / 161.6 to 287.0 / 121.2 to 204.8
 
-The grade's ``alloc_stall`` needs 28.5 ps less setup at SS than the
-standard's, since the 17 clock gates that the stall enables are SLVT cells
-in the grade, and 30.9 ps more hold at SS (17.7 ps at FF), since those
-gates are clocked later. The latest outputs of the ``core_clk`` groups come
-earlier at SS than the standard's (589.0 against 616.4 ps, 494.1 against
-539.7 ps), and the register port's 45.1 ps later, far inside its 5 ns
-budget. At FF the earliest output of each group is at most 3.8 ps earlier
+The grade's ``alloc_stall`` needs 19.2 ps less setup at SS than the
+standard's, 7.3 ps more hold at SS and 0.9 ps more at FF. The latest
+output of every group comes earlier at SS than the standard's (606.5
+against 640.8 ps, 481.5 against 569.0 ps, 430.3 against 468.5 ps), and
+the register port's inputs need 40.0 ps more setup, far inside their 5 ns
+budget. At FF the earliest output of each group is at most 20.6 ps earlier
 than the standard's (``alloc_slot``). The project's check
 ``check_view_budgets`` times each model against the grade's budgets
 (Azogues-UOQ specification, 900 MHz speed grade, Targets and checks); in
-run S11 it passes at SS and FF, with the smallest margins on the stall's
-setup (+34.4 ps at SS, where sign-off finds +38.1 ps) and the decode
-inputs' hold (+7.0 ps at FF).
+run R9 it passes at SS and FF, with the smallest margins on the stall's
+setup (+25.8 ps at SS, where sign-off finds +27.0 ps on the stall's worst
+path) and the decode inputs' hold (+9.3 ps at FF).
 
 Reference arrivals
 ~~~~~~~~~~~~~~~~~~
@@ -683,21 +696,24 @@ and slew of the budgets' ``BUFx2`` driver into each input group. For
      - Standard: mean, reference early, late
      - 900 MHz grade: mean, reference early, late
    * - SS
-     - 249.88, 231.88, 267.88
-     - 249.36, 230.68, 268.04
+     - 263.92, 244.40, 283.44
+     - 243.15, 224.27, 262.03
    * - TT
-     - 184.72, 171.00, 198.43
-     - 184.79, 172.13, 197.45
+     - 195.33, 181.13, 209.52
+     - 179.29, 167.57, 191.02
    * - FF
-     - 147.79, 137.01, 158.58
-     - 148.22, 136.98, 159.46
+     - 156.24, 145.26, 167.23
+     - 143.47, 132.75, 154.19
 
-The models' timing extracts the routed block with the flow's extraction
-rules and gives about 36 ps less insertion at SS than sign-off's
-extraction (Figures); the two differ by the same amount in both layouts.
-A parent that times against the models should take the reference files,
-and the chip's tree balances either layout the same way, since the grade's
-insertion is within 2 ps of the standard's at every corner.
+These are the committed reference files of release 1.8. The models' timing
+extracts the routed block with the flow's extraction rules and gives less
+insertion than sign-off's extraction (Figures): 36.9 ps less at SS in the
+standard and 36.3 ps in the grade, 23.3 and 22.9 ps at TT, 16.0 and 15.7 ps
+at FF (run R10). A parent that times against the models should take the
+reference files. The grade's ``core_clk`` insertion is 21 ps shorter than
+the standard's at SS by the models and by sign-off alike (16 ps at TT and
+13 ps at FF by sign-off), so a chip tree balanced to one layout must be
+balanced again for the other.
 
 Scan
 ~~~~
@@ -712,10 +728,18 @@ Choosing a grade
 The grade and the standard outline are drop-in replacements for each other
 in the floorplan; only the timing models, the netlist and the GDS differ.
 A chip that runs ``core_clk`` at 800 MHz may take either. The grade draws
-more leakage (SLVT cells, 21.2% of its logic cells against 4.3%)
-and more power at its higher clock, and the parent's ``alloc_stall`` must
-be held 17.7 ps longer at FF. A metal-only fix of the grade would start
+more leakage (SLVT cells, 19.97% of its logic cells against 4.09%, run R9)
+and more power at its higher clock, its ``core_clk`` insertion is 21 ps
+shorter at SS (Reference arrivals), and the parent's ``alloc_stall`` must
+be held 0.9 ps longer at FF and 7.3 ps longer at SS by the models. A
+metal-only fix of the grade would start
 from its own routed layout; none has been tried (Known limitations).
+
+Changes in release 1.8.1
+------------------------
+
+Release 1.8.1 changes these notes alone. The RTL, the three layouts, their
+netlists, abstracts and timing models are release 1.8's, byte for byte.
 
 Changes in release 1.8
 ----------------------
@@ -749,7 +773,7 @@ cycle of every run, that a replaying thread hands out only the ops of its
 locked body in body order and in bundles of eight. The sign-off
 configuration sets ``patience``. The mutant bar of sign-off stays open,
 while the project proves each of its seven survivors equal at the ports
-(README, Open items).
+(*Azogues-UOQ*, section Open items).
 
 Changes in release 1.6
 ----------------------
@@ -930,21 +954,22 @@ at SS). The parent should time against the models as delivered.
 Known limitations
 -----------------
 
-* The block is not signed off. Its sign-off (run S11 for release 1.6's
-  three layouts) ends in SIGNOFF OPEN with one open item. The testbench catches 23 of 30 mutants over all
-  modules, against the 85% needed, and 20 of 20 in control logic. A formal
-  search proves three of the seven survivors equal at the ports, where the
-  sign-off's own proof ends undecided, and four stay undecided (run record
-  *Formal search on the surviving mutants*, runs F1, F3 and F4).
+* The block is not signed off. The sign-off of each of release 1.8's three
+  layouts passes every check but the mutant bar (runs R9 and R10), which
+  stays open: the design's bench catches 23 of 30 mutants over all
+  modules, against the 85% needed, and 20 of 20 in control logic. The
+  project proves each of the seven survivors equal at the ports, while
+  neither of sign-off's own proofs of any survivor gives a verdict
+  (*Azogues-UOQ*, section Open items).
 * The SRAM macros have a typical-only timing view, derated by 10% at SS and
   FF, and no layout. Timing through them, the power and the drop figures are
   estimates, and the GDS holds an empty cell for each macro.
-* The standard outline holds 51,649 placed logic cells, the compact
-  derivative 51,382 and the 900 MHz grade 52,302, against the 48,000
-  planned, 972, 828 and 936 of them spare and tie cells.
+* The standard outline of release 1.8 holds 51,510 placed logic cells, the
+  compact derivative 52,055 and the 900 MHz grade 52,619, against the
+  48,000 planned; 832, 784 and 848 of them are spare cells (run R9).
 * The 900 MHz grade has not been through a metal-only fix, and its SLVT
-  cells are 21.2% of its logic cells against the 25% allowed (Azogues-UOQ
-  design review, Listed weaknesses, W10 and W11).
+  cells are 19.97% of its logic cells against the 25% allowed (run R9;
+  Azogues-UOQ design review, Listed weaknesses, W10 and W11).
 * The weaknesses listed in the Azogues-UOQ design review, section Listed
   weaknesses, are logic that the block carries without use at its ports.
 

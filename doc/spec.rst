@@ -2158,9 +2158,10 @@ derivative's port buffer and repeaters take a little more. In the flow's
 routed timing at SS the stall meets the clock with 32.5 ps at the bundle's
 gate of slot 0, against 46.8 ps in the standard outline (run K13), and
 sign-off finds 36.3 ps (run G11). In the layouts of release 1.5 the stall
-was the worst setup path of both outlines; in those of release 1.8 the
-worst is a register-port crossing, bounded by one ``core_clk`` period (run
-R9). A metal-only fix must keep off the stall's nets.
+was the worst setup path of both outlines, and in those of release 1.8 it
+is the worst setup path of all three layouts, with +49.9 ps in the
+derivative at an SRAM read gate's enable (runs R9 and R10). A metal-only fix
+must keep off the stall's nets.
 
 Targets and checks
 ~~~~~~~~~~~~~~~~~~
