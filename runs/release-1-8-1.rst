@@ -104,3 +104,22 @@ no arcs was found untrue: each ``scan_out`` bit has the clock-to-output
 arcs of the last flop of its chain. The notes now say so. Each
 ``scan_in`` port reaches its chain's first flop through an ``HB4xp67``, as
 the notes say, in all 17 chains of the standard's routed netlist.
+
+Sign-off of the release commit (R11)
+------------------------------------
+
+``make signoff`` ran on a clean clone of the release commit 8978a7c with
+``HOME`` unset, alone on 15 cores, in 3,581 s (59.7 minutes). It built the
+three layouts and signed each off: ``uoq`` and ``uoq_compact`` SIGNOFF
+OPEN with 28 checks passed and ``uoq_900`` with 29, the mutant row the
+only open item in each, the record check and every own check passing.
+Every figure of each configuration's ``report.json`` equals R10's, so the
+integration notes' figures hold for the release commit.
+
+``signoff run --release`` then ran on the same commit, one configuration
+at a time, in R11's build: SIGNOFF FAIL on the mutant row alone in each
+(23 of 30, 76.7%, the same seven survivors), every other check passing,
+lock and record included: ``uoq`` in 985 s (29 passed), ``uoq_compact``
+in 956 s (29 passed) and ``uoq_900`` in 907 s (30 passed). The mutant
+rows, pending as faults of the sign-off command, were thus tried again
+with the same result.
