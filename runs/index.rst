@@ -748,7 +748,7 @@ clock tree.
      - release 1.8.1, clean checkout of 8978a7c, three layouts
      - sign-off OPEN for all three (28, 28 and 29 passed), mutants the
        only open item; figures equal to R10's; 59.7 min; release runs
-       FAIL on mutants alone (29, 29 and 30 passed)
+       FAIL on mutants alone (29, 29 and 30 passed); CI alone 45.7 min
      - +28.4 standard, +49.9 compact, +27.0 grade
      - 0
      - +6.3, +2.8 and +7.8 (func FF)

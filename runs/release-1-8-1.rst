@@ -123,3 +123,7 @@ lock and record included: ``uoq`` in 985 s (29 passed), ``uoq_compact``
 in 956 s (29 passed) and ``uoq_900`` in 907 s (30 passed). The mutant
 rows, pending as faults of the sign-off command, were thus tried again
 with the same result.
+
+CI (``.ci/run``) ran alone on a clean clone of c6198b5, the commit of
+these records before this paragraph, with ``HOME`` unset, and passed in
+2,744 s (45.7 minutes).
