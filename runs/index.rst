@@ -918,6 +918,7 @@ A record beside this table covers each of these:
 * *Release 1.8: register port after a one-edge reset* (M3, F7 to F9, G14 to G16,
   K14 to K19, N3 to N5, R9)
 * *Release 1.8.1: integration notes of release 1.8* (R10, R11)
+* *Release 1.8.2: latency bound of the waiting SMT thread*
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.8 (run R9),
