@@ -377,6 +377,19 @@ synthesis of each unit and overlap.
      - None (bench)
      - ``PARITY_INJECT`` and the ``reg_ack`` check catch a second
        performance (``bench_cfg_pulse_bad``, ``reg_port_pulse_bad``).
+   * - W14
+     - No bench measures the cycles from an op's transfer to its allocation
+       beside a replaying thread. The benches check each choice against
+       the rules (a thread with ops waits no longer than the bound, and a
+       bundle takes every ready op of its thread up to eight), and the
+       latency bounds of the waiting thread (interface, Latency and
+       throughput) rest on reasoning from those rules. A bound that does
+       not follow from them, such as 4 + M for an op behind eight older
+       ops of its thread, is not caught.
+     - None in the design; a wrong latency bound in the documents goes
+       unseen
+     - By reasoning about the benches' checks of the thread choice
+       (``tb/uoq_tb.sv``, ``tb/uoq_wait_bound_tb.sv``), release 1.8.2
 
 SRAM clock gating
 -----------------
@@ -809,8 +822,9 @@ plan was changed for every finding below before the fix was recorded.
        11 cycles out of reset (6 in release 1.3).
      - moderate
      - The requirement is read with no op of either thread in the queue;
-       beside a replaying thread the queue is not empty. The integration
-       notes give the waiting thread's latency at both bounds.
+       beside a replaying thread the queue is not empty. The interface
+       gives the waiting thread's latency at any bound (Latency and
+       throughput), and the integration notes refer to it.
      - Empty-queue latency checked at the reset value in both modes by
        the design's bench
    * - R14-7

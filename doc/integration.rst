@@ -4,8 +4,8 @@ Azogues-UOQ integration notes
 Azogues-UOQ (``uoq``) is a hard block of 178.2 x 111.51 um on ASAP7, built
 on M1 to M7 and instantiated once per core. It uses all layers from M1 to M7
 over its whole area, so the chip routes no signal across it. These notes
-describe the layouts of release 1.8, which release 1.8.1 delivers
-unchanged. Its standard outline holds 51,510 logic cells and 24
+describe the layouts of release 1.8, which releases 1.8.1 and 1.8.2
+deliver unchanged. Its standard outline holds 51,510 logic cells and 24
 ``fakeregfile_32x46`` macros (run R9). A compact derivative of 152.388 x
 111.51 um is delivered beside it (Compact derivative, below), and a 900
 MHz speed grade of the standard outline, with the same outline and pins
@@ -735,6 +735,16 @@ be held 0.9 ps longer at FF and 7.3 ps longer at SS by the models. A
 metal-only fix of the grade would start
 from its own routed layout; none has been tried (Known limitations).
 
+Changes in release 1.8.2
+------------------------
+
+Release 1.8.2 changes documents alone. The interface now states which ops
+of the waiting SMT thread its latency bounds hold for, and how long an op
+behind a longer backlog of its thread waits (Azogues-UOQ interface, Latency
+and throughput). The block's function is release 1.8's. The RTL, the three
+layouts, their netlists, abstracts and timing models are release 1.8's,
+byte for byte.
+
 Changes in release 1.8.1
 ------------------------
 
@@ -805,9 +815,9 @@ Release 1.4 changes the reset value of ``SMT_WAIT_BOUND`` (address 6, bits
 2:0) from 2 to 7 (Azogues-UOQ interface, Registers). Out of reset a core
 that runs SMT with one thread replaying beside a thread decoded at one op a
 cycle now gets 8 ops a cycle instead of 6.33, and the slower thread waits up
-to 7 choices instead of 2, so its ops reach allocation within 11 cycles
-instead of 6. Software that wants release 1.3's choice writes 2 to address
-6 after each core reset. A thread alone, in either mode, still sees 4
+to 7 choices instead of 2 for a bundle, which lengthens the latency of its
+ops (Azogues-UOQ interface, Latency and throughput). Software that wants
+release 1.3's choice writes 2 to address 6 after each core reset. A thread alone, in either mode, still sees 4
 cycles from decode to allocation.
 
 The change was made in metal alone on the spare cells of release 1.3

@@ -255,10 +255,18 @@ mode change leaves the record. With thread 0 replaying and
 thread 1 decoded at one op a cycle, the block delivers (9M + 1) / (M + 1) ops
 a cycle in all: 8 at the reset value of 7, and 6.33 at N = 2. Release 1.3
 and earlier reset the bound to 2, and software that wants that choice
-writes 2. At a bound of M the waiting thread's op reaches allocation
-within 4 + M cycles of its transfer, stall cycles not counted (11 at the
-reset value), and its ops that are not yet chosen at its lock edge, those of the locking group included, within 6 + M. With the other thread idle, in either mode, the latency into
-an empty queue is 4 cycles.
+writes 2. A choice takes at most eight ops of its thread, the oldest
+first. At a bound of M, an op of the waiting thread that transfers at edge
+c, with fewer than eight older ops of its thread not yet chosen in cycle
+c + 2, reaches allocation within 4 + M cycles of its transfer, stall cycles
+not counted (11 at the reset value), or within 6 + M if it is not yet chosen
+at its thread's lock edge, those of the locking group included. An op
+with eight or more older ops of its thread not yet chosen in cycle c + 2
+waits for further choices of its thread: with 8j to 8j + 7 of them, either
+bound grows by j(M + 1) cycles. Such a backlog builds while the thread transfers during a stall, in which no
+choice is made, or when it is decoded faster than its share of the
+bundles. With the other thread idle, in either mode, the latency into an
+empty queue is 4 cycles.
 
 A write of ``SMT_WAIT_BOUND`` is in effect from some edge between the rise of
 ``reg_req`` and the rise of ``reg_ack``. A wait that overlaps that window

@@ -270,13 +270,27 @@ thread is chosen. A thread with ops is therefore chosen after at most M
 waiting cycles, not counting stall cycles.
 
 The bound sets the latency of the slower thread only. An op of a thread
-that waits transfers at edge c, can first be chosen in cycle c + 2, and is
-chosen after at most M waiting cycles, so allocation can take it at edge
+that waits transfers at edge c and can first be chosen in cycle c + 2. A
+choice of its thread takes the run of ready entries from the read pointer,
+at most eight (Rows and crossbar), and the entries older than the op are
+ready. If fewer than eight older ops of its thread are not yet chosen in
+cycle c + 2, the op therefore goes with the next choice of its thread, which
+comes after at most M waiting cycles, so allocation can take it at edge
 c + 4 + M at the latest, stall cycles not counted: 11 cycles at the reset
 value of 7, and 6 at a bound of 2. Across the waiting thread's own lock the
 fill of its head buffer takes one choice and the chosen-last record one
-more, so its ops that are not yet chosen at its lock edge, those of the locking
-group included, reach allocation within 6 + M cycles.
+more, so such ops that are not yet chosen at their thread's lock edge,
+those of the locking group included, reach allocation within 6 + M cycles.
+
+With 8j to 8j + 7 older ops of its thread not yet chosen in cycle c + 2, the
+op goes only with the (j + 1)th choice of its thread that takes ops, since
+each earlier one takes eight older ops. A thread that still has ops after a
+choice is chosen again within M + 1 cycles, by the time it is due, and a
+locked thread, which can fill, within 2, so each bound grows by j(M + 1)
+cycles, stall cycles not counted. No choice is made during a stall while
+the thread goes on transferring, so such a backlog builds there, and also
+when a thread is decoded faster than its share of the bundles.
+
 A thread waits only while the other thread is chosen, so with the other
 thread idle, in either mode, the latency into an empty queue stays 4 cycles
 (Pipeline). The requirement of at most 5 cycles through an empty queue is
