@@ -15,7 +15,7 @@ and K1 to K13, G11 and G12 the RTL of release 1.5 (K1 to K13 are the compact
 derivative's floorplan trials, whose overflow is given after the first
 global route and after repair, with "(flow)" marking the flow's own timing
 after routing). N0 to N2 and G13 are the 900 MHz grade's trials and first
-sign-off on the same RTL, timed at 1.111 ns. M3, F7 to F9, K14 to K19, N3 to N5, G14 to G16 and R9 to R11 used
+sign-off on the same RTL, timed at 1.111 ns. M3, F7 to F9, K14 to K19, N3 to N5, G14 to G16 and R9 to R12 used
 the RTL of release 1.8, with its mended register port. Where a cell says "not timed", "not run" or "not read", that figure was not
 taken in the run, and
 "(GR)" or "(tree)" marks a figure read at the global route or after the
@@ -744,6 +744,18 @@ clock tree.
      - 0
      - 9,771 standard, 9,821 compact, 9,914 grade
      - 51,510, 52,055 and 52,619 logic cells
+   * - R12
+     - release 1.8.2, clean checkout of ca1cc0a, three layouts
+     - sign-off OPEN for all three (28, 28 and 29 passed), mutants the
+       only open item; figures equal to R11's; 61.3 min; release runs
+       FAIL on mutants alone (29, 29 and 30 passed)
+     - +28.4 standard, +49.9 compact, +27.0 grade
+     - 0
+     - +6.3, +2.8 and +7.8 (func FF)
+     - 0
+     - 0
+     - 9,771 standard, 9,821 compact, 9,914 grade
+     - 51,510, 52,055 and 52,619 logic cells
    * - R11
      - release 1.8.1, clean checkout of 8978a7c, three layouts
      - sign-off OPEN for all three (28, 28 and 29 passed), mutants the
@@ -918,7 +930,7 @@ A record beside this table covers each of these:
 * *Release 1.8: register port after a one-edge reset* (M3, F7 to F9, G14 to G16,
   K14 to K19, N3 to N5, R9)
 * *Release 1.8.1: integration notes of release 1.8* (R10, R11)
-* *Release 1.8.2: latency bound of the waiting SMT thread*
+* *Release 1.8.2: latency bound of the waiting SMT thread* (R12)
 
 The pictures ``route.png`` and ``floorplan.png`` show the routed layout and
 the placed floorplan of the standard outline of release 1.8 (run R9),

@@ -59,3 +59,37 @@ they hold and what an op behind a longer backlog waits, and the README and
 the integration notes refer to the interface. The RTL, the flow, the
 constraints, the testbench, the three layouts and the committed views are
 release 1.8's; no layout is built anew for it.
+
+Sign-off of the release commit (R12)
+------------------------------------
+
+``make signoff`` ran on a clean clone of the release commit ca1cc0a with
+``HOME`` unset, alone on 15 cores, in 3,678 s (61.3 minutes). It built the
+three layouts and signed each off: ``uoq`` and ``uoq_compact`` SIGNOFF OPEN
+with 28 checks passed and ``uoq_900`` SIGNOFF OPEN with 29, the mutant row
+the only open item in each (23 of 30, 76.7%, the same seven survivors;
+control logic 100%), the record check and every own check passing. Lock was
+not applicable, since the clone has no lock folder beside it; the release
+runs check it.
+
+The figures read from each configuration's ``report.json`` equal R10's and
+R11's: setup +28.4, +49.9 and +27.0 ps, hold at FF +6.3, +2.8 and +7.8 ps,
+port skew 13.3, 17.5 and 18.9 ps, clock skew 25.7, 32.8 and 32.1 ps,
+``core_clk`` mean arrival at SS 300.8, 279.2 and 279.4 ps, power 104.1,
+104.1 and 113.6 mW, macro power 86.8, 86.8 and 93.7 mW, drop 0.97%, 0.95%
+and 1.26%, and 51,510, 52,055 and 52,619 placed cells, in the standard
+outline, the compact derivative and the 900 MHz grade. The figures of the
+integration notes therefore hold for the release commit.
+
+``signoff run --release`` then ran on the same commit, one configuration
+at a time, in R12's build: SIGNOFF FAIL on the mutant row alone in each
+(23 of 30, 76.7%, survivors 1, 6, 15, 17, 20, 22 and 23), every other
+check passing, lock and record included: ``uoq`` in 1,021 s (29 passed),
+``uoq_compact`` in 885 s (29 passed) and ``uoq_900`` in 1,037 s (30
+passed). The mutant rows, pending as faults of the sign-off command, were
+thus tried again with the same result.
+
+What was not run: no simulation of the case in Reason and no new test, as
+the release changes documents alone; the bounds that the interface and the
+specification now state are derived from the thread-choice rules, and no
+bench measures them (design review, Listed weaknesses, W14).
