@@ -748,7 +748,7 @@ clock tree.
      - release 1.8.2, clean checkout of ca1cc0a, three layouts
      - sign-off OPEN for all three (28, 28 and 29 passed), mutants the
        only open item; figures equal to R11's; 61.3 min; release runs
-       FAIL on mutants alone (29, 29 and 30 passed)
+       FAIL on mutants alone (29, 29 and 30 passed); CI alone 46.9 min
      - +28.4 standard, +49.9 compact, +27.0 grade
      - 0
      - +6.3, +2.8 and +7.8 (func FF)

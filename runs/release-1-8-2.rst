@@ -93,3 +93,7 @@ What was not run: no simulation of the case in Reason and no new test, as
 the release changes documents alone; the bounds that the interface and the
 specification now state are derived from the thread-choice rules, and no
 bench measures them (design review, Listed weaknesses, W14).
+
+CI (``.ci/run``) ran alone on a clean clone of c1c83e5, the commit of these
+records before this paragraph, with ``HOME`` unset, and passed in 2,812 s
+(46.9 minutes).
